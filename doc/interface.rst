@@ -1,0 +1,212 @@
+Asity-PDEC interface
+====================
+
+Asity-PDEC takes rate-matched LLRs of one downlink-control candidate at a time on its west
+edge and sends each candidate's status and payload on its east edge at a latency fixed by the
+candidate's parameters and the retry budget. Software sets the retry budget and threshold and
+reads counters through a request/acknowledge register port on the north edge. The
+specification (doc/plan.rst) defines the decoding and A(N, K).
+
+Ports
+-----
+
+=============== ===== ====== ======== ===================================================
+port            dir   width  clock    meaning
+=============== ===== ====== ======== ===================================================
+``clk_dec``     in    1             decoder clock, 900 MHz
+``clk_reg``     in    1             register clock, 100 MHz, asynchronous to ``clk_dec``
+``rst_dec_n``   in    1      async    decoder reset, low active
+``rst_reg_n``   in    1      async    register reset, low active
+``llr_valid``   in    1      clk_dec  beat offered
+``llr_last``    in    1      clk_dec  last beat of the candidate
+``llr_data``    in    48     clk_dec  LLR k of the beat in bits 6k+5:6k, k = 0 to 7
+``llr_desc``    in    40     clk_dec  descriptor, sampled with the first beat
+``llr_ready``   out   1      clk_dec  beat accepted in a cycle with ``llr_valid`` high
+``res_valid``   out   1      clk_dec  result beat
+``res_first``   out   1      clk_dec  the beat is a status word
+``res_data``    out   32     clk_dec  status or payload
+``reg_req``     in    1      clk_reg  access requested
+``reg_we``      in    1      clk_reg  write
+``reg_addr``    in    8      clk_reg  word address
+``reg_wdata``   in    32     clk_reg  write data
+``reg_ack``     out   1      clk_reg  access completes in this cycle
+``reg_rdata``   out   32     clk_reg  read data, valid with ``reg_ack``
+``scan_en``     in    1             scan shift enable, 0 in functional mode
+``scan_mode``   in    1             scan mode, 0 in functional mode
+``scan_in``     in    16            chain inputs
+``scan_out``    out   16            chain outputs
+=============== ===== ====== ======== ===================================================
+
+Every output comes from a flop. ``llr_ready``, ``res_valid`` and ``reg_ack`` are then ANDed
+with their domain's reset, so they are low from the cycle in which the reset pin falls.
+
+LLR port
+--------
+
+A beat is accepted in a cycle in which ``llr_valid`` and ``llr_ready`` are both high. The
+demapper holds a beat until it is accepted. ``llr_ready`` depends only on the decoder's state,
+never on ``llr_valid`` or the beat in the same cycle. Beat b of a candidate carries
+e_(8b+k) in lane k. In the last expected beat, lanes at or above E - 8b are ignored.
+
+The descriptor is sampled on the first beat and must be held for the whole candidate.
+
+============ ================================================
+bits         field
+============ ================================================
+2:0          n - 5 (N = 32 to 512)
+13:3         E, rate-matched length, 1 to 2047
+21:14        K, payload with CRC, 25 to 164
+37:22        RNTI
+39:38        tag, echoed in the status
+============ ================================================
+
+The expected number of beats is ceil(E/8). ``llr_last`` must be high on the last of them.
+
+``llr_ready`` is low
+
+- while the decoder or the register side has not yet delivered the configuration after a
+  reset (Resets),
+- for a first beat while both input banks hold candidates,
+- for the expected last beat of an accepted candidate until the engine is free 16 cycles
+  later and the frozen-set scan has finished,
+- for any beat of a rejected candidate in a cycle c in which the result port is reserved in
+  cycle c + 4, or an error status is waiting for a free result cycle,
+- in other cycles as rate recovery needs, at most 8 cycles a beat.
+
+Results
+-------
+
+A candidate's beats are sent back to back with ``res_valid`` high, the first with
+``res_first`` high. Beat 0 is the status word.
+
+======== ===============================================================
+bits     status field
+======== ===============================================================
+0        CRC pass
+1        descriptor error
+2        protocol error (``llr_last`` early or missing)
+5:3      retrials run, 0 to 7
+17:6     best metric: the chosen path's metric when the CRC passed, the
+         best metric of the last attempt otherwise, 0 for an error
+19:18    tag
+27:20    K as given in the descriptor
+31:28    0
+======== ===============================================================
+
+A decoded candidate sends ceil((K - 24)/32) payload beats after the status. Payload bit a_j
+(TS 38.212 section 7.3.1 order, first bit first) is in beat 1 + floor(j/32) at bit
+31 - (j mod 32). Unused bits are 0. A candidate whose CRC failed sends the same number of
+beats, all zero. An error status has no payload beats.
+
+Latency
+~~~~~~~
+
+c0 is the cycle in which the expected last beat is accepted. ``res_first`` is high in cycle
+c0 + L with
+
+  L = 16 + (1 + R) A(N, K) + K + 6
+
+where R is the retry budget captured with the candidate's first beat and A(N, K) is the
+attempt length of the specification (model/pdec_model.py prints it). L does not depend on
+the data or on how many retrials ran. Results leave in the order of the candidates' last
+beats and never overlap.
+
+Errors
+~~~~~~
+
+A descriptor that breaks the ranges of the specification (Parameters of a candidate) is
+rejected on its first beat. Its beats are consumed up to and including the one with
+``llr_last``, and its status (descriptor error) is sent in cycle c + 4, where c is the cycle
+in which that beat was accepted.
+
+For an accepted descriptor, ``llr_last`` on a beat before the expected last one, or an
+expected last beat without ``llr_last``, is a protocol error. In the second case the beats
+that follow are consumed up to the one with ``llr_last``. The candidate is not decoded, and
+its status (protocol error) is sent in the first cycle at or after c + 4 in which the result
+port is free. Its latency is not fixed.
+
+Registers
+---------
+
+Word addresses. Unlisted addresses read 0 and ignore writes.
+
+======= ============== ====== ======== ==================================================
+addr    name           access reset    fields
+======= ============== ====== ======== ==================================================
+0x00    ID             RO     see text 0x50DC_0000 plus P (4 or 8)
+0x01    RETRY          RW     0        2:0 retry budget R
+0x02    THRESHOLD      RW     0xFFF    11:0 best-metric threshold for a retrial
+0x03    STATUS         RO     see text 0 configuration in force in ``clk_dec``,
+                                       1 decoder out of reset
+0x04    CANDIDATES     RO     0        statuses sent
+0x05    PASSED         RO     0        statuses with CRC pass
+0x06    RETRIALS       RO     0        retrial attempts run
+0x07    ERRORS         RO     0        statuses with descriptor or protocol error
+======= ============== ====== ======== ==================================================
+
+The counters are 32 bits, wrap, and are cleared by ``rst_dec_n``.
+
+Access protocol
+~~~~~~~~~~~~~~~
+
+The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them
+until a cycle in which ``reg_ack`` is high. The access completes in that cycle, and
+``reg_rdata`` is valid in it for a read. ``reg_ack`` is high for one cycle per access. The
+requester may present the next access in the following cycle. ``reg_ack`` is high at the
+earliest in the second cycle of a request.
+
+- A write to RETRY or THRESHOLD is acknowledged after the decoder has taken a configuration
+  bundle that contains it. While the decoder is in reset it is acknowledged at once, because
+  the bundle is sent again before any candidate is taken.
+- A read of a counter is acknowledged after the decoder has returned a snapshot. While the
+  decoder is in reset it returns 0 at once.
+- Other accesses are acknowledged in the second cycle of the request.
+
+A candidate captures R and the threshold in the cycle in which its first beat is accepted.
+A candidate whose first beat is accepted after the write's acknowledge uses the new value.
+For a first beat accepted between the request and the acknowledge, either value may be used.
+A candidate already begun keeps its values.
+
+Resets
+------
+
+Each reset must be held low for at least 4 ``clk_reg`` cycles (40 ns). A reset of one domain
+alone clears that domain and leaves the other running.
+
+``rst_dec_n`` alone:
+
+- drops every candidate in the decoder and every result not yet sent, without a status,
+- holds ``llr_ready`` and ``res_valid`` low from the cycle in which the pin falls,
+- clears the counters and the decoder's copy of the configuration,
+- after release, the register side sends the whole configuration again, and ``llr_ready``
+  stays low until the decoder has taken it. The register values are kept.
+
+``rst_reg_n`` alone:
+
+- sets the registers to their reset values and holds ``reg_ack`` low from the cycle in which
+  the pin falls,
+- after release, the register side sends the reset-value bundle, and no access is
+  acknowledged until the decoder has taken it, or while the decoder is in reset. The decoder
+  keeps deciding with its current copy until then, and candidates already begun keep their
+  captured values.
+
+Both together clear both domains. The first beat can be accepted once the bundle has crossed.
+
+Where requests meet
+-------------------
+
+=========================================== =============================================
+case                                        outcome
+=========================================== =============================================
+configuration write and a first beat        either value before the acknowledge, the new
+                                            one after it
+counter read and a counted event            order free: the snapshot counts the event or
+                                            not
+error status and decoded results            decoded beats keep their cycles, a fixed-latency
+                                            error is held back at the LLR port, a protocol
+                                            error waits for a free cycle
+two candidates on the trace memory          the next attempt starts after the traceback
+                                            read of the previous candidate
+reset during a register access              the access is dropped without ``reg_ack``; the
+                                            requester repeats it
+=========================================== =============================================

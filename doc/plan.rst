@@ -1,0 +1,357 @@
+Asity-PDEC specification
+========================
+
+Asity-PDEC decodes NR downlink-control candidates (TS 38.212, sections 5.3.1, 5.4.1 and 7.3)
+with a CRC-aided successive-cancellation list decoder of list size 8. A candidate that fails
+its CRC can be decoded again up to R times, each time with one decision flipped. The block
+sits between the demapper on its west edge and the DCI parser on its east edge, and is built
+flat in ASAP7 at 900 MHz. The ports, registers and result formats are in the interface
+description (doc/interface.rst). This document fixes the algorithm bit for bit, the cycle
+schedule, the memories, clocking, resets and the floorplan. The reference model in model/
+follows it and is the oracle of the testbench.
+
+Names
+-----
+
+=================== ==============================================================
+item                name
+=================== ==============================================================
+top module          ``asity_pdec``, one flat level
+ECO revision        ``asity_pdec_eco``
+clocks              ``clk_dec`` (decoder, 1.111 ns), ``clk_reg`` (register port, 10 ns)
+resets              ``rst_dec_n``, ``rst_reg_n``
+modes               ``func``, ``shift``
+parameter           ``P``, f/g units per path, 4 or 8
+=================== ==============================================================
+
+Units
+-----
+
+All units run on ``clk_dec`` except ``pdec_regs`` and the register side of ``pdec_cfg_cdc``.
+
+====================== ===================================================================
+unit                   job
+====================== ===================================================================
+``pdec_llr_in``        LLR port handshake, descriptor check, beat count, ``llr_ready``
+``pdec_rate_recovery`` repetition combining, puncturing and shortening, sub-block
+                       de-interleaving into the input banks ``u_in_bank[0:1]``
+``pdec_frozen_set``    reliability threshold scan for the incoming candidate, and the
+                       information-bit lookup for the decoding one
+``pdec_sc_engine``     node schedule, f/g units, path banks ``u_path[0:7].u_bank[0:1]``,
+                       pointer tables, lower-stage LLR and partial-sum flops
+``pdec_crossbar``      128 bits from any path's banks or flops to every path's f/g units
+``pdec_list_unit``     path metrics, 16-to-8 sorter, CRC syndromes, trace writes, flip
+``pdec_retry_ctrl``    candidate and attempt sequencing, retrial decision, flip positions,
+                       gap memory ``u_gap``
+``pdec_traceback``     trace memory ``u_trace``, traceback and CRC de-interleaving
+``pdec_result_out``    result beats at the scheduled cycle, error statuses
+``pdec_regs``          register file and request/acknowledge port
+``pdec_cfg_cdc``       configuration bundle into ``clk_dec``, counter snapshots back
+====================== ===================================================================
+
+SRAMs, clock gates and synchronisers are behind the wrappers ``pdec_sram_2p_64x64``,
+``pdec_sram_1p_256x32``, ``pdec_clock_gate``, ``pdec_sync`` and ``pdec_reset_sync``.
+
+Number formats
+--------------
+
+==================== ======= ===================================================
+quantity             bits    range and rule
+==================== ======= ===================================================
+channel LLR (port)   6       two's complement, -32 to 31, positive favours bit 0
+internal LLR         8       two's complement, saturated to -127 to 127
+path metric          12      unsigned, saturated to 4095
+cut margin           12      unsigned, 4095 is the largest value
+CRC syndrome         24      one per path
+==================== ======= ===================================================
+
+The value -128 is never produced, so the magnitude of an LLR always fits in 7 bits.
+
+Decoding algorithm
+------------------
+
+Parameters of a candidate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The descriptor gives n (N = 2^n), the rate-matched length E, the payload length K including
+the 24 CRC bits, the RNTI and a tag. A = K - 24 is the number of payload bits. The candidate
+is accepted only when 25 <= K <= 164, 1 <= E <= 2047, K <= E, and n equals the value that
+TS 38.212 section 5.3.1 gives for E and K with n_min = 5, n_max = 9 and R_min = 1/8. Any
+other descriptor is rejected (interface description, Errors). n_PC is 0.
+
+Rate recovery
+~~~~~~~~~~~~~
+
+The transmitter's sub-block interleaver (TS 38.212 section 5.4.1.1) maps coded bit d to
+y_j = d_J(j), with J(j) = P(floor(32 j / N)) (N/32) + (j mod N/32) and P the 32-entry
+pattern of Table 5.4.1.1-1. Bit selection (section 5.4.1.2) gives e_k = y_((k + o) mod N) with
+
+- o = 0 and repetition where E >= N,
+- o = N - E (puncturing) where E < N and 16 K <= 7 E,
+- o = 0 (shortening) where E < N and 16 K > 7 E.
+
+The decoder forms one 8-bit LLR for every y_j and stores it at the natural index J(j):
+
+- a position that receives e_k takes the saturated sum of its e_k in increasing k, each
+  addition saturated to -127 to 127,
+- a punctured position (j < N - E) takes 0,
+- a shortened position (j >= E) takes 127.
+
+There is no channel interleaver on the downlink.
+
+Frozen and information bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reliability sequence Q (TS 38.212 Table 5.3.1.2-1, 1,024 entries, least reliable
+first) is read from its most reliable end. Entries of N or more are skipped. An entry i is
+pre-frozen
+
+- when puncturing, if i = J(j) for some j < N - E, or if i < ceil(3N/4 - E/2) (E >= 3N/4)
+  or i < ceil(9N/16 - E/4) (E < 3N/4),
+- when shortening, if i = J(j) for some j >= E.
+
+The first K entries that are not pre-frozen form the information set. The unit keeps the
+sequence index T of the K-th such entry, so that during decoding leaf i is an information bit
+exactly when it is not pre-frozen and its sequence index is T or more. The scan reads eight
+entries a cycle and takes at most 128 cycles from the first beat.
+
+The K information bits in increasing leaf index carry c'_0 to c'_(K-1), the output of the
+CRC interleaver. k counts the information bits of an attempt from 0.
+
+CRC interleaver and syndrome
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The CRC is CRC24C (TS 38.212 section 5.1) over the payload with 24 ones prepended, and its
+last 16 bits are scrambled with the RNTI (section 7.3.2), the most significant RNTI bit on
+the first of them. The interleaver (section 5.3.1.1, Table 5.3.1.1-1, K_max = 164) gives
+c'_k = c_pi(k), where pi(k) = PI_max(m_k) - (164 - K) and m_k is the k-th table index m whose
+entry is at least 164 - K.
+
+Each path keeps a 24-bit syndrome S. An information bit k decided as b adds b times the
+column x^(163 - PI_max(m_k)) mod g(x), where g is the CRC24C generator, to S by XOR. Every
+path starts an attempt with S0(K) = (x^K + x^(K+1) + ... + x^(K+23)) mod g(x), which
+accounts for the prepended ones. A path passes when S equals the RNTI in bits 15:0 of the
+syndrome, bits 23:16 being 0. A syndrome is a polynomial of degree below 24, bit 23 holding
+the coefficient of x^23.
+
+Successive cancellation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Leaves u_0 to u_(N-1) are decoded in increasing index. A node at stage s (2^s leaves) holds an
+LLR vector of length 2^s. The root is stage n and holds the channel LLRs in natural order.
+For a node with LLRs L (length 2m, first half a, second half b):
+
+- the left child gets f(a_i, b_i) = sign(a_i) sign(b_i) min(|a_i|, |b_i|), negative
+  exactly when one input is negative, and 0 when either input is 0,
+- the right child gets g(a_i, b_i, beta_i) = sat(b_i + a_i) for beta_i = 0 and
+  sat(b_i - a_i) for beta_i = 1, where beta is the left child's partial-sum vector,
+- the node's own partial sums are [beta_left XOR beta_right, beta_right].
+
+Path metrics
+~~~~~~~~~~~~
+
+The hard decision of an LLR L is 1 when L < 0. Deciding u against L costs |L| when u differs
+from the hard decision and 0 otherwise. A path metric adds the cost and saturates at 4095.
+
+An attempt starts with one valid path in slot 0 with metric 0 and syndrome S0(K). Slots 1 to
+7 are invalid.
+
+- At a frozen leaf every valid path decides u = 0 and adds its cost.
+- At an information leaf each slot l yields two extensions, e = 2l (u = 0) and
+  e = 2l + 1 (u = 1), with metric and validity from the slot. The sixteen extensions are
+  ranked by the key (invalid, metric, e), smallest first. Slot j of the next step takes the
+  extension of rank j, j = 0 to 7, with its parent slot e >> 1, its bit e & 1, its
+  metric and its validity. At the flip position of a retrial, slot j takes rank j + 1
+  instead, so the best extension is dropped.
+
+Every information leaf writes one trace word (Memories) and, in attempt 0, one gap word. The
+cut margin of information bit k is the metric of rank 8 minus the metric of rank 7 when at
+least nine extensions are valid and rank 8's metric is below 4095, and 4095 otherwise.
+
+End of an attempt and retrials
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After leaf N - 1 the attempt passes when some valid slot's syndrome matches. The chosen slot
+is the passing slot of smallest metric, the lowest slot on a tie. If no slot passes, the
+best slot is the valid slot of smallest metric, the lowest slot on a tie, and its metric is
+the attempt's best metric.
+
+Retrial t (t = 1 to R) flips at information bit k_t. Ordering the pairs (cut margin, k) of
+attempt 0 in increasing order, k_t is the k of the t-th pair. A retrial t + 1 runs when
+attempt t failed, its best metric is below the threshold, and t < R. Otherwise the candidate
+ends with the last attempt that ran. Its result is the chosen path's payload when that
+attempt passed, and zeros otherwise.
+
+Payload
+~~~~~~~
+
+Traceback reads the chosen slot's bits from information bit K - 1 down to 0 through the
+parents, giving c'_k. c_pi(k) = c'_k, and the payload is a_j = c_j for j = 0 to A - 1.
+
+Schedule
+--------
+
+The engine visits the nodes in the usual depth-first order and runs a pass for each child
+computation. A pass at stage s produces the 2^s LLRs of one child of a stage s + 1 node for
+all eight paths at once. P f/g units per path give P LLRs a cycle.
+
+Storage of the stages
+~~~~~~~~~~~~~~~~~~~~~
+
+Let b = log2(2P) + 1 (5 at P = 8, 4 at P = 4). LLR vectors of stage s with s >= b sit in the
+path banks, the first half in bank 0 and the second half in bank 1, so that one read of both
+banks gives P pairs (a_i, b_i) of a pass at P = 8 and two passes' worth at P = 4. Vectors of
+stages below b sit in flops. The channel LLRs of stage n sit in the input bank. The same split
+holds for partial sums: a left child's partial sums at stage s >= b are written to the path
+banks, those below b are flops.
+
+Pass cost
+~~~~~~~~~
+
+With d(s) = max(1, 2^s / P) data cycles a pass costs:
+
+================================== ======================== ========================
+pass                               f                        g
+================================== ======================== ========================
+s = n - 1 (input bank)             N/8 + 3                  N/8 + 3
+b - 1 <= s < n - 1 (bank input)    d(s) + 3                 d(s) + 3 (s < b), d(s) + 4 (s >= b)
+s < b - 1 (flop input)             d(s)                     d(s)
+================================== ======================== ========================
+
+The three extra cycles of a bank pass cover the read, the registered read data and the
+write, so the next pass always reads complete data. A g pass with partial sums in the banks
+reads them in one extra cycle ahead of its LLR reads. The top stage reads one input-bank word
+(eight LLRs) a cycle, so it takes two reads for every eight outputs.
+
+When a left child at stage t >= b completes, its partial sums are materialised in the path
+banks. This costs t - b + 4 cycles, one read for each stage from t - 1 down to b through the
+path pointers, and the combine and write.
+
+An information leaf costs 6 cycles after the pass that produced its LLR: path metric update
+1, sorter 4, pointer, partial-sum, CRC and trace update 1. The next pass reads under the new
+pointers in the following cycle, 7 cycles after the leaf LLR was registered. A frozen leaf
+costs no extra cycle.
+
+An attempt ends with 4 cycles for the CRC check and the retrial decision.
+
+Attempt length
+~~~~~~~~~~~~~~
+
+A(N, K) = sum over passes + 6 K + sum over left-child completions at t >= b of (t - b + 4) + 4.
+
+The schedule does not depend on the data. model/pdec_model.py computes A for every N, K and P.
+Some values:
+
+======= ===== ============ ============
+N       K     A at P = 8   A at P = 4
+======= ===== ============ ============
+32      25    228          to model
+128     25    515          to model
+512     164   2,603        3,210
+======= ===== ============ ============
+
+The limits are 3,000 cycles at P = 8 and 3,400 at P = 4.
+
+Latency
+~~~~~~~
+
+Cycle c0 is the cycle in which the expected last beat is accepted (``llr_valid`` and
+``llr_ready`` high). Attempt 0 starts in cycle c0 + D with D = 16. The candidate holds the
+engine for 1 + R attempt slots of A cycles each, whether they run or not, and then for the
+traceback of B(K) = K + 4 cycles. ``res_first`` is high in cycle c0 + L with
+
+  L = D + (1 + R) A(N, K) + B(K) + T, T = 2.
+
+The next candidate's attempt 0 may start in cycle c0 + D + (1 + R) A + B at the earliest.
+
+Memories
+--------
+
+=============================== ============= ===================================================
+instance                        macro         contents
+=============================== ============= ===================================================
+``u_in_bank[0:1]``              64x64, 1R1W   one candidate: LLR i in word i/8, bits 8(i mod 8)+7:8(i mod 8)
+``u_path[l].u_bank[h]``         64x64, 1R1W   path l, half h: LLRs of stages b to n-1, partial sums of
+                                              stages b to n-1
+``u_trace``                     256x32, 1RW   word k: bits 7:0 decided bit of slot j at bit j,
+                                              bits 31:8 parent of slot j at bits 8+3j+2:8+3j
+``u_gap``                       256x32, 1RW   word k: bits 11:0 cut margin, bits 20:12 leaf index, rest 0
+=============================== ============= ===================================================
+
+Path bank words 0 to 29 hold LLRs at P = 8: stage s (b <= s <= n-1) starts at word
+2^(s-4) - 2 of each half and takes 2^(s-4) words per half (a stage-s vector has 2^(s-1)
+LLRs per half). Words 32 to 35 hold partial sums: stage s's 2^(s-1) bits per half start at
+bit 0 of word 32 + (s - 5) for s = 5 to 7, and stage 8's 128 bits per half take words 35 and
+36. At P = 4 the same rule starts at stage 4. The engine may use another map as long as the
+stated cycle counts hold.
+
+Path pointers
+~~~~~~~~~~~~~
+
+Path l writes only its own banks and flops. For each stage s < n, a pointer ptr[l][s] names
+the physical path whose stage-s LLRs path l reads, and a second pointer row names where its
+stage-s partial sums are. A pass at stage s reads stage s + 1 through ptr[l][s + 1], writes
+its own stage s and sets ptr[l][s] = l. At an information leaf, slot j copies the pointer
+rows and the lower-stage partial-sum flops of its parent slot. No LLR is copied. Each path
+reads exactly one 128-bit source a cycle through the crossbar, either two bank words or one
+of its flop vectors.
+
+Clocking and resets
+-------------------
+
+==================== ========== ================ =============== ==========
+clock                period     setup unc.       hold unc.       mode
+==================== ========== ================ =============== ==========
+``clk_dec``          1.111 ns   35 ps            5 ps            func
+``clk_reg``          10 ns      300 ps           5 ps            func
+both                 10 ns      300 ps           5 ps            shift
+==================== ========== ================ =============== ==========
+
+``clk_reg`` is asynchronous to ``clk_dec`` in ``func``. In ``shift`` both come from the
+tester in phase. The engine and list unit run on a clock gated by ``pdec_clock_gate`` that
+is off in attempt slots that the candidate does not need and between candidates. The SRAM
+clocks are ungated ``clk_dec``.
+
+Each reset is asserted asynchronously and released through a two-stage synchroniser in its
+own domain. Every other register has no reset or a synchronous one, because the kit's scan
+flops have no asynchronous reset. ``llr_ready``, ``res_valid`` and ``reg_ack`` are ANDed
+with their domain's synchronised reset after their flops, so they fall when the reset pin
+falls. Each reset must be held low for at least 4 ``clk_reg`` cycles (40 ns). That is enough
+for both synchronisers and for the register side to see the decoder reset through its own
+two-stage synchroniser.
+
+The configuration crosses into ``clk_dec`` as a bundle (retry budget and threshold) held
+stable by the register side and qualified by a four-phase request and acknowledge, each
+through a two-stage synchroniser. Counters return the same way as a snapshot. The crossing
+rules seen at the ports are in the interface description.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.6 to 1 with the data flow from west to east. The first
+synthesis fixes its area at 46% utilisation of cells and macros. The macros take about
+4,900 um2 (eighteen 8.36 x 28 um and two 8.36 x 42 um).
+
+- West band: LLR pins at mid-height, ``pdec_llr_in``, rate recovery, frozen set, and the two
+  input banks in a column with pins facing east.
+- Middle: the 16 path banks in two rows, four path units along the north core edge and four
+  along the south. A path's two banks face one pin channel of about 15 um (FN, channel, N),
+  so a path unit is about 31.7 um wide and the rows take 133 um with a 6 um gap for the clock
+  pins. The band between the rows holds the f/g units, the crossbar, sorter, CRC and pointers
+  at lower placement density, which leaves room for the ECO's hold buffers.
+- East band: ``u_trace`` and ``u_gap`` with pins facing west, traceback, result formatter,
+  result pins at mid-height.
+- North edge: register and scan pins over the west band, clock pins in the middle gap.
+
+Macros are N or FN only. Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6
+straps over the macros, whose supply pins are on M4, and M8 and M9 straps for the supply pins
+at the chip's bump pitch. The derived sizes are recorded in runs/ with the run that fixed
+them.
+
+Scan
+----
+
+Sixteen chains balanced to within one flop are stitched by placement after the first global
+placement. The ``clk_reg`` flops head one chain and cross to ``clk_dec`` once through a
+lockup latch. Reset synchroniser flops stay off the chains. Clock gates take ``scan_en`` as
+their test enable.
