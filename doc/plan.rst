@@ -154,7 +154,8 @@ The hard decision of an LLR L is 1 when L < 0. Deciding u against L costs |L| wh
 from the hard decision and 0 otherwise. A path metric adds the cost and saturates at 4095.
 
 An attempt starts with one valid path in slot 0 with metric 0 and syndrome S0(K). Slots 1 to
-7 are invalid.
+7 are invalid and carry metric 4095. Invalid slots run like valid ones (they read the channel,
+decide 0 at frozen leaves and follow their parents), but never pass and never become valid.
 
 - At a frozen leaf every valid path decides u = 0 and adds its cost.
 - At an information leaf each slot l yields two extensions, e = 2l (u = 0) and
@@ -280,7 +281,7 @@ instance                        macro         contents
 
 Path bank words 0 to 29 hold LLRs at P = 8: stage s (b <= s <= n-1) starts at word
 2^(s-4) - 2 of each half and takes 2^(s-4) words per half (a stage-s vector has 2^(s-1)
-LLRs per half). Words 32 to 35 hold partial sums: stage s's 2^(s-1) bits per half start at
+LLRs per half). Words 32 to 36 hold partial sums: stage s's 2^(s-1) bits per half start at
 bit 0 of word 32 + (s - 5) for s = 5 to 7, and stage 8's 128 bits per half take words 35 and
 36. At P = 4 the same rule starts at stage 4. The engine may use another map as long as the
 stated cycle counts hold.

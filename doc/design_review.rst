@@ -1,0 +1,116 @@
+Asity-PDEC design review
+========================
+
+The plan was reviewed against the requirements before design work began. Each reviewer had only
+those two documents and worked concrete cases through them. The rows below are the faults that
+were shown with a failing case, the fix taken into the specification (doc/plan.rst and
+doc/interface.rst), and the testbench run or flow check that covers it. Runs are named by their
+plusargs in design.json. A second set of cases came later from a reading of the plan alone
+(S1 to S3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A large candidate (N 512, K 164) ends with its traceback still to read the trace memory.
+       A small candidate waiting in the other bank starts at once and overwrites trace words
+       0 to 10 first, so the large one reports a CRC pass with a wrong payload.
+     - high
+     - A candidate holds the engine through its traceback. The next attempt starts K + 4 cycles
+       after the traceback starts, after the last trace read.
+     - run ``test=backtoback``: N 512 K 164 followed at once by N 32 K 25, both payloads
+       checked
+   * - R2
+     - The latency difference between one retrial and none includes a scan of the gap memory
+       (164 cycles or more), and the cycle estimate had no margin against the 3,000-cycle
+       limit.
+     - high
+     - Flip positions cost no cycle (running minimum in attempt 0, background scan during each
+       retrial). The specification gives an exact count per pass, 2,603 cycles at N 512,
+       K 164, P 8.
+     - run ``test=workload`` prints ``FIGURE attempt_cycles``, checked against the bench's own
+       A(N, K) and the locked goal; the mixed run checks every latency
+   * - R3
+     - A ready that falls on the beat carrying ``llr_last`` is a port-to-port path with about
+       76 ps for two buffers and a gate. With a registered ready, an early ``llr_last`` behind
+       a long candidate gives an error status due in the cycle of that candidate's status.
+     - high
+     - ``llr_ready`` is computed a cycle ahead from state. An early or missing ``llr_last`` is
+       a protocol error whose status takes the first free result cycle, with its latency not
+       fixed.
+     - run ``test=errors``: early and late ``llr_last`` behind a long candidate, no overlap;
+       placed timing of ``llr_ready``
+   * - R4
+     - R 3 is configured and ``rst_dec_n`` is pulsed alone. The decoder's copy falls back to
+       R 0 and nothing resends it, so the next result leaves 3A early while the register still
+       reads 3.
+     - high
+     - The register side resends the whole bundle when it sees the decoder leave reset, and
+       the decoder takes no candidate until the bundle has arrived.
+     - run ``test=rst_dec``: non-default configuration, decoder reset alone, next candidate's
+       latency checked, first beat offered in the first cycle after the reset
+   * - R5
+     - The reset falls 0.2 ns before an edge with ``llr_valid`` high. ``llr_ready`` comes from
+       a flop that clears only at that edge, so the demapper counts a beat that the reset
+       drops.
+     - high
+     - ``llr_ready``, ``res_valid`` and ``reg_ack`` are ANDed with their domain's reset after
+       the flop.
+     - run ``test=rst_both`` and the reset runs: reset edges in each phase of a beat and of a
+       register access
+   * - R6
+     - At N 32, K 25 the single path forks at u_5. The LLR of u_6 comes from the 4-LLR vector
+       in slot 0's flops, and slot 1 reads its own stale flops, so its metrics are wrong from
+       u_6 on.
+     - high
+     - Lower-stage LLR flops are sources of the same crossbar and are read through the same
+       pointers. Nothing is copied.
+     - runs ``test=mixed`` and ``test=workload``: every status (metric) and payload equal to
+       the model's, with adjacent information bits at N 32 and 512
+   * - R7
+     - At the first information bits fewer than nine extensions exist. Absent ones would carry
+       metric 4,095, the margin would read 0, and retrials would flip where attempt 0 cut
+       nothing.
+     - high
+     - The margin is 4,095 where fewer than nine extensions are valid or the ninth is
+       saturated.
+     - model test of the margin rule; run ``test=retry``: a flip at a later bit recovers a
+       candidate that attempt 0 fails
+   * - R8
+     - Four path units of 31.7 um need 126.9 um, and a 195 um core with 35 um side bands
+       leaves 125 um and no gap for the clock pins.
+     - medium
+     - The macro rows take 133 um with a 6 um clock gap. The side bands and the height follow
+       from the first synthesis at 46% utilisation and about 1.6 to 1.
+     - floorplan check in CI (macro overlap, orientation, pin sides, utilisation)
+   * - S1
+     - Candidate 1 (N 512, K 164) sends its beats in cycles X to X+5. Candidate 2 has K > E,
+       needs no engine time, and its last beat is accepted in cycle X+2-Z. Its fixed-latency
+       status then falls on a payload beat of candidate 1.
+     - high
+     - A beat of a rejected candidate is not accepted in a cycle c when the result port is
+       reserved at c + 4 or a protocol-error status waits.
+     - run ``test=errors``: rejected descriptor timed against a decoded candidate's beats
+   * - S2
+     - R is 0, software writes the threshold and then R 3. If ``reg_ack`` only means "register
+       written", a candidate started at once may still capture R 0, and its result leaves
+       3A early.
+     - high
+     - A configuration write is acknowledged after the decoder has taken a bundle containing
+       it, or at once while the decoder is in reset.
+     - run ``test=regs``: R written, candidate started in the cycle after ``reg_ack``, latency
+       with the new R
+   * - S3
+     - ``rst_reg_n`` alone while R 3 is in force. The decoder keeps R 3 while the register reads
+       0, and the synchroniser that watches the decoder's reset also restarts, so the two
+       readings give latencies 3A apart.
+     - high
+     - After ``rst_reg_n`` the reset-value bundle is always sent, no access is acknowledged
+       until the decoder has taken it, and candidates already begun keep their values.
+     - run ``test=rst_reg``: register reset alone in mid-traffic, latencies before and after
