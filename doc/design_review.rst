@@ -114,3 +114,58 @@ plusargs in design.json. A second set of cases came later from a reading of the 
      - After ``rst_reg_n`` the reset-value bundle is always sent, no access is acknowledged
        until the decoder has taken it, and candidates already begun keep their values.
      - run ``test=rst_reg``: register reset alone in mid-traffic, latencies before and after
+
+The specification (doc/plan.rst and doc/interface.rst) departs from the plan in its details,
+so it was reviewed again by one reviewer who had only the requirements and the specification.
+The review recomputed the attempt lengths and found them as stated. Its faults follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A decoded candidate's status is due in cycle 1275. A one-beat candidate with an illegal
+       descriptor is offered in cycle 1271. Ready for that beat was decided before its
+       descriptor was seen, so it is taken and its status falls on 1275.
+     - high
+     - The first two beats of every candidate wait while the result port is reserved at
+       c + 4 or an error status waits.
+     - run ``test=errors``: one-beat rejected candidates offered in every cycle before a
+       decoded status
+   * - P2
+     - A candidate rejected one cycle after a long candidate's last beat sends its status
+       first, against "results leave in the order of the last beats".
+     - medium
+     - The interface states that error statuses can overtake decoded results, matched by the
+       tag.
+     - run ``test=errors`` checks the order that the interface states
+   * - P3
+     - Retrial 1 may flip at k = 3, a few dozen cycles into its slot, but the plan gave no way
+       to find k_1 other than a scan of all K gap words.
+     - medium
+     - The specification states the running minimum of attempt 0 for k_1 and the background
+       scan during retrial t for k_(t+1).
+     - run ``test=retry``: recoveries at retrials 1, 2 and 3
+   * - P4
+     - At P = 4 the bank map put stage 4 at word -1.
+     - low
+     - Stage s starts at word 2^(s-4) - 1 at P = 4.
+     - synthesis and the testbench at P = 4 (runs/ records the P = 4 run)
+   * - P5
+     - At N = 512 the stage-8 partial sums take two words per half, and the cost t - b + 4 left
+       room for one write, so an engine and a model could differ by one cycle per attempt.
+     - low
+     - Both words are written in the last two cycles of the same count.
+     - every latency in ``test=workload`` and ``test=mixed`` checked against the bench's own
+       A(N, K)
+   * - P6
+     - The engine's clock is gated off at power-up, so its registers never see the reset and
+       start unknown.
+     - medium
+     - The gate is forced on while the decoder reset is asserted.
+     - four-state simulation after reset; gate-level runs from random start states

@@ -69,8 +69,10 @@ The expected number of beats is ceil(E/8). ``llr_last`` must be high on the last
 - for a first beat while both input banks hold candidates,
 - for the expected last beat of an accepted candidate until the engine is free 16 cycles
   later and the frozen-set scan has finished,
-- for any beat of a rejected candidate in a cycle c in which the result port is reserved in
-  cycle c + 4, or an error status is waiting for a free result cycle,
+- for the first two beats of every candidate, and for any beat of a rejected candidate, in a
+  cycle c in which the result port is reserved in cycle c + 4 or an error status is waiting
+  for a free result cycle (the descriptor is checked only once its first beat is taken, and
+  a one-beat candidate can be rejected),
 - in other cycles as rate recovery needs, at most 8 cycles a beat.
 
 Results
@@ -108,8 +110,9 @@ c0 + L with
 
 where R is the retry budget captured with the candidate's first beat and A(N, K) is the
 attempt length of the specification (model/pdec_model.py prints it). L does not depend on
-the data or on how many retrials ran. Results leave in the order of the candidates' last
-beats and never overlap.
+the data or on how many retrials ran. Results never overlap. Decoded results leave in the
+order of the candidates' last beats, and an error status can overtake a decoded result that
+is still in the engine. The parser matches them by the tag.
 
 Errors
 ~~~~~~
@@ -123,7 +126,12 @@ For an accepted descriptor, ``llr_last`` on a beat before the expected last one,
 expected last beat without ``llr_last``, is a protocol error. In the second case the beats
 that follow are consumed up to the one with ``llr_last``. The candidate is not decoded, and
 its status (protocol error) is sent in the first cycle at or after c + 4 in which the result
-port is free. Its latency is not fixed.
+port is free, c being the cycle in which the beat with ``llr_last`` was accepted. Its latency
+is not fixed. At most one error status waits at a time, because no candidate starts while one
+waits.
+
+An error status has bits 0, 5:3 and 17:6 at 0. Its input bank, if it had one, is free again
+once the status is sent.
 
 Registers
 ---------
@@ -157,9 +165,11 @@ earliest in the second cycle of a request.
 
 - A write to RETRY or THRESHOLD is acknowledged after the decoder has taken a configuration
   bundle that contains it. While the decoder is in reset it is acknowledged at once, because
-  the bundle is sent again before any candidate is taken.
+  the bundle is sent again before any candidate is taken. A decoder reset during the
+  exchange completes the write in the same way.
 - A read of a counter is acknowledged after the decoder has returned a snapshot. While the
-  decoder is in reset it returns 0 at once.
+  decoder is in reset it returns 0 at once, and a decoder reset during the exchange also
+  completes it with 0.
 - Other accesses are acknowledged in the second cycle of the request.
 
 A candidate captures R and the threshold in the cycle in which its first beat is accepted.
@@ -186,11 +196,19 @@ alone clears that domain and leaves the other running.
 - sets the registers to their reset values and holds ``reg_ack`` low from the cycle in which
   the pin falls,
 - after release, the register side sends the reset-value bundle, and no access is
-  acknowledged until the decoder has taken it, or while the decoder is in reset. The decoder
-  keeps deciding with its current copy until then, and candidates already begun keep their
-  captured values.
+  acknowledged until the decoder has taken it. While the decoder is itself in reset,
+  accesses are acknowledged as the access protocol says, since the bundle is sent again when
+  it leaves reset. The decoder keeps deciding with its current copy until the bundle
+  arrives, and candidates already begun keep their captured values.
 
 Both together clear both domains. The first beat can be accepted once the bundle has crossed.
+
+After ``rst_dec_n`` the next beat accepted is a first beat. The demapper is expected to
+restart at a candidate boundary. Beats of a cut candidate that are offered after the reset
+are taken as a new candidate and end in a protocol error.
+
+An input bank is free again at the end of its candidate's last attempt slot, so the next
+candidate can load while the traceback runs.
 
 Where requests meet
 -------------------
@@ -207,6 +225,7 @@ error status and decoded results            decoded beats keep their cycles, a f
                                             error waits for a free cycle
 two candidates on the trace memory          the next attempt starts after the traceback
                                             read of the previous candidate
-reset during a register access              the access is dropped without ``reg_ack``; the
-                                            requester repeats it
+``rst_reg_n`` during a register access      the access is dropped without ``reg_ack``, and
+                                            the requester repeats it
+``rst_dec_n`` during a register access      the access completes (a counter read returns 0)
 =========================================== =============================================

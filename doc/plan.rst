@@ -178,7 +178,10 @@ best slot is the valid slot of smallest metric, the lowest slot on a tie, and it
 the attempt's best metric.
 
 Retrial t (t = 1 to R) flips at information bit k_t. Ordering the pairs (cut margin, k) of
-attempt 0 in increasing order, k_t is the k of the t-th pair. A retrial t + 1 runs when
+attempt 0 in increasing order, k_t is the k of the t-th pair. Attempt 0 keeps the smallest
+pair in flops as it writes ``u_gap``, which gives k_1 at its end. During retrial t a scan of
+``u_gap`` (K reads, which retrials never write) finds the smallest pair above (margin of k_t,
+k_t), which gives k_(t+1) before retrial t ends. The search costs no cycle between attempts. A retrial t + 1 runs when
 attempt t failed, its best metric is below the threshold, and t < R. Otherwise the candidate
 ends with the last attempt that ran. Its result is the chosen path's payload when that
 attempt passed, and zeros otherwise.
@@ -226,7 +229,8 @@ reads them in one extra cycle ahead of its LLR reads. The top stage reads one in
 
 When a left child at stage t >= b completes, its partial sums are materialised in the path
 banks. This costs t - b + 4 cycles, one read for each stage from t - 1 down to b through the
-path pointers, and the combine and write.
+path pointers, and the combine and write. At t = 8 the two words of each half are written in
+the last two of these cycles.
 
 An information leaf costs 6 cycles after the pass that produced its LLR: path metric update
 1, sorter 4, pointer, partial-sum, CRC and trace update 1. The next pass reads under the new
@@ -283,8 +287,9 @@ Path bank words 0 to 29 hold LLRs at P = 8: stage s (b <= s <= n-1) starts at wo
 2^(s-4) - 2 of each half and takes 2^(s-4) words per half (a stage-s vector has 2^(s-1)
 LLRs per half). Words 32 to 36 hold partial sums: stage s's 2^(s-1) bits per half start at
 bit 0 of word 32 + (s - 5) for s = 5 to 7, and stage 8's 128 bits per half take words 35 and
-36. At P = 4 the same rule starts at stage 4. The engine may use another map as long as the
-stated cycle counts hold.
+36. At P = 4 stage s starts at word 2^(s-4) - 1 (stages 4 to 8 take words 0 to 30) and the
+partial sums of stages 4 to 8 follow from word 31. The engine may use another map as long as
+the stated cycle counts hold.
 
 Path pointers
 ~~~~~~~~~~~~~
@@ -310,7 +315,8 @@ both                 10 ns      300 ps           5 ps            shift
 
 ``clk_reg`` is asynchronous to ``clk_dec`` in ``func``. In ``shift`` both come from the
 tester in phase. The engine and list unit run on a clock gated by ``pdec_clock_gate`` that
-is off in attempt slots that the candidate does not need and between candidates. The SRAM
+is off in attempt slots that the candidate does not need and between candidates, and on
+while the decoder reset is asserted, so that the gated registers see the reset. The SRAM
 clocks are ungated ``clk_dec``.
 
 Each reset is asserted asynchronously and released through a two-stage synchroniser in its
