@@ -64,8 +64,7 @@ The expected number of beats is ceil(E/8). ``llr_last`` must be high on the last
 
 ``llr_ready`` is low
 
-- while the decoder or the register side has not yet delivered the configuration after a
-  reset (Resets),
+- after a decoder reset until the decoder has taken the configuration bundle (Resets),
 - for a first beat while both input banks hold candidates,
 - for the expected last beat of an accepted candidate until the engine is free 16 cycles
   later and the frozen-set scan has finished,
@@ -144,15 +143,17 @@ addr    name           access reset    fields
 0x00    ID             RO     see text 0x50DC_0000 plus P (4 or 8)
 0x01    RETRY          RW     0        2:0 retry budget R
 0x02    THRESHOLD      RW     0xFFF    11:0 best-metric threshold for a retrial
-0x03    STATUS         RO     see text 0 configuration in force in ``clk_dec``,
-                                       1 decoder out of reset
+0x03    STATUS         RO     0        0 configuration in force, 1 decoder out of reset
 0x04    CANDIDATES     RO     0        statuses sent
 0x05    PASSED         RO     0        statuses with CRC pass
 0x06    RETRIALS       RO     0        retrial attempts run
 0x07    ERRORS         RO     0        statuses with descriptor or protocol error
 ======= ============== ====== ======== ==================================================
 
-The counters are 32 bits, wrap, and are cleared by ``rst_dec_n``.
+The counters are 32 bits, wrap, and are cleared by ``rst_dec_n``. STATUS bit 0 is 0 after
+either reset until the decoder has taken the bundle, and then 1 while the decoder holds every
+completed write. Bit 1 follows ``rst_dec_n`` through a two-stage synchroniser, so it lags the
+pin by two or three ``clk_reg`` cycles. "The decoder is in reset" below means this bit is 0.
 
 Access protocol
 ~~~~~~~~~~~~~~~
@@ -170,7 +171,8 @@ earliest in the second cycle of a request.
 - A read of a counter is acknowledged after the decoder has returned a snapshot. While the
   decoder is in reset it returns 0 at once, and a decoder reset during the exchange also
   completes it with 0.
-- Other accesses are acknowledged in the second cycle of the request.
+- Other accesses are acknowledged in the second cycle of the request, once the register
+  reset has been released for two ``clk_reg`` cycles and the reset-value bundle has crossed.
 
 A candidate captures R and the threshold in the cycle in which its first beat is accepted.
 A candidate whose first beat is accepted after the write's acknowledge uses the new value.
@@ -187,7 +189,7 @@ alone clears that domain and leaves the other running.
 
 - drops every candidate in the decoder and every result not yet sent, without a status,
 - holds ``llr_ready`` and ``res_valid`` low from the cycle in which the pin falls,
-- clears the counters and the decoder's copy of the configuration,
+- clears the counters and marks the decoder's copy of the configuration invalid,
 - after release, the register side sends the whole configuration again, and ``llr_ready``
   stays low until the decoder has taken it. The register values are kept.
 
