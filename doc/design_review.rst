@@ -133,8 +133,9 @@ The review recomputed the attempt lengths and found them as stated. Its faults f
        descriptor is offered in cycle 1271. Ready for that beat was decided before its
        descriptor was seen, so it is taken and its status falls on 1275.
      - high
-     - The first two beats of every candidate wait while the result port is reserved at
-       c + 4 or an error status waits.
+     - The descriptor is checked in the cycle before a first beat can be taken. A first beat,
+       and any beat of a rejected candidate, waits while the result port is reserved at c + 4
+       or an error status waits.
      - run ``test=errors``: one-beat rejected candidates offered in every cycle before a
        decoded status
    * - P2

@@ -68,10 +68,11 @@ The expected number of beats is ceil(E/8). ``llr_last`` must be high on the last
 - for a first beat while both input banks hold candidates,
 - for the expected last beat of an accepted candidate until the engine is free 16 cycles
   later and the frozen-set scan has finished,
-- for the first two beats of every candidate, and for any beat of a rejected candidate, in a
-  cycle c in which the result port is reserved in cycle c + 4 or an error status is waiting
-  for a free result cycle (the descriptor is checked only once its first beat is taken, and
-  a one-beat candidate can be rejected),
+- for a first beat in the first cycle in which it is offered, because the descriptor is
+  checked in that cycle,
+- for a first beat, and for any beat of a rejected candidate, in a cycle c in which the result
+  port is reserved in cycle c + 4 or an error status is waiting for a free result cycle (a
+  one-beat candidate can be rejected),
 - in other cycles as rate recovery needs, at most 8 cycles a beat.
 
 Results

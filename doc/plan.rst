@@ -76,8 +76,9 @@ Parameters of a candidate
 The descriptor gives n (N = 2^n), the rate-matched length E, the payload length K including
 the 24 CRC bits, the RNTI and a tag. A = K - 24 is the number of payload bits. The candidate
 is accepted only when 25 <= K <= 164, 1 <= E <= 2047, K <= E, and n equals the value that
-TS 38.212 section 5.3.1 gives for E and K with n_min = 5, n_max = 9 and R_min = 1/8. Any
-other descriptor is rejected (interface description, Errors). n_PC is 0.
+TS 38.212 section 5.3.1 gives for E and K with n_min = 5, n_max = 9 and R_min = 1/8. That
+rule never gives K > N. Any other descriptor is rejected (interface description, Errors).
+n_PC is 0.
 
 Rate recovery
 ~~~~~~~~~~~~~

@@ -1,0 +1,228 @@
+Asity-PDEC verification
+=======================
+
+The top-level testbench ``tb/asity_pdec_tb.sv`` (module ``asity_pdec_tb``) checks ``asity_pdec``
+at its ports only. It was written from the interface description and the specification, not
+from the RTL, and it takes its expected results from the reference model, which writes them into
+``tests/cases/``. It instantiates the design with its default parameters, reads P from the ID
+register and computes every latency itself.
+
+Testbench
+---------
+
+``clk_dec`` runs at the period given by ``+period_ns``. ``clk_reg`` runs between 9.975 and
+9.995 ns, with its period and phase drawn from ``+seed``, so the two clocks drift against each
+other and a reset of 40 ns still spans four ``clk_reg`` cycles. Outputs are sampled at the rising
+edge. Inputs change 150 ps (``clk_dec``) or 1 ns (``clk_reg``) after it, and reset edges are moved
+at least 60 ps away from every clock edge, so a zero-delay netlist sees no race. Between beats
+and between accesses the data, ``llr_last``, descriptor and register fields carry random values,
+except in the workload run.
+
+One process drives the LLR port and one the register port. The LLR driver holds each beat until
+``llr_ready`` and inserts random gaps where a run asks for them. The register driver holds a
+request until ``reg_ack`` and, across a register reset, either holds it (the requester repeating
+it) or drops it, as the seed decides.
+
+Expected results
+~~~~~~~~~~~~~~~~
+
+We keep the expected result port as a table from cycle to beat. A cycle is counted at every
+rising edge of ``clk_dec``, and c is the cycle whose edge accepts a beat.
+
+=================== ========================================================================
+candidate           beats expected
+=================== ========================================================================
+decoded             status in c0 + L, L = 16 + (1 + R) A(N, K) + K + 6, payload after it
+descriptor error    status in c + 4
+protocol error      status in the first cycle at or after c + 4 that the table leaves free
+=================== ========================================================================
+
+A(N, K) is computed from the pass costs of the specification (Schedule) and checked at start
+against its table (228, 515, 2,603 and 3,210 cycles). R is the value in force when the
+candidate's first beat is accepted. A missing beat, a beat in a cycle that the table leaves free
+and a wrong word all fail, so overlapping or reordered results are caught without a rule of
+their own. A decoder reset empties the table, since the interface drops every unsent result.
+
+The bench never offers a first beat while a configuration write or the bundle that follows a
+register reset is in flight, so R is never ambiguous. A candidate that passes its CRC in
+attempt 0 decodes alike under any R, and the reset runs use such candidates with an R of their
+own choosing.
+
+Checks
+~~~~~~
+
+Each run prints a PASS or FAIL line for each group of checks, and a group that a run needs but
+never exercised fails.
+
+=========== =================================================================================
+group       rule
+=========== =================================================================================
+results     every result beat, its ``res_first`` and its word
+latency     every status in the cycle of the table above
+llr_port    no beat of a rejected descriptor accepted while the result port is reserved four
+            cycles later or a protocol error status waits, no expected last beat accepted
+            before c0 + (1 + R) A + K + 4 of the previous decoded candidate
+reg_port    ``reg_ack`` only during a request, never in its first cycle, one cycle per access,
+            in the second cycle for accesses that the interface answers at once
+registers   ID = 0x50DC_0000 + P with P of 4 or 8, reset values, read-back of RETRY (2:0) and
+            THRESHOLD (11:0), STATUS (1:0), zero from unlisted addresses
+resets      ``llr_ready`` and ``res_valid`` low at every edge with ``rst_dec_n`` low and for
+            four edges after it rises, ``reg_ack`` low with ``rst_reg_n`` low and for three
+            edges after it rises
+counters    each counter within the counts of statuses seen at the request and at the
+            acknowledge (RETRIALS also counts the retrials of results not yet sent), exactly
+            when idle, cleared by ``rst_dec_n`` only
+throughput  workload and back-to-back runs: the expected last beat accepted within 8 cycles of
+            the engine becoming free, and the attempt length
+coverage    reset runs: every reset phase below hit, errors run: each kind of error status aimed
+            at a reserved result cycle
+bench       vector files well formed, A(N, K) against the specification's table
+=========== =================================================================================
+
+The release bounds follow from the two-stage synchronisers. The decoder cannot take a bundle
+in the first four ``clk_dec`` edges after its reset ends, and the register side cannot see the
+decoder's acknowledge in the first three ``clk_reg`` edges after its own.
+
+Test vectors
+------------
+
+``model/gen_cases.py`` writes one file for each set, read with ``$readmemh`` as 64-bit words.
+A record is two header words, one word for each beat sent (``llr_data`` in 47:0) and one for
+each expected result beat (status first, in 31:0). A word of all ones ends the file.
+
+====== ======= =====================================================================
+word   bits    field
+====== ======= =====================================================================
+w0     39:0    ``llr_desc``
+w0     48:40   beats sent, 1 to 511
+w0     57:49   index of the beat with ``llr_last``, the last one sent
+w1     2:0     R the result assumes
+w1     14:3    threshold the result assumes
+w1     15      1 when the status latency is fixed
+w1     18:16   result beats, 1 to 6
+w1     26:19   K
+w1     30:27   n
+====== ======= =====================================================================
+
+The bench cross-checks the copies of K, n and the tag against the descriptor and the status,
+the fixed-latency bit against the kind of status, and the number of result beats against
+ceil((K - 24) / 32). A record whose status has the descriptor-error bit is a rejected descriptor.
+A protocol error is early when ``llr_last`` comes before beat ceil(E / 8) - 1, else late.
+
+Runs
+----
+
+Each run is named by its plusargs. ``+period_ns`` is added last by the sign-off command.
+
+===================== ========== ======================================================================
+run                   set        what it does
+===================== ========== ======================================================================
++test=workload        workload   N = 512, K = 164 candidates back to back at R = 0 and 1, no gaps,
+                                 prints ``FIGURE attempt_cycles`` (the latency difference, which must
+                                 equal A(512, 164)) and ``FIGURE cycles``; its activity gives power
++test=mixed           mixed      every n, repetition, puncturing and shortening, CRC failures, random
+                                 gaps and random R for candidates that pass in attempt 0, counter
+                                 reads in traffic
++test=retry           retry      retrials that a later flip recovers, a threshold that stops the
+                                 retrial, retrials that all fail
++test=errors          errors     the set in order, then each error kind aimed at offsets -2 to
+                                 beats + 1 around a decoded result, and a rejected descriptor right
+                                 behind a protocol error status that waits
++test=regs            mixed      register map, writes to read-only and unlisted addresses, back-to-back
+                                 accesses, configuration written while a candidate decodes, a first
+                                 beat right after ``reg_ack`` of a RETRY write, accesses during a long
+                                 decoder reset
++test=backtoback      backtoback N = 512, K = 164, R = 0 followed at once by N = 32, K = 25
++test=rst_dec +seed=1 mixed      ``rst_dec_n`` alone, see below
++test=rst_dec +seed=2 mixed
++test=rst_reg +seed=1 mixed      ``rst_reg_n`` alone
++test=rst_reg +seed=2 mixed
++test=rst_both +seed=1 mixed     both resets together
++test=rst_both +seed=2 mixed
+===================== ========== ======================================================================
+
+The twelve runs take about 8 s of processor time on the RTL.
+
+Reset runs
+~~~~~~~~~~
+
+Every reset in these runs is held for exactly 40 ns. Each reset run goes through the same steps
+with the resets of its name:
+
+- traffic for a random time, then a reset in its midst (twice, from different states), with a
+  non-default configuration unless both resets fall,
+- ``rst_dec`` only: a reset in the middle of a result, whose remaining beats must not appear,
+- ``rst_reg`` only: a reset while a candidate streams, three times. That candidate keeps its R,
+  and the next one, offered right after the first acknowledge, must decode with R = 0,
+- a sweep of the reset over every ``clk_dec`` cycle of a RETRY write, from its request to two
+  cycles after its acknowledge,
+- a sweep of a second reset over every ``clk_dec`` cycle of the bundle that follows a reset,
+- with ``rst_dec_n``: a sweep over 24 cycles of a candidate's beats with random gaps, sometimes
+  offering the next first beat while the reset is still low.
+
+After every reset an access is presented in the first cycle after the reset ends. With
+``rst_dec_n`` alone the next candidate's first beat is offered in that cycle too, and with a
+register reset it is offered right after that access is acknowledged. Every few steps of a sweep,
+and after every reset in traffic, we also check the configuration and STATUS registers, wait for
+the candidate's result and compare the counters. At the moment a reset falls we note the phase
+of the port in its domain. Every phase must be hit:
+
+- LLR port: beat offered with ``llr_ready`` high, beat stalled, beat accepted at the last edge,
+  no beat offered,
+- register port: first cycle of a request, later cycle without acknowledge, acknowledge, idle.
+
+Review findings
+---------------
+
+======================================================= =============================================
+finding or case                                         covered by
+======================================================= =============================================
+R1, next candidate overwrites the trace memory          backtoback (both payloads), workload
+R2, attempt figure and cycle budget                     workload (``attempt_cycles``), A(N, K) of
+                                                        every decoded candidate through its latency
+R3, early or late ``llr_last`` behind a long candidate  errors (aimed statuses), placed timing of
+                                                        ``llr_ready`` in the flow
+R4, ``rst_dec_n`` alone loses the configuration         rst_dec (RETRY read and the next candidate's
+                                                        latency under the non-default R)
+R5, a beat accepted as the reset asserts                rst_dec, rst_both (resets group, phases)
+R6, cloned paths read stale lower-stage LLRs            payloads at N = 32 to 512 in mixed and
+                                                        backtoback. The path metrics and survivors
+                                                        are compared in the model's own tests
+R7, absent extensions made the first bits ambiguous     retry (flips at retrials 1 to 3 recover)
+R8, path units do not fit                               not a bench matter (floorplan check)
+Case 1, error status on an earlier result beat          errors (rejected descriptors aimed at the
+                                                        result beats of a decoded candidate)
+Case 2, ``reg_ack`` means the new R is in force         regs (first beat offered in the cycle after
+                                                        ``reg_ack``, latency under the new R)
+Case 3, ``rst_reg_n`` alone and the reset bundle        rst_reg (registers read reset values, the
+                                                        begun candidate keeps its R, the next takes
+                                                        R = 0, access in the first cycle after reset)
+======================================================= =============================================
+
+Readings of the interface
+-------------------------
+
+Where the interface description leaves a choice, the bench takes these readings:
+
+- "Acknowledged at once" while the decoder is in reset means in the second cycle of the request,
+  the earliest the port allows. We check it after the decoder reset has been low for 50 ns.
+- The row "reset during a register access" applies to ``rst_reg_n``. With ``rst_dec_n`` alone the
+  register port runs on and every access completes.
+- With both resets together the rule of ``rst_reg_n`` alone holds as well: no access is
+  acknowledged until the reset-value bundle has crossed. An access acknowledged earlier shows up
+  when the next access that should be answered at once waits, and the failure says so.
+- ``llr_ready`` stays low for every beat of a rejected descriptor while the result port is
+  reserved four cycles later, the first beat included.
+
+Not covered
+-----------
+
+- P = 4. The runs cannot override the parameter, so only the default is simulated. The bench
+  reads P from ID and would check P = 4 latencies the same way.
+- ``llr_ready`` for first beats while both input banks are full, and the limit of 8 stall cycles a
+  beat for rate recovery, are not checked beat by beat. Only the expected last beat in the
+  sustained runs is held to it.
+- A first beat accepted between a configuration write and its acknowledge, where either value may
+  be used, is never offered.
+- Counter wrap-around, reserved register bits, ``reg_rdata`` outside ``reg_ack`` and the scan
+  ports.
