@@ -154,7 +154,9 @@ addr    name           access reset    fields
 The counters are 32 bits, wrap, and are cleared by ``rst_dec_n``. STATUS bit 0 is 0 after
 either reset until the decoder has taken the bundle, and then 1 while the decoder holds every
 completed write. Bit 1 follows ``rst_dec_n`` through a two-stage synchroniser, so it lags the
-pin by two or three ``clk_reg`` cycles. "The decoder is in reset" below means this bit is 0.
+pin by two or three ``clk_reg`` cycles. "The decoder is in reset" below means this bit is 0,
+so an access that starts within three ``clk_reg`` cycles after the ``rst_dec_n`` pin changes
+may be served under either rule.
 
 Access protocol
 ~~~~~~~~~~~~~~~
