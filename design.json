@@ -53,6 +53,7 @@
   "bench": {
     "top": "asity_pdec_tb",
     "files": [
+      "tb/asity_pdec_tb_pkg.sv",
       "tb/asity_pdec_tb.sv"
     ],
     "inc": [],

@@ -152,7 +152,7 @@ addr    name           access reset    fields
 ======= ============== ====== ======== ==================================================
 
 The counters are 32 bits, wrap, and are cleared by ``rst_dec_n``. STATUS bit 0 is 0 after
-either reset until the decoder has taken the bundle, and then 1 while the decoder holds every
+a register reset, and after bit 1 falls, until the decoder has taken the bundle, and then 1 while the decoder holds every
 completed write. Bit 1 follows ``rst_dec_n`` through a two-stage synchroniser, so it lags the
 pin by two or three ``clk_reg`` cycles. "The decoder is in reset" below means this bit is 0,
 so an access that starts within three ``clk_reg`` cycles after the ``rst_dec_n`` pin changes
@@ -175,7 +175,9 @@ earliest in the second cycle of a request.
   decoder is in reset it returns 0 at once, and a decoder reset during the exchange also
   completes it with 0.
 - Other accesses are acknowledged in the second cycle of the request, once the register
-  reset has been released for two ``clk_reg`` cycles and the reset-value bundle has crossed.
+  reset has been released for two ``clk_reg`` cycles and the reset-value bundle has crossed,
+  or while the decoder is in reset. After both resets an access served in the window below
+  may leave the bundle owed, so the next access can wait for it.
 
 A candidate captures R and the threshold in the cycle in which its first beat is accepted.
 A candidate whose first beat is accepted after the write's acknowledge uses the new value.
@@ -232,5 +234,7 @@ two candidates on the trace memory          the next attempt starts after the tr
                                             read of the previous candidate
 ``rst_reg_n`` during a register access      the access is dropped without ``reg_ack``, and
                                             the requester repeats it
-``rst_dec_n`` during a register access      the access completes (a counter read returns 0)
+``rst_dec_n`` during a register access      the access completes; a counter read returns 0,
+                                            or the last count when it is answered within
+                                            the synchroniser window
 =========================================== =============================================

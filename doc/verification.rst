@@ -5,7 +5,8 @@ The top-level testbench ``tb/asity_pdec_tb.sv`` (module ``asity_pdec_tb``) check
 at its ports only. It was written from the interface description and the specification, not
 from the RTL, and it takes its expected results from the reference model, which writes them into
 ``tests/cases/``. It instantiates the design with its default parameters, reads P from the ID
-register and computes every latency itself.
+register and computes every latency itself. The package ``tb/asity_pdec_tb_pkg.sv`` holds the
+register map, the attempt length A(N, K), the status fields and the current time in picoseconds.
 
 Testbench
 ---------
@@ -14,14 +15,24 @@ Testbench
 9.995 ns, with its period and phase drawn from ``+seed``, so the two clocks drift against each
 other and a reset of 40 ns still spans four ``clk_reg`` cycles. Outputs are sampled at the rising
 edge. Inputs change 150 ps (``clk_dec``) or 1 ns (``clk_reg``) after it, and reset edges are moved
-at least 60 ps away from every clock edge, so a zero-delay netlist sees no race. Between beats
-and between accesses the data, ``llr_last``, descriptor and register fields carry random values,
-except in the workload run.
+at least 60 ps away from every clock edge, so a zero-delay netlist sees no race. The bench checks
+every reset edge against both clocks when it drives it. Between beats and between accesses the
+data, ``llr_last``, descriptor and register fields carry random values, except in the workload
+run.
+
+The simulator returns ``$realtime`` in whole units of the bench's 1 ns timescale. The bench
+therefore reads the time in the package, whose time unit is 1 ps. With the coarse time the reset
+edges land up to 1 ns late, some of them on a clock edge, and the edge check above fails on them.
 
 One process drives the LLR port and one the register port. The LLR driver holds each beat until
 ``llr_ready`` and inserts random gaps where a run asks for them. The register driver holds a
 request until ``reg_ack`` and, across a register reset, either holds it (the requester repeating
 it) or drops it, as the seed decides.
+
+The functions of the package are left for the simulator to inline. A bench function kept out of
+line becomes a member of the bench's C++ class, and the sign-off build, which moves a long
+process into a file of its own, then declares that member outside its class, which the C++
+compiler rejects.
 
 Expected results
 ~~~~~~~~~~~~~~~~
@@ -48,6 +59,34 @@ register reset is in flight, so R is never ambiguous. A candidate that passes it
 attempt 0 decodes alike under any R, and the reset runs use such candidates with an R of their
 own choosing.
 
+Register side and the decoder reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register side sees the decoder reset through STATUS bit 1, two or three ``clk_reg`` edges
+after the pin. We count the edges since ``rst_dec_n`` last changed and give each access one of
+three views of the decoder, taken at the first edge of its request:
+
+- in the first three edges after a change, either state, and the access may be served under
+  either rule,
+- from the fourth edge on, running or in reset as the pin says.
+
+A repeated request takes the view at the first edge after ``rst_reg_n`` rises. An access that a
+decoder reset edge meets while it waits is served under either rule.
+
+After a register reset the reset-value bundle is owed. An access acknowledged with the decoder
+seen running shows that the bundle has been taken. An access in the window may have been
+served with the decoder in reset, which leaves the bundle owed, so the bench marks it undecided
+until the next access outside the window, or a STATUS read of 3, settles it. A decoder reset
+alone owes no bundle to the register side.
+
+An access is timed to the second cycle of its request when one of these holds:
+
+- a RETRY or THRESHOLD write or a counter read with the decoder seen in reset,
+- any other access once the reset-value bundle has crossed.
+
+Both need the register reset released for two edges before the request. The other accesses
+are held to the watchdog of 400 ``clk_reg`` cycles only.
+
 Checks
 ~~~~~~
 
@@ -59,29 +98,36 @@ group       rule
 =========== =================================================================================
 results     every result beat, its ``res_first`` and its word
 latency     every status in the cycle of the table above
-llr_port    no beat of a rejected descriptor accepted while the result port is reserved four
+llr_port    no first beat accepted in the first cycle in which it is offered, no first beat and
+            no beat of a rejected descriptor accepted while the result port is reserved four
             cycles later or a protocol error status waits, no expected last beat accepted
             before c0 + (1 + R) A + K + 4 of the previous decoded candidate
 reg_port    ``reg_ack`` only during a request, never in its first cycle, one cycle per access,
-            in the second cycle for accesses that the interface answers at once
+            in the second cycle where the rules above say so
 registers   ID = 0x50DC_0000 + P with P of 4 or 8, reset values, read-back of RETRY (2:0) and
-            THRESHOLD (11:0), STATUS (1:0), zero from unlisted addresses
+            THRESHOLD (11:0), STATUS (1:0), zero from unlisted addresses, STATUS in the first
+            access after a reset
 resets      ``llr_ready`` and ``res_valid`` low at every edge with ``rst_dec_n`` low and for
             four edges after it rises, ``reg_ack`` low with ``rst_reg_n`` low and for three
             edges after it rises
 counters    each counter within the counts of statuses seen at the request and at the
             acknowledge (RETRIALS also counts the retrials of results not yet sent), exactly
-            when idle, cleared by ``rst_dec_n`` only
+            when idle, cleared by ``rst_dec_n`` only, 0 from a read that a decoder reset cuts
 throughput  workload and back-to-back runs: the expected last beat accepted within 8 cycles of
             the engine becoming free, and the attempt length
 coverage    reset runs: every reset phase below hit, errors run: each kind of error status aimed
             at a reserved result cycle
-bench       vector files well formed, A(N, K) against the specification's table
+bench       vector files well formed, error statuses with bits 0, 5:3 and 17:6 at 0, A(N, K)
+            against the specification's table, every reset edge at least 60 ps from both clocks
 =========== =================================================================================
 
 The release bounds follow from the two-stage synchronisers. The decoder cannot take a bundle
 in the first four ``clk_dec`` edges after its reset ends, and the register side cannot see the
 decoder's acknowledge in the first three ``clk_reg`` edges after its own.
+
+STATUS in the first access after a reset may read 0 only where the decoder can be seen in
+reset, and 3 only where it can be seen running. It may read 2 only where no reset-value bundle is
+owed, because an access after a register reset waits for that bundle. It never reads 1.
 
 Test vectors
 ------------
@@ -105,9 +151,10 @@ w1     30:27   n
 ====== ======= =====================================================================
 
 The bench cross-checks the copies of K, n and the tag against the descriptor and the status,
-the fixed-latency bit against the kind of status, and the number of result beats against
-ceil((K - 24) / 32). A record whose status has the descriptor-error bit is a rejected descriptor.
-A protocol error is early when ``llr_last`` comes before beat ceil(E / 8) - 1, else late.
+the fixed-latency bit against the kind of status, the number of result beats against
+ceil((K - 24) / 32), and the zero fields of every error status. A record whose status has the
+descriptor-error bit is a rejected descriptor. A protocol error is early when ``llr_last`` comes
+before beat ceil(E / 8) - 1, else late.
 
 Runs
 ----
@@ -141,7 +188,7 @@ run                   set        what it does
 +test=rst_both +seed=2 mixed
 ===================== ========== ======================================================================
 
-The twelve runs take about 8 s of processor time on the RTL.
+The twelve runs take 5 to 8 s of processor time on the RTL.
 
 Reset runs
 ~~~~~~~~~~
@@ -158,10 +205,12 @@ with the resets of its name:
   cycles after its acknowledge,
 - a sweep of a second reset over every ``clk_dec`` cycle of the bundle that follows a reset,
 - with ``rst_dec_n``: a sweep over 24 cycles of a candidate's beats with random gaps, sometimes
-  offering the next first beat while the reset is still low.
+  offering the next first beat while the reset is still low,
+- ``rst_dec`` only: a sweep over every ``clk_reg`` cycle of a CANDIDATES read with a candidate
+  counted, from its request to one cycle after its acknowledge.
 
-After every reset an access is presented in the first cycle after the reset ends. With
-``rst_dec_n`` alone the next candidate's first beat is offered in that cycle too, and with a
+After every reset a RETRY or STATUS read is presented in the first cycle after the reset ends.
+With ``rst_dec_n`` alone the next candidate's first beat is offered in that cycle too, and with a
 register reset it is offered right after that access is acknowledged. Every few steps of a sweep,
 and after every reset in traffic, we also check the configuration and STATUS registers, wait for
 the candidate's result and compare the counters. At the moment a reset falls we note the phase
@@ -170,6 +219,10 @@ of the port in its domain. Every phase must be hit:
 - LLR port: beat offered with ``llr_ready`` high, beat stalled, beat accepted at the last edge,
   no beat offered,
 - register port: first cycle of a request, later cycle without acknowledge, acknowledge, idle.
+
+Each reset run prints how many accesses fell in the window of a decoder reset edge. With both
+resets the first STATUS read gives 0 after some resets and 3 after others, so the RTL serves
+accesses in the window under both rules.
 
 Review findings
 ---------------
@@ -190,13 +243,20 @@ R6, cloned paths read stale lower-stage LLRs            payloads at N = 32 to 51
                                                         are compared in the model's own tests
 R7, absent extensions made the first bits ambiguous     retry (flips at retrials 1 to 3 recover)
 R8, path units do not fit                               not a bench matter (floorplan check)
-Case 1, error status on an earlier result beat          errors (rejected descriptors aimed at the
+S1, error status on an earlier result beat              errors (rejected descriptors aimed at the
                                                         result beats of a decoded candidate)
-Case 2, ``reg_ack`` means the new R is in force         regs (first beat offered in the cycle after
+S2, ``reg_ack`` means the new R is in force             regs (first beat offered in the cycle after
                                                         ``reg_ack``, latency under the new R)
-Case 3, ``rst_reg_n`` alone and the reset bundle        rst_reg (registers read reset values, the
+S3, ``rst_reg_n`` alone and the reset bundle            rst_reg (registers read reset values, the
                                                         begun candidate keeps its R, the next takes
-                                                        R = 0, access in the first cycle after reset)
+                                                        R = 0, STATUS 3 from the first access)
+P1, one-beat rejected candidate before a status         errors (llr_port group: no first beat in its
+                                                        first offered cycle or with c + 4 reserved)
+P2, error status overtakes a decoded result             errors (statuses in their cycles)
+P3, flip position of retrial 1                          retry
+P4, bank map at P = 4                                   not simulated (see below)
+P5, stage-8 partial-sum writes                          every latency in workload and mixed
+P6, gated clock during reset                            not a bench matter (four-state simulation)
 ======================================================= =============================================
 
 Readings of the interface
@@ -204,15 +264,17 @@ Readings of the interface
 
 Where the interface description leaves a choice, the bench takes these readings:
 
-- "Acknowledged at once" while the decoder is in reset means in the second cycle of the request,
-  the earliest the port allows. We check it after the decoder reset has been low for 50 ns.
-- The row "reset during a register access" applies to ``rst_reg_n``. With ``rst_dec_n`` alone the
-  register port runs on and every access completes.
-- With both resets together the rule of ``rst_reg_n`` alone holds as well: no access is
-  acknowledged until the reset-value bundle has crossed. An access acknowledged earlier shows up
-  when the next access that should be answered at once waits, and the failure says so.
-- ``llr_ready`` stays low for every beat of a rejected descriptor while the result port is
-  reserved four cycles later, the first beat included.
+- "Acknowledged at once" means in the second cycle of the request, the earliest the port allows.
+- "Within three ``clk_reg`` cycles after the pin changes" covers the first three ``clk_reg``
+  edges after the pin. An access whose first edge comes later is held to the rule of the pin.
+- A local access while the decoder is in reset and the reset-value bundle is still owed is not
+  timed. The access protocol answers it at once, but only after the bundle has crossed, and the
+  bundle cannot cross while the decoder is in reset.
+- A counter read that ``rst_dec_n`` cuts may still return its snapshot when it is acknowledged in
+  the first four ``clk_reg`` edges after the pin falls. STATUS bit 1 falls at the second or
+  third edge, and the exchange may end at that edge. From the fifth edge on it must return 0.
+- An error status waits from cycle c + 4 until it is sent. The cycle that the bench predicts for
+  a protocol error status counts as reserved from the cycle in which its last beat is accepted.
 
 Not covered
 -----------
@@ -224,5 +286,9 @@ Not covered
   sustained runs is held to it.
 - A first beat accepted between a configuration write and its acknowledge, where either value may
   be used, is never offered.
+- Beats of a candidate cut by ``rst_dec_n`` are never offered after the reset, so the protocol
+  error that they would give is not tested.
+- The access that follows one served in the window of a decoder reset is not timed unless STATUS
+  read 3 first, because the bench cannot tell under which rule the earlier one was served.
 - Counter wrap-around, reserved register bits, ``reg_rdata`` outside ``reg_ack`` and the scan
   ports.

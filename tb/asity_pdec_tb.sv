@@ -102,6 +102,7 @@ module asity_pdec_tb;
 
   string group_name [GROUPS] = '{"bench", "results", "latency", "llr_port", "reg_port",
                                  "registers", "resets", "counters", "throughput", "coverage"};
+  string view_name [3] = '{"running", "in reset", "in either state"};
   string phase_name [PHASES] = '{"beat offered", "beat stalled", "beat just taken", "beat gap",
                                  "access first cycle", "access waiting", "access acknowledged",
                                  "access idle"};
@@ -154,6 +155,9 @@ module asity_pdec_tb;
   int          dec_release_edges;
   int          reg_release_edges;
   int          dec_pin_edges;                    // clk_reg edges since rst_dec_n last changed
+  int          dec_pin_changes;
+  int          dec_fall_edges;                   // clk_reg edges since rst_dec_n last fell
+  int          reg_rise_view;                    // decoder view in the first edge after rst_reg_n rose
   longint      dec_fall_ps;
   longint      reg_fall_ps;
   longint      reg_edge_ps;
@@ -207,6 +211,13 @@ module asity_pdec_tb;
   longint      model_retrials;
   longint      model_errors;
   int          accesses;
+  int          window_accesses;
+  int          window_at_once;
+  int          last_ack_age;
+  int          last_access_view;
+  bit          last_access_owed;
+  int          last_ack_fall_edges;
+  longint      last_ack_edge_ps;
 
   // REPORTING
   function automatic void pass(input int group);
@@ -284,10 +295,6 @@ module asity_pdec_tb;
   endfunction
 
   // TIME
-  function automatic longint now_ps();
-    return longint'($rtoi($realtime * 1000.0 + 0.5));
-  endfunction
-
   function automatic bit near_edge(input longint at, input longint first, input longint period);
     longint offset;
     if (at < first) return (first - at) < EDGE_MARGIN_PS;
@@ -304,6 +311,13 @@ module asity_pdec_tb;
            || near_edge(start, reg_phase_ps, reg_period_ps) || near_edge(start + width, reg_phase_ps, reg_period_ps))
       start += 37;
     return start;
+  endfunction
+
+  function automatic void check_reset_edge(input string what);
+    if (near_edge(now_ps(), dec_high_ps, dec_period_ps) || near_edge(now_ps(), reg_phase_ps, reg_period_ps))
+      fail(GROUP_BENCH, $sformatf("%s at %0d ps, within %0d ps of a clock edge", what, now_ps(), EDGE_MARGIN_PS));
+    else
+      pass(GROUP_BENCH);
   endfunction
 
   task automatic wait_until_ps(input longint at);
@@ -472,6 +486,7 @@ module asity_pdec_tb;
     reg_cycle = reg_cycle + 1;
     reg_edge_ps = now_ps();
     if (dec_pin_edges < 1000) dec_pin_edges++;
+    if (dec_fall_edges < 1000) dec_fall_edges++;
     s_reg_ack = reg_ack;
     s_reg_rdata = reg_rdata;
     s_ack_age = 0;
@@ -539,6 +554,8 @@ module asity_pdec_tb;
     dec_reset_count++;
     dec_fall_ps = now_ps();
     dec_pin_edges = 0;
+    dec_pin_changes++;
+    dec_fall_edges = 0;
     slot_data.delete();
     proto_origin.delete();
     proto_slot.delete();
@@ -570,6 +587,7 @@ module asity_pdec_tb;
     longint fall;
     fall = clear_of_edges(start_ps > now_ps() ? start_ps : now_ps() + 1, width_ps);
     wait_until_ps(fall);
+    check_reset_edge("resets fell");
     judging = 1;
     note_phases(decoder, registers);
     if (decoder) begin
@@ -581,14 +599,17 @@ module asity_pdec_tb;
       register_reset_falls(decoder);
     end
     #(width_ps / 1000.0);
+    check_reset_edge("resets rose");
     if (decoder) begin
       rst_dec_n = 1'b1;
       dec_release_edges = 0;
       dec_pin_edges = 0;
+      dec_pin_changes++;
     end
     if (registers) begin
       rst_reg_n = 1'b1;
       reg_release_edges = 0;
+      reg_rise_view = decoder_view(dec_pin_edges + 1);
     end
   endtask
 
@@ -658,7 +679,7 @@ module asity_pdec_tb;
       if (status[19:18] != w0[39:38] || status[27:20] != w0[21:14] || status[31:28] != 0
           || rec_k[record_count] != int'(w0[21:14]) || rec_n[record_count] != int'(w0[2:0]) + 5
           || w1[15] != (rec_kind[record_count] <= KIND_DESCRIPTOR)
-          || (rec_kind[record_count] != KIND_DECODED && rec_results[record_count] != 1)
+          || (rec_kind[record_count] != KIND_DECODED && (rec_results[record_count] != 1 || !error_fields_clear(status)))
           || (rec_kind[record_count] == KIND_DECODED && (rec_results[record_count] != 1 + payload_beats(rec_k[record_count])
               || rec_last_at[record_count] != rec_expected_beats[record_count] - 1 || rec_n[record_count] > 9))
           || (rec_kind[record_count] == KIND_LATE && rec_last_at[record_count] == rec_expected_beats[record_count] - 1)) begin
@@ -733,21 +754,34 @@ module asity_pdec_tb;
                                         input int retry);
     longint at;
     longint held;
+    string what;
     beats_sent++;
     if (beat == 0) begin
       first_beat_cycle = cycle;
       if (first_accept < 0) first_accept = cycle;
     end
-    if (rec_kind[record] == KIND_DESCRIPTOR) begin
-      if (slot_data.exists(cycle + 4))
-        fail(GROUP_LLR_PORT, $sformatf("record %0d: beat %0d of a rejected descriptor accepted in cycle %0d, result port reserved in cycle %0d by record %0d",
-                                       record, beat, cycle, cycle + 4, slot_record[cycle + 4]));
-      else if (proto_waiting(cycle))
-        fail(GROUP_LLR_PORT, $sformatf("record %0d: beat %0d of a rejected descriptor accepted in cycle %0d while a protocol error status waits",
-                                       record, beat, cycle));
+
+    // first beats and every beat of a rejected descriptor
+    if (beat == 0) begin
+      if (cycle == offered)
+        fail(GROUP_LLR_PORT, $sformatf("record %0d: first beat accepted in cycle %0d, the first cycle in which it was offered",
+                                       record, cycle));
       else
         pass(GROUP_LLR_PORT);
     end
+    if (beat == 0 || rec_kind[record] == KIND_DESCRIPTOR) begin
+      what = "first beat";
+      if (beat > 0) what = $sformatf("beat %0d of a rejected descriptor", beat);
+      if (slot_data.exists(cycle + 4))
+        fail(GROUP_LLR_PORT, $sformatf("record %0d: %s accepted in cycle %0d, result port reserved in cycle %0d by record %0d",
+                                       record, what, cycle, cycle + 4, slot_record[cycle + 4]));
+      else if (proto_waiting(cycle))
+        fail(GROUP_LLR_PORT, $sformatf("record %0d: %s accepted in cycle %0d while a protocol error status waits",
+                                       record, what, cycle));
+      else
+        pass(GROUP_LLR_PORT);
+    end
+
     if (beat == rec_expected_beats[record] - 1 && (rec_kind[record] == KIND_DECODED || rec_kind[record] == KIND_LATE)) begin
       if (cycle < engine_bound)
         fail(GROUP_LLR_PORT, $sformatf("record %0d: expected last beat accepted in cycle %0d, engine busy until cycle %0d",
@@ -923,6 +957,7 @@ module asity_pdec_tb;
     int dec_epoch;
     int waited;
     int view;
+    bit restarted;
     bit at_once;
     bit configures;
     string reason;
@@ -944,11 +979,13 @@ module asity_pdec_tb;
     acked = 0;
     rdata = '0;
     waited = 0;
+    restarted = 0;
     forever begin
       @(reg_tick);
       if (epoch != reg_reset_count) begin
         epoch = reg_reset_count;
         at_once = 0;
+        restarted = 1;
         if (!hold) begin
           if (configures) write_pending = 0;
           reg_idle();
@@ -964,11 +1001,20 @@ module asity_pdec_tb;
           pass(GROUP_REG_PORT);
         rdata = s_reg_rdata;
         acked = 1;
+        last_ack_age = s_ack_age;
+        last_ack_fall_edges = dec_fall_edges;
+        last_ack_edge_ps = reg_edge_ps;
 
         // A repeated request starts again after the register reset, and one that a decoder
         // reset met may have been served under either rule.
-        if (epoch != reg_start_epoch(epoch, 0)) view = reg_rise_view;
+        if (restarted) view = reg_rise_view;
         if (dec_epoch != dec_pin_changes) view = VIEW_EITHER;
+        if (view == VIEW_EITHER) begin
+          window_accesses++;
+          if (s_ack_age == 2) window_at_once++;
+        end
+        last_access_view = view;
+        last_access_owed = bundle_state != BUNDLE_CROSSED;
 
         // A register reset that fell between the sampling edge and this tick came after the access.
         if (reg_fall_ps < reg_edge_ps) begin
@@ -1329,6 +1375,7 @@ module asity_pdec_tb;
   // REGISTERS
   task automatic hold_decoder_reset(input bit low);
     wait_until_ps(clear_of_edges(now_ps() + 1, 0));
+    check_reset_edge("rst_dec_n changed");
     if (low) begin
       rst_dec_n = 1'b0;
       decoder_reset_falls();
@@ -1336,6 +1383,7 @@ module asity_pdec_tb;
       rst_dec_n = 1'b1;
       dec_release_edges = 0;
       dec_pin_edges = 0;
+      dec_pin_changes++;
     end
   endtask
 
@@ -1425,6 +1473,43 @@ module asity_pdec_tb;
     $display("a configuration write takes %0d clk_dec cycles", span - 2);
   endtask
 
+  // STATUS as one access may read it. Bit 0 needs bit 1, and an access that waited for the
+  // reset-value bundle sees it taken.
+  function automatic bit status_allowed(input logic [1:0] value, input int view, input bit owed);
+    case (value)
+      2'b00: return view != VIEW_RUNNING;
+      2'b10: return view != VIEW_RESET && !owed;
+      2'b11: return view != VIEW_RESET;
+      default: return 0;
+    endcase
+  endfunction
+
+  // A RETRY or STATUS read in the first cycle after a reset ends.
+  task automatic first_access();
+    logic [31:0] data;
+    bit acked;
+    string bundle;
+    if (random_below(2) == 1) begin
+      reg_access(1'b0, ADDR_STATUS, '0, 1'b1, 1'b1, data, acked);
+      bundle = "crossed";
+      if (last_access_owed) bundle = "owed";
+      if (!status_allowed(data[1:0], last_access_view, last_access_owed))
+        fail(GROUP_REGISTERS, $sformatf("STATUS reads %0d in the first access after the reset (decoder %s, reset-value bundle %s)",
+                                        data[1:0], view_name[last_access_view], bundle));
+      else
+        pass(GROUP_REGISTERS);
+
+      // A STATUS of 3 shows the reset-value bundle taken, so the accesses that follow are timed again.
+      if (data[1:0] == 2'b11 && bundle_state == BUNDLE_UNKNOWN) bundle_state = BUNDLE_CROSSED;
+    end else begin
+      reg_access(1'b0, ADDR_RETRY, '0, 1'b1, 1'b1, data, acked);
+      if (data[2:0] != reg_retry)
+        fail(GROUP_REGISTERS, $sformatf("RETRY reads %0d after the reset, expected %0d", data[2:0], reg_retry));
+      else
+        pass(GROUP_REGISTERS);
+    end
+  endtask
+
   // After a reset: an access in the first cycle after it ends, a first beat in the first
   // cycle (decoder reset alone) or right after that access, then the registers, the
   // candidate's result and the counters when full is set.
@@ -1433,22 +1518,12 @@ module asity_pdec_tb;
     bit complete;
     bit acked;
     if (registers || !decoder) begin
-      reg_access(1'b0, ADDR_RETRY, '0, 1'b1, 1'b1, data, acked);
-      if (data[2:0] != reg_retry)
-        fail(GROUP_REGISTERS, $sformatf("RETRY reads %0d after the reset, expected %0d", data[2:0], reg_retry));
-      else
-        pass(GROUP_REGISTERS);
+      first_access();
       if (!offered) send_candidate(record, 0, 0, complete);
     end else begin
       fork
         if (!offered) send_candidate(record, 0, 0, complete);
-        begin
-          reg_access(1'b0, ADDR_RETRY, '0, 1'b1, 1'b1, data, acked);
-          if (data[2:0] != reg_retry)
-            fail(GROUP_REGISTERS, $sformatf("RETRY reads %0d after the decoder reset, expected %0d", data[2:0], reg_retry));
-          else
-            pass(GROUP_REGISTERS);
-        end
+        first_access();
       join
     end
     if (full) begin
@@ -1599,6 +1674,53 @@ module asity_pdec_tb;
     end
   endtask
 
+  // Sweeps a decoder reset over every clk_reg cycle of a counter read. The read must complete,
+  // with the count when the reset fell after reg_ack and 0 once the register side can have
+  // seen the reset. A snapshot that crossed before STATUS bit 1 fell may still be returned in
+  // the first four edges after the pin fell.
+  task automatic snapshot_sweep(input int record, input int every);
+    longint start;
+    longint count;
+    logic [31:0] data;
+    bit acked;
+    bit complete;
+    int span;
+    bit either;
+    string allowed;
+
+    send_candidate(record, 0, 0, complete);
+    wait_results();
+    reg_access(1'b0, ADDR_CANDIDATES, '0, 1'b1, 1'b0, data, acked);
+    span = last_ack_age;
+    $display("a counter read takes %0d clk_reg cycles", span);
+
+    for (int step = 0; step <= span + 1; step++) begin
+      wait_results();
+      if (model_candidates == 0) begin
+        send_candidate(record, 0, 0, complete);
+        wait_results();
+      end
+      count = model_candidates;
+      @(reg_tick);
+      start = now_ps();
+      fork
+        reg_access(1'b0, ADDR_CANDIDATES, '0, 1'b1, 1'b1, data, acked);
+        pulse_resets(1'b1, 1'b0, start + step * reg_period_ps + random_below(int'(reg_period_ps)), RESET_PS);
+      join
+      either = dec_fall_ps < last_ack_edge_ps && last_ack_fall_edges <= 4;
+      allowed = "0";
+      if (either) allowed = $sformatf("0 or %0d", count);
+      if (dec_fall_ps > last_ack_edge_ps && longint'(data) != count)
+        fail(GROUP_COUNTERS, $sformatf("counter read acknowledged before rst_dec_n fell returned %0d, expected %0d", data, count));
+      else if (dec_fall_ps < last_ack_edge_ps && data != 0 && !(either && longint'(data) == count))
+        fail(GROUP_COUNTERS, $sformatf("counter read acknowledged %0d clk_reg edges after rst_dec_n fell returned %0d, expected %s",
+                                       last_ack_fall_edges, data, allowed));
+      else
+        pass(GROUP_COUNTERS);
+      after_reset(1'b1, 1'b0, record, step % every == 0 || step == span + 1, 1'b0);
+    end
+  endtask
+
   task automatic test_resets();
     int record;
     int stream;
@@ -1628,6 +1750,9 @@ module asity_pdec_tb;
     transfer_sweep(decoder, registers, record, span, 2);
     bundle_sweep(decoder, registers, record, span, 4);
     if (decoder) beat_sweep(registers, stream, record, 24, 2);
+    if (!registers) snapshot_sweep(record, 3);
+    $display("register accesses in the window of a decoder reset edge: %0d, %0d of them acknowledged in the second cycle",
+             window_accesses, window_at_once);
     for (int p = 0; p < PHASES; p++) begin
       if (phase_needed[p] && phase_hits[p] > 0) pass(GROUP_COVERAGE);
       if (phase_needed[p]) $display("resets in phase '%s': %0d", phase_name[p], phase_hits[p]);
@@ -1678,6 +1803,12 @@ module asity_pdec_tb;
     dec_release_edges = 1000;
     reg_release_edges = 1000;
     dec_fall_ps = 0;
+    dec_pin_edges = 1000;
+    dec_pin_changes = 0;
+    dec_fall_edges = 1000;
+    window_accesses = 0;
+    window_at_once = 0;
+    reg_rise_view = VIEW_RUNNING;
     reg_fall_ps = -1;
     reg_edge_ps = 0;
     engine_bound = 0;
@@ -1689,8 +1820,7 @@ module asity_pdec_tb;
     accesses = 0;
     reg_retry = 3'd0;
     reg_threshold = 12'hFFF;
-    reg_settled = 0;
-    settling_note = "";
+    bundle_state = BUNDLE_OWED;
     decoder_retry = 0;
     write_pending = 0;
     reg_reset_unsynced = 0;

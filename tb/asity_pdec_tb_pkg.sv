@@ -1,5 +1,10 @@
 package asity_pdec_tb_pkg;
 
+  // The simulator returns $realtime in whole units of the bench's 1 ns timescale, which is
+  // too coarse to keep reset edges off the clock edges, so time is read here in picoseconds.
+  timeunit 1ps;
+  timeprecision 1ps;
+
   // REGISTER MAP
   localparam logic [31:0] ID_BASE = 32'h50DC_0000;
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -47,6 +52,11 @@ package asity_pdec_tb_pkg;
 
   function automatic int payload_beats(input int k);
     return (k - 24 + 31) / 32;
+  endfunction
+
+  // TIME
+  function automatic longint now_ps();
+    return longint'($time);
   endfunction
 
   // STATUS WORD
