@@ -218,13 +218,15 @@ With d(s) = max(1, 2^s / P) data cycles a pass costs:
 ================================== ======================== ========================
 pass                               f                        g
 ================================== ======================== ========================
-s = n - 1 (input bank)             N/8 + 3                  N/8 + 3
+s = n - 1 (input bank), P = 8      N/8 + 3                  N/8 + 3
+s = n - 1 (input bank), P = 4      N/8 + 4                  N/8 + 4
 b - 1 <= s < n - 1 (bank input)    d(s) + 3                 d(s) + 3 (s < b), d(s) + 4 (s >= b)
 s < b - 1 (flop input)             d(s)                     d(s)
 ================================== ======================== ========================
 
 The three extra cycles of a bank pass cover the read, the registered read data and the
-write, so the next pass always reads complete data. A g pass with partial sums in the banks
+write, so the next pass always reads complete data. At P = 4 the top stage's last input word
+feeds two four-lane cycles, which adds one cycle. A g pass with partial sums in the banks
 reads them in one extra cycle ahead of its LLR reads. The top stage reads one input-bank word
 (eight LLRs) a cycle, so it takes two reads for every eight outputs.
 
@@ -251,9 +253,9 @@ Some values:
 ======= ===== ============ ============
 N       K     A at P = 8   A at P = 4
 ======= ===== ============ ============
-32      25    228          to model
-128     25    515          to model
-512     164   2,603        3,210
+32      25    228          250
+128     25    515          636
+512     164   2,603        3,212
 ======= ===== ============ ============
 
 The limits are 3,000 cycles at P = 8 and 3,400 at P = 4.

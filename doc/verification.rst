@@ -49,7 +49,7 @@ protocol error      status in the first cycle at or after c + 4 that the table l
 =================== ========================================================================
 
 A(N, K) is computed from the pass costs of the specification (Schedule) and checked at start
-against its table (228, 515, 2,603 and 3,210 cycles). R is the value in force when the
+against its table (228, 515, 2,603 and 3,212 cycles). R is the value in force when the
 candidate's first beat is accepted. A missing beat, a beat in a cycle that the table leaves free
 and a wrong word all fail, so overlapping or reordered results are caught without a rule of
 their own. A decoder reset empties the table, since the interface drops every unsent result.

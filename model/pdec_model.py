@@ -412,7 +412,7 @@ def attempt_length(code_length, k, parallel=8):
         nodes = code_length >> (stage + 1)
         data = max(1, (1 << stage) // parallel)
         if stage == n - 1:
-            f_cost = g_cost = code_length // 8 + 3
+            f_cost = g_cost = code_length // 8 + (4 if parallel == 4 else 3)
         elif stage >= bank_stage - 1:
             f_cost = data + 3
             g_cost = data + 3 if stage < bank_stage else data + 4

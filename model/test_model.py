@@ -265,7 +265,7 @@ def test_noiseless_codeword_has_zero_metric_and_matching_syndrome():
 
 # ATTEMPT LENGTH
 
-SPEC_LENGTHS = {(32, 25, 8): 228, (128, 25, 8): 515, (512, 164, 8): 2603, (512, 164, 4): 3210}
+SPEC_LENGTHS = {(32, 25, 8): 228, (128, 25, 8): 515, (512, 164, 8): 2603, (512, 164, 4): 3212}
 
 
 def length_mismatches(function):

@@ -1,6 +1,6 @@
 // NR downlink-control polar decoder, CRC-aided list-8 successive cancellation with flip retrials.
 module asity_pdec #(
-    parameter int P = 8
+    parameter int P = 4
 ) (
     input  logic        clk_dec,
     input  logic        clk_reg,

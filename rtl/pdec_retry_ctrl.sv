@@ -66,7 +66,7 @@ module pdec_retry_ctrl #(
                 data = 1;
             end
             if (s == n - 1) begin
-                f_cost = (1 << n) / 8 + 3;
+                f_cost = (1 << n) / 8 + ((P == 4) ? 4 : 3);
                 g_cost = f_cost;
             end else if (s >= bank_stage - 1) begin
                 f_cost = data + 3;

@@ -22,7 +22,7 @@ g unit's adder, into a path's source register (``u_sc_engine.u_pointer_table.sel
 ``u_sc_engine.u_path[*].source_q``).
 
 P = 8 costs 1,179 um2 of cells (17%) more than P = 4. The specification gives an attempt
-of 2,603 cycles at P = 8 and 3,210 at P = 4 against 3,000 and 3,400, so P = 8 leaves 397
+of 2,603 cycles at P = 8 and 3,212 at P = 4 (3,210 before the top stage at P = 4 took one more cycle) against 3,000 and 3,400, so P = 8 leaves 397
 cycles and P = 4 leaves 190. We keep P = 8, the default: its cells fit the outline at the
 planned utilisation, and it keeps twice the cycle margin. Both counts are under the
 specification's 96,000 cells.

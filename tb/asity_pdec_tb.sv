@@ -1862,7 +1862,7 @@ module asity_pdec_tb;
     junk_inputs = test_name != "workload";
     load_vectors(set_name);
     if (attempt_cycles(5, 25, 8) != 228 || attempt_cycles(7, 25, 8) != 515 || attempt_cycles(9, 164, 8) != 2603
-        || attempt_cycles(9, 164, 4) != 3210)
+        || attempt_cycles(9, 164, 4) != 3212)
       fail(GROUP_BENCH, "attempt length disagrees with the table of the specification");
     group_needed[GROUP_RESULTS] = 1;
     group_needed[GROUP_LATENCY] = 1;

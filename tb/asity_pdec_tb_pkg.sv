@@ -34,7 +34,7 @@ package asity_pdec_tb_pkg;
       nodes = 1 << (n - 1 - s);
       data = ((1 << s) / p > 1) ? (1 << s) / p : 1;
       if (s == n - 1) begin
-        f_cost = (1 << n) / 8 + 3;
+        f_cost = (1 << n) / 8 + ((p == 4) ? 4 : 3);
         g_cost = f_cost;
       end else if (s >= stage_b - 1) begin
         f_cost = data + 3;
