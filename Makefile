@@ -1,5 +1,5 @@
 # SETTINGS
-P ?= 8
+P ?= 4
 THREADS ?= 8
 PLACE_DENSITY ?= 0.60
 FLOW_HOME ?= /opt/orfs/flow
@@ -29,6 +29,7 @@ EQUIV_LIBS := $(foreach group,INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_nld
 all: place
 
 include tools/flow.mk
+include verify.mk
 
 # CONTENT STAMPS
 # A stage runs again only when the content of its inputs or its settings change: each stamp holds their
@@ -87,7 +88,6 @@ picture: place
 # CONTINUOUS INTEGRATION
 ci: ci-function ci-flow
 
-ci-function:
-	signoff run signoff/asity_pdec.toml --only lock,design,bench
+ci-function: model-check generated-check check-views signoff-function
 
 ci-flow: place check-floorplan check-floorplan-fails early equivalence
