@@ -241,8 +241,11 @@ module pdec_sc_engine #(
                 end
             end
             for (int i = 0; i < P; i++) begin
-                if (x_dst_stage[BANK_STAGE-1]) begin
-                    llr_flops[8*(2*P - 2 + P*x_dst_half + i) +: 8] <= llr_out[8*i +: 8];
+                if (x_dst_stage[BANK_STAGE-1] && !x_dst_half) begin
+                    llr_flops[8*(2*P - 2 + i) +: 8] <= llr_out[8*i +: 8];
+                end
+                if (x_dst_stage[BANK_STAGE-1] && x_dst_half) begin
+                    llr_flops[8*(3*P - 2 + i) +: 8] <= llr_out[8*i +: 8];
                 end
             end
         end
@@ -378,9 +381,12 @@ module pdec_sc_engine #(
         end else begin : g_wreg
             // two f/g cycles fill one word at P = 4
             always_ff @(posedge clk) begin
-                if (x_dst_wreg) begin
-                    wreg[32*x_dst_half +: 32] <= llr_out;
-                    wreg[64 + 32*x_dst_half +: 32] <= llr_out;
+                if (x_dst_wreg && !x_dst_half) begin
+                    wreg[31:0] <= llr_out;
+                    wreg[95:64] <= llr_out;
+                end else if (x_dst_wreg) begin
+                    wreg[63:32] <= llr_out;
+                    wreg[127:96] <= llr_out;
                 end else if (x_combine && x_combine_last) begin
                     wreg <= combined;
                 end else if (x_wreg_acc) begin

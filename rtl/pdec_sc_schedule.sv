@@ -1,6 +1,7 @@
 // Depth-first node schedule of one attempt and its registered per-cycle controls.
 module pdec_sc_schedule #(
-    parameter int P = 8
+    parameter int  P          = 8,
+    localparam int BANK_STAGE = $clog2(2 * P) + 1
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
@@ -59,10 +60,9 @@ module pdec_sc_schedule #(
     output logic [8:0]               leaf_index
 );
 
-    localparam int BANK_STAGE = $clog2(2 * P) + 1;
-    localparam int LOG_LANES  = $clog2(P);
+    localparam int LOG_LANES = $clog2(P);
     // At P = 4 each input-bank word pair takes two f/g cycles, so the top pass needs one more cycle.
-    localparam int TOP_EXTRA  = (P == 4) ? 1 : 0;
+    localparam int TOP_EXTRA = (P == 4) ? 1 : 0;
 
     typedef enum logic [1:0] {
         TOP  = 2'd0,
