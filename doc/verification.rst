@@ -101,7 +101,9 @@ latency     every status in the cycle of the table above
 llr_port    no first beat accepted in the first cycle in which it is offered, no first beat and
             no beat of a rejected descriptor accepted while the result port is reserved four
             cycles later or a protocol error status waits, no expected last beat accepted
-            before c0 + (1 + R) A + K + 4 of the previous decoded candidate
+            before c0 + (1 + R) A + K + 4 of the previous decoded candidate, and none held more
+            than 8 cycles after the latest of three cycles: its offer, that bound, and 128
+            cycles after its first beat (the frozen-set scan)
 reg_port    ``reg_ack`` only during a request, never in its first cycle, one cycle per access,
             in the second cycle where the rules above say so
 registers   ID = 0x50DC_0000 + P with P of 4 or 8, reset values, read-back of RETRY (2:0) and
@@ -150,6 +152,14 @@ w1     26:19   K
 w1     30:27   n
 ====== ======= =====================================================================
 
+The retry and back-to-back sets also hold weak candidates. These are drawn at low SNR, at
+every code length but mostly at N = 256 and 512, and the generator draws each one again until
+it fails attempt 0 in the model. They are decoded with R from 1 to 7 and a threshold of 4095.
+At high SNR the best path always sits in slot 0, so a decoder with one path slot, one comparison
+of the sorter or one bit of a ranking key wrong still finds the right codeword. In a weak
+candidate every slot's metric reaches the status, through the cut margins that order the flips,
+the number of retrials and the best metric of the last attempt.
+
 The bench cross-checks the copies of K, n and the tag against the descriptor and the status,
 the fixed-latency bit against the kind of status, the number of result beats against
 ceil((K - 24) / 32), and the zero fields of every error status. A record whose status has the
@@ -171,15 +181,21 @@ run                   set        what it does
                                  gaps and random R for candidates that pass in attempt 0, counter
                                  reads in traffic
 +test=retry           retry      retrials that a later flip recovers, a threshold that stops the
-                                 retrial, retrials that all fail
+                                 retrial, retrials that all fail, then 32 weak candidates, and a
+                                 ``rst_dec_n`` pulse in retrial 1, 2 and 3 of a candidate, each
+                                 followed by one that a flip at retrial 2 recovers
 +test=errors          errors     the set in order, then each error kind aimed at offsets -2 to
-                                 beats + 1 around a decoded result, and a rejected descriptor right
-                                 behind a protocol error status that waits
+                                 beats + 1 around a decoded result, a rejected descriptor right
+                                 behind a protocol error status that waits, a one-beat rejected
+                                 descriptor aimed at a long result while a shorter one waits for
+                                 the engine, and four rounds of the short records in random order,
+                                 back to back and with gaps
 +test=regs            mixed      register map, writes to read-only and unlisted addresses, back-to-back
                                  accesses, configuration written while a candidate decodes, a first
                                  beat right after ``reg_ack`` of a RETRY write, accesses during a long
                                  decoder reset
-+test=backtoback      backtoback N = 512, K = 164, R = 0 followed at once by N = 32, K = 25
++test=backtoback      backtoback N = 512, K = 164, R = 0 followed at once by N = 32, K = 25, then 16 weak
+                                 candidates back to back at R = 1 to 7
 +test=rst_dec +seed=1 mixed      ``rst_dec_n`` alone, see below
 +test=rst_dec +seed=2 mixed
 +test=rst_reg +seed=1 mixed      ``rst_reg_n`` alone
@@ -188,7 +204,14 @@ run                   set        what it does
 +test=rst_both +seed=2 mixed
 ===================== ========== ======================================================================
 
-The twelve runs take 5 to 8 s of processor time on the RTL.
+The twelve runs take 14 s together on the RTL (the sign-off's ``rtl_simulation_s``), of which
+the retry run takes 5.2 s and the back-to-back run 2.0 s. The limit is 40 s for all runs.
+
+The short records of the errors set drive ``llr_last`` into every state of the LLR port: on
+the first beat, on a middle beat, on the beat before the expected last one, on the expected last
+beat while it is held for the engine, one and 22 beats late, on the first and on a later beat of
+a rejected descriptor, and with the next candidate's first beat in the following cycle or after
+a gap. Between beats ``llr_last`` carries random values.
 
 Reset runs
 ~~~~~~~~~~
@@ -224,6 +247,34 @@ Each reset run prints how many accesses fell in the window of a decoder reset ed
 resets the first STATUS read gives 0 after some resets and 3 after others, so the RTL serves
 accesses in the window under both rules.
 
+Mutant check
+------------
+
+With the vectors above the sign-off's mutant check catches 28 of the 30 mutants of its draw
+over all modules and 17 of the 20 in control logic. The weak candidates catch the mutants that
+spoil one path slot (a crossbar bit of the stage-7 partial sums, the second half of the top
+flop stage of one path), one comparison of the 16-to-8 ranking or one bit of a ranking key.
+The port sequences of the errors run catch an inverted ``accept && llr_last`` condition in the
+state logic of the LLR port.
+
+Five survive. We see no test at the ports that can tell the first three from the design:
+
+- ``test_enable`` inverted at the SE pin of the engine's clock gate. With ``scan_en`` at 0 this
+  keeps the engine clock running in slots that it would gate off, which costs power only.
+- ``engine_hit[0]`` stuck at 1 in the read enable of input bank 0. The extra reads only replace
+  read data that the macro model leaves unknown after an edge without a read. No output uses
+  that data, or the unchanged RTL would already give results that vary from run to run.
+- The start row of the frozen-set scan for n = 5 stuck. The scan then reads every row, and the
+  expected last beat of an N = 32 candidate offered on an idle decoder is accepted 128 cycles
+  after its first beat instead of 25. That still meets the specification's bound of 128 cycles,
+  which the llr_port group checks.
+
+The other two are in the retry control: ``launch`` inverted as the load condition of
+``win_beats``, and the decoder reset stuck off for ``pair_valid``. We tried a one-beat rejected
+descriptor aimed at a long result while a shorter one waits for the engine, and a decoder reset
+in retrials 1 to 3 followed by a candidate that needs the scan of the gap memory. Neither shows
+them, and both stay in the errors and retry runs as tests of their own.
+
 Review findings
 ---------------
 
@@ -244,7 +295,8 @@ R6, cloned paths read stale lower-stage LLRs            payloads at N = 32 to 51
 R7, absent extensions made the first bits ambiguous     retry (flips at retrials 1 to 3 recover)
 R8, path units do not fit                               not a bench matter (floorplan check)
 S1, error status on an earlier result beat              errors (rejected descriptors aimed at the
-                                                        result beats of a decoded candidate)
+                                                        result beats of a decoded candidate, also
+                                                        while the next one waits for the engine)
 S2, ``reg_ack`` means the new R is in force             regs (first beat offered in the cycle after
                                                         ``reg_ack``, latency under the new R)
 S3, ``rst_reg_n`` alone and the reset bundle            rst_reg (registers read reset values, the
@@ -281,9 +333,8 @@ Not covered
 
 - P = 4. The runs cannot override the parameter, so only the default is simulated. The bench
   reads P from ID and would check P = 4 latencies the same way.
-- ``llr_ready`` for first beats while both input banks are full, and the limit of 8 stall cycles a
-  beat for rate recovery, are not checked beat by beat. Only the expected last beat in the
-  sustained runs is held to it.
+- ``llr_ready`` for first beats while both input banks are full is not checked. The limit of 8
+  stall cycles a beat for rate recovery is checked on the expected last beat only.
 - A first beat accepted between a configuration write and its acknowledge, where either value may
   be used, is never offered.
 - Beats of a candidate cut by ``rst_dec_n`` are never offered after the reset, so the protocol

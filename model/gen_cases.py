@@ -205,7 +205,65 @@ def retry(seed):
     desc = model.pack_descriptor(n, e, k, rnti, 3)
     case_set.add(desc, beats, len(beats) - 1, 7, threshold,
                  f"N {1 << n} E {e} K {k}, seed trial {trial}, R 7 stops after retrial 1")
+
+    add_weak(case_set, case_set.rng(SEARCH_LIMIT), WEAK_RETRY)
     return case_set
+
+
+# Weak candidates fail attempt 0, so every slot's metric reaches the status through the cut
+# margins, the flip order and the best metric of the last attempt.
+WEAK_RETRY = [
+    # E, K, SNR in dB, retry
+    (864, 164, -9.0, 7),
+    (864, 164, -8.0, 7),
+    (864, 164, -7.0, 6),
+    (512, 164, -8.0, 7),
+    (512, 164, -7.0, 5),
+    (300, 100, -8.0, 7),
+    (300, 100, -7.0, 7),
+    (400, 60, -9.0, 4),
+    (200, 60, -8.0, 7),
+    (200, 60, -7.0, 7),
+    (150, 40, -8.0, 7),
+    (240, 100, -6.0, 3),
+    (100, 40, -7.0, 7),
+    (64, 25, -8.0, 7),
+    (48, 25, -6.0, 7),
+    (32, 25, -4.0, 7),
+    (864, 164, -8.5, 7),
+    (700, 140, -8.0, 7),
+    (600, 120, -9.0, 6),
+    (512, 164, -9.0, 7),
+    (512, 120, -8.0, 7),
+    (288, 60, -8.0, 7),
+    (400, 100, -8.0, 7),
+    (350, 80, -9.0, 5),
+    (300, 164, -4.0, 7),
+    (256, 90, -7.0, 7),
+    (220, 100, -6.0, 6),
+    (180, 50, -8.0, 7),
+    (144, 30, -9.0, 7),
+    (72, 25, -8.0, 7),
+    (40, 25, -5.0, 7),
+    (30, 25, -3.0, 7),
+]
+
+
+def add_weak(case_set, rng, shapes):
+    for index, (e, k, snr_db, retry) in enumerate(shapes):
+        for _ in range(SEARCH_LIMIT):
+            rnti = random_rnti(rng)
+            n, _, beats = encoded_candidate(rng, e, k, rnti, snr_db)
+            if not model.decode(n, e, k, rnti, model.lane_llrs(beats, e), 0, THRESHOLD_OPEN).passed:
+                break
+        else:
+            raise RuntimeError(f"no weak candidate for E {e} K {k} at {snr_db} dB")
+        desc = model.pack_descriptor(n, e, k, rnti, index % 4)
+        result = case_set.add(desc, beats, len(beats) - 1, retry, THRESHOLD_OPEN,
+                              f"N {1 << n} E {e} K {k} {model.rate_mode(1 << n, e, k)}, {snr_db} dB")
+        decoded = result.decoded
+        if decoded.retrials == 0:
+            raise RuntimeError(f"weak candidate E {e} K {k} ran no retrial")
 
 
 def errors(seed):
@@ -244,6 +302,16 @@ def errors(seed):
     protocol(864, 164, 1, "llr_last on the first beat")
     protocol(100, 40, 14, "llr_last missing on the expected last beat")
     add_decoded(case_set, rng, 100, 40, random_rnti(rng), 2, 0, THRESHOLD_OPEN, 4.0, note="after the errors")
+
+    # short cases for the port sequences
+    bad_descriptor(5, 8, 25, "K above E, one beat")
+    bad_descriptor(6, 24, 25, "K above E, three beats")
+    protocol(100, 40, 2, "llr_last on beat 1 of 13")
+    protocol(100, 40, 12, "llr_last on beat 11 of 13")
+    protocol(64, 25, 9, "llr_last 1 beat late")
+    protocol(64, 25, 30, "llr_last 22 beats late")
+    add_decoded(case_set, rng, 64, 25, random_rnti(rng), 3, 0, THRESHOLD_OPEN, 6.0, note="short candidate")
+    add_decoded(case_set, rng, 32, 25, random_rnti(rng), 0, 0, THRESHOLD_OPEN, 6.0, note="short candidate")
     return case_set
 
 
@@ -254,7 +322,29 @@ def backtoback(seed):
     add_decoded(case_set, rng, 32, 25, random_rnti(rng), 2, 0, THRESHOLD_OPEN, 6.0)
     if not all(r["result"].decoded.passed for r in case_set.records):
         raise RuntimeError("back-to-back candidates must both pass")
+    add_weak(case_set, case_set.rng(1), WEAK_BACKTOBACK)
     return case_set
+
+
+WEAK_BACKTOBACK = [
+    # E, K, SNR in dB, retry
+    (864, 164, -8.0, 7),
+    (864, 164, -9.0, 3),
+    (800, 150, -8.0, 5),
+    (640, 130, -8.0, 7),
+    (512, 164, -8.5, 2),
+    (512, 100, -8.0, 7),
+    (480, 164, -6.0, 7),
+    (450, 90, -9.0, 4),
+    (380, 110, -7.0, 7),
+    (320, 70, -8.0, 6),
+    (288, 80, -8.0, 7),
+    (260, 50, -9.0, 7),
+    (256, 120, -6.0, 1),
+    (230, 70, -7.0, 7),
+    (190, 45, -8.0, 5),
+    (160, 40, -9.0, 7),
+]
 
 
 SETS = {"workload": workload, "mixed": mixed, "retry": retry, "errors": errors, "backtoback": backtoback}

@@ -384,13 +384,14 @@ def test_case_check_catches_a_wrong_result(tmp_path):
     source = os.path.join(CASES, "backtoback.hex")
     lines = open(source).read().splitlines()
     records = model.read_cases(source)
-    target = f"{records[1]['expected'][1]:016X}"
+    last = len(records) - 1
+    target = f"{records[last]['expected'][-1]:016X}"
     position = len(lines) - 2
     assert lines[position] == target
-    lines[position] = f"{records[1]['expected'][1] ^ 1:016X}"
+    lines[position] = f"{records[last]['expected'][-1] ^ 1:016X}"
     wrong = tmp_path / "backtoback.hex"
     wrong.write_text("\n".join(lines) + "\n")
-    assert record_problems(str(wrong)) == ["record 1 result"]
+    assert record_problems(str(wrong)) == [f"record {last} result"]
 
 
 def test_case_files_are_reproducible(tmp_path):
@@ -438,14 +439,18 @@ def coverage_problems(paths):
         problems.append("retry threshold stop")
     if not any(not r["passed"] and r["retrials"] == r["retry"] > 0 for r in retry):
         problems.append("retry all fail")
+    if sum(not r["passed"] and r["retrials"] == 7 for r in retry) < 8:
+        problems.append("retry weak candidates")
 
     errors = sets["errors"]
     if sum(r["descriptor_error"] for r in errors) < 6 or sum(r["protocol_error"] for r in errors) < 3:
         problems.append("error kinds")
 
     backtoback = [(r["n"], r["k"], r["retry"], r["passed"]) for r in sets["backtoback"]]
-    if backtoback != [(9, 164, 0, True), (5, 25, 0, True)]:
+    if backtoback[:2] != [(9, 164, 0, True), (5, 25, 0, True)]:
         problems.append("back-to-back pair")
+    if not all(r["retrials"] > 0 for r in sets["backtoback"][2:]):
+        problems.append("back-to-back weak candidates")
     return problems
 
 
@@ -456,6 +461,13 @@ def test_case_sets_cover_their_purpose():
 
 def test_coverage_check_catches_swapped_sets():
     paths = {name: os.path.join(CASES, f"{name}.hex") for name in SET_NAMES}
-    paths["mixed"], paths["retry"] = paths["workload"], paths["backtoback"]
+    paths["mixed"], paths["retry"] = paths["workload"], paths["errors"]
     assert coverage_problems(paths) == ["mixed code lengths", "mixed rate matching", "mixed CRC failure",
-                                        "retry recoveries", "retry threshold stop", "retry all fail"]
+                                        "retry recoveries", "retry threshold stop", "retry all fail",
+                                        "retry weak candidates"]
+
+
+def test_coverage_check_catches_a_short_back_to_back_set():
+    paths = {name: os.path.join(CASES, f"{name}.hex") for name in SET_NAMES}
+    paths["backtoback"] = paths["workload"]
+    assert coverage_problems(paths) == ["back-to-back pair", "back-to-back weak candidates"]

@@ -57,6 +57,8 @@ module asity_pdec_tb;
   localparam longint DEC_SKEW_PS = 150;
   localparam longint REG_SKEW_PS = 1000;
   localparam int MAX_FAILURES = 25;
+  localparam longint SCAN_CYCLES = 128;            // frozen-set scan from the first beat
+  localparam longint RECOVERY_STALL = 8;           // rate recovery, per beat
   localparam int MAX_RECORDS = 4096;
   localparam int VECTOR_WORDS = 65536;
 
@@ -754,6 +756,7 @@ module asity_pdec_tb;
                                         input int retry);
     longint at;
     longint held;
+    longint free;
     string what;
     beats_sent++;
     if (beat == 0) begin
@@ -786,6 +789,16 @@ module asity_pdec_tb;
       if (cycle < engine_bound)
         fail(GROUP_LLR_PORT, $sformatf("record %0d: expected last beat accepted in cycle %0d, engine busy until cycle %0d",
                                        record, cycle, engine_bound + 16));
+      else
+        pass(GROUP_LLR_PORT);
+
+      // Once the engine is free and the frozen-set scan is done, only rate recovery may stall the beat.
+      free = first_beat_cycle + SCAN_CYCLES;
+      if (engine_bound > free) free = engine_bound;
+      if (offered > free) free = offered;
+      if (cycle - free > RECOVERY_STALL)
+        fail(GROUP_LLR_PORT, $sformatf("record %0d: expected last beat held %0d cycles after the engine and the frozen-set scan were free (first beat in cycle %0d)",
+                                       record, cycle - free, first_beat_cycle));
       else
         pass(GROUP_LLR_PORT);
       if (sustained && engine_bound > 0) begin
@@ -1297,8 +1310,43 @@ module asity_pdec_tb;
     play_records(20, 30);
   endtask
 
+  // A decoder reset in each of the first retrials of a candidate whose retrials all fail, then
+  // a candidate whose later flips come from the scan of the gap memory.
+  task automatic reset_in_retrial();
+    int failing;
+    int later;
+    logic [31:0] status;
+    longint target;
+    longint attempt;
+    failing = -1;
+    later = -1;
+    for (int r = 0; r < record_count; r++) begin
+      status = expected_word(r, 0);
+      if (failing < 0 && rec_retry[r] == 7 && !status[0] && status[5:3] == 3'd7) failing = r;
+      if (later < 0 && status[0] && status[5:3] >= 3'd2) later = r;
+    end
+    if (failing < 0 || later < 0) begin
+      fail(GROUP_BENCH, "no candidate that fails every retrial, or none that a later flip recovers");
+      return;
+    end
+    for (int t = 1; t <= 3; t++) begin
+      run_record(failing, 0);
+      attempt = attempt_cycles(rec_n[failing], rec_k[failing], parallelism);
+      target = last_accept_cycle + 16 + t * attempt + random_below(int'(attempt));
+      while (dec_cycle < target) @(dec_tick);
+      pulse_resets(1'b1, 1'b0, now_ps(), RESET_PS);
+      after_reset(1'b1, 1'b0, later, 1'b0, 1'b1);
+      run_record(later, 0);
+      wait_results();
+      reg_expect(ADDR_STATUS, 32'h3, 32'h3, "STATUS after a reset in a retrial");
+      check_counters("counters after a reset in a retrial");
+    end
+  endtask
+
   task automatic test_retry();
     play_records(10, 0);
+    wait_results();
+    reset_in_retrial();
   endtask
 
   task automatic test_backtoback();
@@ -1337,6 +1385,54 @@ module asity_pdec_tb;
     end
   endtask
 
+  // Aims a one-beat rejected descriptor at the result of a long candidate while the next
+  // candidate, whose result has another length, waits for the engine.
+  task automatic queued_window_sweep();
+    int error;
+    int window;
+    int queued;
+    bit complete;
+    longint res_first_cycle;
+    error = -1;
+    window = -1;
+    queued = -1;
+    for (int r = 0; r < record_count; r++) begin
+      if (error < 0 && rec_kind[r] == KIND_DESCRIPTOR && rec_beats[r] == 1) error = r;
+      if (rec_any_retry[r] && (window < 0 || rec_results[r] > rec_results[window])) window = r;
+    end
+    for (int r = 0; r < record_count; r++)
+      if (rec_any_retry[r] && window >= 0 && rec_results[r] < rec_results[window] && queued < 0) queued = r;
+    if (error < 0 || queued < 0) begin
+      fail(GROUP_BENCH, "no one-beat rejected descriptor or no pair of results of different lengths");
+      return;
+    end
+    for (int offset = -2; offset <= rec_results[window] + 1; offset++) begin
+      run_record(window, 0);
+      res_first_cycle = last_accept_cycle + result_latency(rec_n[window], rec_k[window], last_candidate_retry);
+      run_record(queued, 0);
+      send_candidate(error, res_first_cycle + offset - 4, 0, complete);
+      wait_results();
+    end
+  endtask
+
+  // Plays the short records in a random order, back to back in even rounds and with gaps in
+  // odd ones, so that llr_last meets the port in each of its states.
+  task automatic port_sequences(input int rounds);
+    int order [$];
+    int pick;
+    for (int round = 0; round < rounds; round++) begin
+      order.delete();
+      for (int r = 0; r < record_count; r++)
+        if (rec_beats[r] <= 40) order.push_back(r);
+      while (order.size() > 0) begin
+        pick = random_below(order.size());
+        run_record(order[pick], round % 2 == 1 ? 40 : 0);
+        order.delete(pick);
+      end
+      wait_results();
+    end
+  endtask
+
   task automatic test_errors();
     bit complete;
     int early;
@@ -1370,6 +1466,8 @@ module asity_pdec_tb;
         pass(GROUP_COVERAGE);
       $display("error kind %0d: %0d statuses aimed at reserved result cycles", kind, collision_tries[kind]);
     end
+    queued_window_sweep();
+    port_sequences(4);
   endtask
 
   // REGISTERS
