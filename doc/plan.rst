@@ -353,10 +353,16 @@ synthesis fixes its area at 46% utilisation of cells and macros. The macros take
   result pins at mid-height.
 - North edge: register and scan pins over the west band, clock pins in the middle gap.
 
+At the frozen netlist (P = 4, RTL freeze below) synthesis gives 6,994 um2 of cells, so 46%
+of cells and macros gives a core of 25,882 um2, 203.5 x 127.2 um at 1.6 to 1. Eight rows of
+2.16 um margin make the die 207.8 x 131.5 um (27,330 um2). The macro rows take 133.1 um
+with a 6.0 um clock gap, which leaves side bands of 35.1 um, and the middle band between the
+rows is 71.2 um high. A 2 um halo keeps cells off the macros' edges.
+
 Macros are N or FN only. Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6
 straps over the macros, whose supply pins are on M4, and M8 and M9 straps for the supply pins
-at the chip's bump pitch. The derived sizes are recorded in runs/ with the run that fixed
-them.
+at the chip's bump pitch. The runs that fixed these sizes are recorded in runs/
+(synth_p, place_p4).
 
 Scan
 ----
@@ -365,3 +371,11 @@ Sixteen chains balanced to within one flop are stitched by placement after the f
 placement. The ``clk_reg`` flops head one chain and cross to ``clk_dec`` once through a
 lockup latch. Reset synchroniser flops stay off the chains. Clock gates take ``scan_en`` as
 their test enable.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6b408d6, the last change to rtl/, with P = 4. The first
+synthesis had set P to the value whose cell count comes nearest the planned 48,000 (52,023
+cells at P = 4, 61,701 at P = 8). From here on an RTL change needs a reason from a
+sign-off report, a review finding or a failing test, and it is recorded with that reason.
