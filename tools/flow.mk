@@ -33,6 +33,23 @@ $(RESULTS)/place.odb: $(FLOW_DIR)/place.stamp
 	$(LAYOUT_ENV) $(LAYOUT) -exit flow/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
 	@cat $(REPORTS)/place_slack.rpt
 
+$(RESULTS)/cts.odb: $(FLOW_DIR)/cts.stamp
+	$(LAYOUT_ENV) $(LAYOUT) -exit flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+	@cat $(REPORTS)/cts_slack.rpt
+
+$(RESULTS)/groute.odb: $(FLOW_DIR)/groute.stamp
+	$(LAYOUT_ENV) $(LAYOUT) -exit flow/global_route.tcl > $(LOGS)/global_route.log 2>&1 || { tail -20 $(LOGS)/global_route.log; exit 1; }
+	@grep 'GRT-9038' $(LOGS)/global_route.log | tail -1
+	@cat $(REPORTS)/groute_slack.rpt
+
+$(RESULTS)/route.odb: $(FLOW_DIR)/route.stamp
+	$(LAYOUT_ENV) $(LAYOUT) -exit flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+	@grep 'DRT-0199' $(LOGS)/route.log | tail -1
+
+$(RESULTS)/final.odb: $(FLOW_DIR)/final.stamp
+	$(LAYOUT_ENV) $(LAYOUT) -exit flow/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
+	@cat $(REPORTS)/final_slack.rpt
+
 # EQUIVALENCE
 # The reference is the RTL as read by synthesis. Scan is proved in the functional mode, so scan_en is held
 # low and the scan outputs are taken off both designs. Both designs start from the two resets, and the
@@ -70,10 +87,10 @@ $(EQUIV_DIR)/passed: $(RESULTS)/place.odb scripts/strip_ports.py
 	@tail -5 $(EQUIV_DIR)/equivalence.log
 	touch $@
 
-.PHONY: eqcheck sim-four-state tools-check
+.PHONY: handoff eqcheck sim-bench sim-four-state check-four-state-fails tools-check
 eqcheck: equivalence
 
-# FOUR-STATE SIMULATION
+# BENCH IN FOUR STATES
 # The bench runs on the RTL with the project's own models of the SRAMs and the clock gate.
 SIM_MODELS := views/fakeregfile_64x64.v views/fakeram7_256x32.v views/ICGx1_ASAP7_75t_L.sv
 SIM_DIR = $(FLOW_DIR)/simulation
@@ -82,8 +99,27 @@ $(SIM_DIR)/files.f: FORCE
 	@printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-sim-four-state: $(SIM_DIR)/files.f
+sim-bench: $(SIM_DIR)/files.f
 	$(SIMULATOR) sim -f $(SIM_DIR)/files.f --top $(BENCH_TOP) --seed $(SEED) $(PLUSARGS)
+
+# FOUR-STATE CHECK OF THE FINAL NETLIST
+# The final netlist starts from X with the kit's cell models and no timing, and tests/four_state_tb.sv fails
+# on any unknown control output once reset has acted. The failing case cuts the driver of reg_ack.
+$(SIM_DIR)/netlist.f: $(RESULTS)/final.odb $(KIT_MODELS_LVT)
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(KIT_MODELS_LVT) $(SIM_MODELS) $(RESULTS)/final.v tests/four_state_tb.sv > $@
+
+sim-four-state: $(SIM_DIR)/netlist.f
+	$(SIMULATOR) sim -f $(SIM_DIR)/netlist.f --top four_state_tb --seed $(SEED) -nospecify > $(SIM_DIR)/four_state.log 2>&1 \
+	    || { grep FOUR_STATE $(SIM_DIR)/four_state.log; exit 1; }
+	@grep 'FOUR_STATE' $(SIM_DIR)/four_state.log | tail -2
+
+check-four-state-fails: $(SIM_DIR)/netlist.f
+	sed -f tests/cases/four_state_cut_ack.sed $(RESULTS)/final.v > $(SIM_DIR)/cut_ack.v
+	sed 's|$(RESULTS)/final.v|$(SIM_DIR)/cut_ack.v|' $(SIM_DIR)/netlist.f > $(SIM_DIR)/cut_ack.f
+	@if $(SIMULATOR) sim -f $(SIM_DIR)/cut_ack.f --top four_state_tb --seed $(SEED) -nospecify > $(SIM_DIR)/cut_ack.log 2>&1; then \
+	    echo "the four-state check passed a netlist with reg_ack undriven"; exit 1; fi
+	@grep -q 'FOUR_STATE FAIL' $(SIM_DIR)/cut_ack.log && grep 'FOUR_STATE FAIL' $(SIM_DIR)/cut_ack.log
 
 # TOOL CHECK
 tools-check:
@@ -94,3 +130,20 @@ tools-check:
 	@$(LAYOUT) -version 2>/dev/null | head -1
 	@$(EQUIVALENCE) --version 2>/dev/null | head -1
 	@$(SIMULATOR) --version 2>/dev/null | head -1
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, one Liberty view for each corner, netlist, SPEF and the functional constraints.
+HANDOFF_DIR = $(FLOW_DIR)/handoff
+handoff: $(RESULTS)/asity_pdec.gds
+	@mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/views.sdc
+	for corner in ss ff; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$$corner \
+	        HANDOFF_SDC=$(HANDOFF_DIR)/views.sdc $(LAYOUT) -exit flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
+	        || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(RESULTS)/asity_pdec.gds $(HANDOFF_DIR)/
+	cp $(RESULTS)/final.spef $(HANDOFF_DIR)/asity_pdec.spef
+	cp $(FUNC_SDC) $(HANDOFF_DIR)/asity_pdec_func.sdc
+	cp $(SHIFT_SDC) $(HANDOFF_DIR)/asity_pdec_shift.sdc
+	@ls $(HANDOFF_DIR)
