@@ -24,9 +24,12 @@ EQUIV_LIBS := $(foreach group,INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_nld
     AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group)) \
     $(abspath views/fakeregfile_64x64.lib) $(LIB_DIR)/fakeram7_256x32.lib
 
-.PHONY: all synth floorplan pdn place early check-floorplan check-floorplan-fails equivalence picture views \
-        check-views sim-four-state tools-check ci ci-function ci-flow FORCE
+.PHONY: all synth floorplan pdn place cts groute route final gds signoff check-fails early check-floorplan \
+        check-floorplan-fails equivalence picture views check-views sim-four-state tools-check ci ci-function \
+        ci-flow FORCE
 all: place
+
+KIT_MODELS_LVT := $(FLOW_DIR)/checks/cells_lvt.v
 
 include tools/flow.mk
 include verify.mk
@@ -48,6 +51,16 @@ $(FLOW_DIR)/pdn.stamp: $(RESULTS)/floorplan.odb FORCE
 	$(call content_stamp,$(RESULTS)/floorplan.def flow/setup.tcl flow/pdn.tcl views/fakeregfile_64x64.lib,)
 $(FLOW_DIR)/place.stamp: $(RESULTS)/pdn.odb FORCE
 	$(call content_stamp,$(RESULTS)/pdn.def flow/setup.tcl flow/scan.tcl flow/place.tcl $(FUNC_SDC) views/fakeregfile_64x64.lib,density=$(PLACE_DENSITY))
+$(FLOW_DIR)/cts.stamp: $(RESULTS)/place.odb FORCE
+	$(call content_stamp,$(RESULTS)/place.def flow/setup.tcl flow/cts.tcl $(FUNC_SDC) views/fakeregfile_64x64.lib,)
+$(FLOW_DIR)/groute.stamp: $(RESULTS)/cts.odb FORCE
+	$(call content_stamp,$(RESULTS)/cts.def flow/setup.tcl flow/global_route.tcl $(FUNC_SDC) views/fakeregfile_64x64.lib,)
+$(FLOW_DIR)/route.stamp: $(RESULTS)/groute.odb FORCE
+	$(call content_stamp,$(RESULTS)/groute.def flow/setup.tcl flow/route.tcl,)
+$(FLOW_DIR)/final.stamp: $(RESULTS)/route.odb FORCE
+	$(call content_stamp,$(RESULTS)/route.def flow/setup.tcl flow/final.tcl $(FUNC_SDC) views/fakeregfile_64x64.lib,)
+$(FLOW_DIR)/gds.stamp: $(RESULTS)/final.odb FORCE
+	$(call content_stamp,$(RESULTS)/final.def scripts/merge_gds.py,$(GDS_FILES))
 FORCE:
 
 # STAGES
@@ -55,6 +68,21 @@ synth: $(RESULTS)/synth.v
 floorplan: $(RESULTS)/floorplan.odb
 pdn: $(RESULTS)/pdn.odb
 place: $(RESULTS)/place.odb
+cts: $(RESULTS)/cts.odb
+groute: $(RESULTS)/groute.odb
+route: $(RESULTS)/route.odb
+final: $(RESULTS)/final.odb
+gds: $(RESULTS)/asity_pdec.gds
+
+# GDS
+# Neither SRAM of the kit has a layout, so both stay as empty cells that carry only their LEF name.
+GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+GDS_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+    fakeregfile_64x64.lef fakeram7_256x32.lef)
+PYTHON_EXE ?= python3
+$(RESULTS)/asity_pdec.gds: $(FLOW_DIR)/gds.stamp
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(RESULTS)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_FILES)) --allow-empty 'fake*' --out $@
 
 # CHECKS
 early: place
@@ -80,10 +108,97 @@ check-views:
 	python3 scripts/gen_sram_views.py --platform $(PLATFORM_DIR) --out build/views
 	diff -r --exclude='*.sv' views build/views
 
+# KIT CELL MODELS
+# The kit ships RVT models only. The LVT netlist runs on a copy renamed to LVT, without the clock gates, whose
+# model Verilator cannot build and which views/ provides. The models clock their flops from delayed_* wires
+# that only the timing checks drive, so the copy ties each of them to its pin, and gives flops and latches a
+# small output delay (scripts/kit_models.awk).
+$(KIT_MODELS_LVT): $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) scripts/kit_models.awk
+	@mkdir -p $(@D)
+	cat $(filter %.v,$^) | sed 's/_ASAP7_75t_R/_ASAP7_75t_L/g' | awk -f scripts/kit_models.awk > $@
+
+# SCAN SHIFT
+# A pseudo-random stream is flushed through all sixteen chains of the final netlist. The chain lengths come
+# from the stitching step. The failing case claims a wrong length for one chain.
+SCAN_DIR = $(FLOW_DIR)/checks/scan
+$(SCAN_DIR)/scan_shift: $(RESULTS)/final.odb $(KIT_MODELS_LVT) tests/scan_shift_tb.sv
+	@mkdir -p $(SCAN_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb \
+	    --Mdir $(SCAN_DIR)/obj -o ../scan_shift $(KIT_MODELS_LVT) $(SIM_MODELS) $(RESULTS)/final.v tests/scan_shift_tb.sv \
+	    > $(SCAN_DIR)/build.log 2>&1 || { tail -20 $(SCAN_DIR)/build.log; exit 1; }
+
+check-scan-shift: $(SCAN_DIR)/scan_shift
+	$(SCAN_DIR)/scan_shift +chains=$(RESULTS)/scan_chains.txt > $(SCAN_DIR)/shift.log 2>&1 || { tail -20 $(SCAN_DIR)/shift.log; exit 1; }
+	@grep "SCAN PASS" $(SCAN_DIR)/shift.log
+
+check-scan-shift-fails: $(SCAN_DIR)/scan_shift
+	sed -f tests/cases/scan_chain_wrong_length.sed $(RESULTS)/scan_chains.txt > $(SCAN_DIR)/wrong_length.txt
+	@if $(SCAN_DIR)/scan_shift +chains=$(SCAN_DIR)/wrong_length.txt > $(SCAN_DIR)/wrong_length.log 2>&1; then \
+	    echo "the shift test passed a wrong chain length"; exit 1; fi
+	@grep 'SCAN FAIL' $(SCAN_DIR)/wrong_length.log
+
+# CLOCK SLEW
+# Every pin of both clock trees is read at each corner and mode on the extracted final layout. The failing
+# case puts the decoder tree's leaf buffers on the smallest inverter.
+CLOCK_SLEW_PS := 90
+SLEW_DIR = $(FLOW_DIR)/checks/clock_slew
+SLEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LIMIT_PS=$(CLOCK_SLEW_PS)
+check-clock-slew: $(RESULTS)/final.odb
+	@mkdir -p $(SLEW_DIR)
+	@status=0; for mode in func shift; do for corner in ss ff; do \
+	    $(SLEW_ENV) CORNER=$$corner MODE=$$mode SDC_FILE=constraints/$$mode.sdc DEF=$(RESULTS)/final.def \
+	        REPORT=$(SLEW_DIR)/$${mode}_$$corner.rpt openroad -no_splash -threads $(THREADS) -exit scripts/clock_slew.tcl \
+	        > $(SLEW_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep '^CLOCK_SLEW' $(SLEW_DIR)/$${mode}_$$corner.log || { echo "clock slew $$mode $$corner did not finish"; status=1; }; \
+	done; done; exit $$status
+
+check-clock-slew-fails: $(RESULTS)/final.odb
+	@mkdir -p $(SLEW_DIR)
+	sed -f tests/cases/clock_slew_weak_buffers.sed $(RESULTS)/final.def > $(SLEW_DIR)/weak.def
+	@if $(SLEW_ENV) CORNER=ss MODE=func SDC_FILE=$(FUNC_SDC) DEF=$(SLEW_DIR)/weak.def REPORT=$(SLEW_DIR)/weak.rpt \
+	    openroad -no_splash -threads $(THREADS) -exit scripts/clock_slew.tcl > $(SLEW_DIR)/weak.log 2>&1; then \
+	    echo "the clock slew check passed weakened clock buffers"; exit 1; fi
+	@grep '^CLOCK_SLEW' $(SLEW_DIR)/weak.log
+
+# VT SHARE AND UTILISATION
+CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef fakeregfile_64x64.lef fakeram7_256x32.lef)
+check-vt: $(RESULTS)/final.odb
+	python3 scripts/check_cells.py vt --def $(RESULTS)/final.def
+
+check-vt-fails: $(RESULTS)/final.odb
+	@mkdir -p $(FLOW_DIR)/checks
+	sed -f tests/cases/vt_all_slvt.sed $(RESULTS)/final.def > $(FLOW_DIR)/checks/all_slvt.def
+	! python3 scripts/check_cells.py vt --def $(FLOW_DIR)/checks/all_slvt.def
+
+check-utilisation: $(RESULTS)/final.odb
+	python3 scripts/check_cells.py utilisation --def $(RESULTS)/final.def --synth $(RESULTS)/synth.v \
+	    $(addprefix --lef ,$(CELL_LEFS))
+
+check-utilisation-fails: $(RESULTS)/final.odb
+	@mkdir -p $(FLOW_DIR)/checks
+	sed -f tests/cases/utilisation_lost_rows.sed $(RESULTS)/final.def > $(FLOW_DIR)/checks/lost_rows.def
+	! python3 scripts/check_cells.py utilisation --def $(FLOW_DIR)/checks/lost_rows.def --synth $(RESULTS)/synth.v \
+	    $(addprefix --lef ,$(CELL_LEFS))
+
+OWN_CHECKS := check-scan-shift sim-four-state check-clock-slew check-vt check-utilisation
+OWN_CHECKS_FAIL := check-scan-shift-fails check-four-state-fails check-clock-slew-fails check-vt-fails \
+    check-utilisation-fails
+.PHONY: $(OWN_CHECKS) $(OWN_CHECKS_FAIL)
+
+# SIGN-OFF
+# Every own check and the sign-off command run even when an earlier one fails, and the target fails at the end.
+signoff: gds
+	@status=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
+	signoff run signoff/asity_pdec.toml || status=1; \
+	exit $$status
+
+check-fails: $(OWN_CHECKS_FAIL)
+
 # PICTURE
-picture: place
-	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/place.def PLATFORM_DIR=$(PLATFORM_DIR) \
-	    IMAGE=runs/place_p$(P).png openroad -no_splash -exit scripts/layout_picture.tcl
+picture: final
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	    IMAGE=runs/final_p$(P).png openroad -no_splash -exit scripts/layout_picture.tcl
 
 # CONTINUOUS INTEGRATION
 ci: ci-function ci-flow

@@ -74,8 +74,11 @@ lassign [macro_size $trace_ram] ram_width ram_height
 set bank_width [snap_up $bank_width $site_width]
 set pin_channel [snap_up 15.0 $site_width]
 set clock_gap [snap_up 6.0 $site_width]
+# Neighbouring path units stand two sites apart. Back to back, the banks' obstructions on M1 to M3 came 10 nm
+# apart, under the spacing rule, and the router flagged each pair.
+set unit_gap [expr {2 * $site_width}]
 set unit_width [expr {2 * $bank_width + $pin_channel}]
-set row_width [expr {4 * $unit_width + $clock_gap}]
+set row_width [expr {4 * $unit_width + 2 * $unit_gap + $clock_gap}]
 set side_band [expr {($core_width - $row_width) / 2}]
 set middle_band [expr {$core_height - 2 * $bank_height}]
 puts "FLOORPLAN cells $cell_area um2, macros $macro_area um2, core $core_width x $core_height um, side bands $side_band um, middle band $middle_band um"
@@ -91,7 +94,7 @@ set middle_y [expr {$core_bottom + $core_height / 2}]
 foreach inst $path_banks {
     regexp {u_path\D*(\d+).*u_bank\D*(\d+)} [$inst getName] -> path bank
     set slot [expr {$path % 4}]
-    set x [expr {$row_left + $slot * $unit_width + ($slot >= 2 ? $clock_gap : 0)}]
+    set x [expr {$row_left + $slot * $unit_width + ($slot % 2) * $unit_gap + ($slot >= 2 ? $clock_gap + $unit_gap : 0)}]
     if {$bank == 1} {
         set x [expr {$x + $bank_width + $pin_channel}]
     }
@@ -146,7 +149,7 @@ set_io_pin_constraint -pin_names [port_names {res_*}] \
     -region right:[expr {$middle_y - $pin_span}]-[expr {$middle_y + $pin_span}]
 set_io_pin_constraint -pin_names [port_names {reg_* scan_* rst_*}] \
     -region top:[expr {$core_left + 2}]-[expr {$row_left - 2}]
-set gap_left [expr {$row_left + 2 * $unit_width}]
+set gap_left [expr {$row_left + 2 * $unit_width + $unit_gap}]
 set_io_pin_constraint -pin_names [port_names {clk_*}] \
     -region top:[expr {$gap_left + 1}]-[expr {$gap_left + $clock_gap - 1}]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}

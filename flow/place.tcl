@@ -10,6 +10,52 @@ if {[regexp {not found} $sdc_messages]} {
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# RESET MUXES
+# Synthesis builds each reset synchroniser's scan bypass as OA222 with a consensus term, (!scan | !rst) &
+# (scan | q) & (!rst | q). The last term is redundant, but it leads the raw reset past the synchroniser in the
+# functional mode, where the crossing check then finds it. The gate becomes OA22 without that term.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+set rebuilt 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^OA222x\d+_ASAP7_75t_L$} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set nets {}
+    foreach pin {A1 A2 B1 B2 C1 C2 Y} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    if {"NULL" in [dict values $nets]} {
+        continue
+    }
+    # The synchroniser's output may come through one inverter or buffer.
+    set q [net_driver [dict get $nets B2]]
+    if {$q ne "" && [regexp {^(INV|BUF)} [[[$q getInst] getMaster] getName]]} {
+        set q [net_driver [[[$q getInst] findITerm A] getNet]]
+    }
+    set inverter [net_driver [dict get $nets A1]]
+    if {$q eq "" || $inverter eq "" || ![string match *reset_sync*stage2* [[$q getInst] getName]]
+        || ![string match INV* [[[$inverter getInst] getMaster] getName]]
+        || [[[$inverter getInst] findITerm A] getNet] ne [dict get $nets B1]
+        || [lsort [list [dict get $nets C1] [dict get $nets C2]]] ne [lsort [list [dict get $nets A2] [dict get $nets B2]]]} {
+        continue
+    }
+    set name [$inst getName]
+    odb::dbInst_destroy $inst
+    set mux [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster OA22x2_ASAP7_75t_L] $name]
+    foreach pin {A1 A2 B1 B2 Y} {
+        [$mux findITerm $pin] connect [dict get $nets $pin]
+    }
+    incr rebuilt
+}
+puts "RESET rebuilt $rebuilt synchroniser bypass gates without the consensus term"
+
 # SCAN FLOPS
 swap_scan_flops
 

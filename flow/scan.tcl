@@ -95,10 +95,18 @@ proc stitch_scan_chains {chain_count band_height} {
     }
     set total [llength $order]
     set register_count [llength $register_flops]
+
+    # The lockup latch is a plain data load, so the flop ahead of it must not be a synchroniser's first stage.
+    set last [expr {$register_count - 1}]
+    if {$register_count > 1 && [string match *stage1* [[lindex $order $last] getName]]} {
+        set order [lreplace $order $last-1 $last [lindex $order $last] [lindex $order $last-1]]
+    }
     if {$register_count > $total / $chain_count} {
         error "$register_count register-clock flops do not fit at the head of one chain"
     }
 
+    # The chain order is written out for the shift test of the final netlist.
+    set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
     set start 0
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
@@ -132,6 +140,12 @@ proc stitch_scan_chains {chain_count band_height} {
             incr position
         }
 
+        set names [lmap flop $flops { $flop getName }]
+        if {$chain == 0 && $register_count > 0} {
+            set names [linsert $names $register_count scan_lockup]
+        }
+        puts $record "chain $chain length [llength $flops] [join $names]"
+
         # The output port leaves its tie-off for the last flop of the chain.
         set port [$block findBTerm "scan_out\[$chain\]"]
         set tied [$port getNet]
@@ -139,6 +153,7 @@ proc stitch_scan_chains {chain_count band_height} {
         $port connect $previous
         remove_dead_logic $tied
     }
+    close $record
     global_connect
     puts "SCAN stitched $total flops into $chain_count chains, $register_count on the register clock"
 }

@@ -1,24 +1,44 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Runs that decided something have a
-record of their own beside this file. Timing is at the slow corner in the functional mode,
-with ideal clocks until the clock tree is built, so the hold column is only indicative.
-Routing has not been run yet, so overflow and DRC counts are open.
+Each row is one run of the flow on the full design, at the stage named. Runs that decided
+something have a record of their own beside this file. Timing is the flow's own report at
+the slow corner in the functional mode (hold at both corners), with ideal clocks until the
+clock tree is built, placement parasitics after it, global routes at global routing and
+extraction at the end. The sign-off figures of each whole run are in signoff_p4.rst and
+runs/signoff.csv. Area is that of the standard cells and taps without the 4,916 um2 of
+macros.
 
-=================== ============ ========== ======== =========== ========== ===== ==========================
-run                 stage        WNS (ps)   TNS (ps) hold (ps)   overflow   DRC   area (um2)
-=================== ============ ========== ======== =========== ========== ===== ==========================
-synth_p4            synthesis    met        0        not timed   not run    n/a   11,947 (cells and macros)
-synth_p8            synthesis    met        0        not timed   not run    n/a   13,126 (cells and macros)
-floorplan_overlap   floorplan    failed     failed   failed      not run    n/a   n/a
-place_p8            placement    +116.4     0        -12.2       not run    n/a   10,044 cells, 4,916 macros
-=================== ============ ========== ======== =========== ========== ===== ==========================
+==================== ============== ========== ======== =========== ========== ===== ==============
+run                  stage          WNS (ps)   TNS (ps) hold (ps)   overflow   DRC   area (um2)
+==================== ============== ========== ======== =========== ========== ===== ==============
+synth_p4             synthesis      met        0        not timed   not run    n/a   7,031
+synth_p8             synthesis      met        0        not timed   not run    n/a   8,210
+floorplan_overlap    floorplan      failed     failed   failed      not run    n/a   n/a
+place_p8             placement      +116.4     0        -12.2       not run    n/a   10,044
+place_p4             placement      +122.4     0        -12.4       not run    n/a   8,428
+cts_p4 leaf hang     clock tree     +9.5       0        -299.2      not run    n/a   not kept
+cts_p4               clock tree     +116.3     0        +10.0       not run    n/a   not kept
+route_p4 run 1       final          +175.4     0        -16.2       0          12    not kept
+route_p4 run 2       final          +93.2      0        +10.4       0          1     9,402
+route_p4 run 3       clock tree     +109.8     0        +10.0       not run    n/a   9,122
+route_p4 run 3       global route   +87.9      0        +20.0       0          n/a   9,419
+route_p4 run 3       final          +63.3      0        +16.6       0          1     9,494
+route_p4 run 4       clock tree     +102.6     0        +9.9        not run    n/a   9,176
+route_p4 run 4       global route   +84.0      0        +20.0       0          n/a   9,500
+route_p4 run 4       final          +48.2      0        +15.8       0          0     9,591
+route_p4 run 5       final          +41.8      0        +15.8       0          0     9,597
+==================== ============== ========== ======== =========== ========== ===== ==============
 
 Records:
 
-- synth_p.rst: synthesis at P = 8 and P = 4, and the choice of P
+- synth_p.rst: synthesis at P = 8 and P = 4, and the choice of P = 4
 - floorplan_overlap.rst: macros of one path row overlapped
 - place_p8.rst: first placement with scan, and the derived floorplan sizes
+- cts_p4.rst: the SRAM clock pins, from a leaf of the tree to a buffer of their own
+- route_p4.rst: macro spacing at the router, the clock root's slew, hold at the SRAM pins
+- signoff_p4.rst: the whole sign-offs of runs 2, 3 and 4, their failures and fixes, and
+  the scan enable fix of run 5
 
-place_p8.png is the layout picture of the latest placement.
+final_p4.png is the layout picture of the latest routed design. place_p8.png shows the
+first placement.

@@ -1,0 +1,126 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+# TARGETS
+SLVT_SHARE_MAX = 0.28
+STARTING_UTILISATION = 0.46
+STARTING_TOLERANCE = 0.01
+FINAL_UTILISATION_MAX = 0.65
+
+PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = open(path).read()
+        for macro, width, height in re.findall(r"^MACRO\s+(\S+)\s*$.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M):
+            sizes.setdefault(macro, (float(width), float(height)))
+    return sizes
+
+
+def read_def(path):
+    text = open(path).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    components = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not units or not components:
+        raise SystemExit(f"FAIL {path}: no UNITS or COMPONENTS section")
+    units = float(units.group(1))
+    rows = []
+    for x, y, count, step in re.findall(
+            r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M):
+        rows.append((float(x) / units, float(y) / units, int(count) * float(step) / units))
+    masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", components.group(2), re.M)
+    if len(masters) != int(components.group(1)):
+        raise SystemExit(f"FAIL {path}: {len(masters)} components read, {components.group(1)} declared")
+    return rows, masters
+
+
+def read_netlist_masters(path, known):
+    masters = []
+    for line in open(path):
+        match = re.match(r"\s*(\w+)\s+\\?\S+\s*\($", line.rstrip())
+        if match and match.group(1) in known:
+            masters.append(match.group(1))
+    return masters
+
+
+def core_area(rows, sizes):
+    if not rows:
+        raise SystemExit("FAIL the DEF has no rows")
+    row_height = sizes.get("TAPCELL_ASAP7_75t_L", (0.0, 0.27))[1]
+    left = min(r[0] for r in rows)
+    right = max(r[0] + r[2] for r in rows)
+    bottom = min(r[1] for r in rows)
+    top = max(r[1] for r in rows) + row_height
+    return (right - left) * (top - bottom)
+
+
+def check_vt(args):
+    _, masters = read_def(args.def_file)
+    cells = [m for m in masters if "_ASAP7_" in m and not m.startswith(PHYSICAL_ONLY)]
+    if not cells:
+        print("FAIL vt: no standard cells found")
+        return 1
+    slvt = sum(1 for m in cells if m.endswith("_SL"))
+    share = slvt / len(cells)
+    verdict = "PASS" if share <= SLVT_SHARE_MAX else "FAIL"
+    print(f"{verdict} vt: {slvt} SLVT of {len(cells)} cells, {share * 100:.1f}% (at most {SLVT_SHARE_MAX * 100:.0f}%)")
+    return 0 if verdict == "PASS" else 1
+
+
+def check_utilisation(args):
+    sizes = read_lef_sizes(args.lef)
+    rows, masters = read_def(args.def_file)
+    unknown = sorted({m for m in masters if m not in sizes})
+    if unknown:
+        print(f"FAIL utilisation: no LEF size for {' '.join(unknown[:5])}")
+        return 1
+    core = core_area(rows, sizes)
+
+    def area(names, macros):
+        return sum(sizes[m][0] * sizes[m][1] for m in names
+                   if m.startswith("fake") == macros and not m.startswith(("FILLER", "DECAP")))
+
+    final_cells = area(masters, False)
+    macros = area(masters, True)
+    final = (final_cells + macros) / core
+
+    synthesized = read_netlist_masters(args.synth, sizes)
+    if not synthesized:
+        print(f"FAIL utilisation: no cells read from {args.synth}")
+        return 1
+    # The floorplan sizes the core before the taps exist, so the start counts the netlist alone.
+    start = (area(synthesized, False) + area(synthesized, True)) / core
+
+    failures = []
+    if abs(start - STARTING_UTILISATION) > STARTING_TOLERANCE:
+        failures.append(f"starting {start * 100:.1f}% is not {STARTING_UTILISATION * 100:.0f}%")
+    if final > FINAL_UTILISATION_MAX:
+        failures.append(f"final {final * 100:.1f}% over {FINAL_UTILISATION_MAX * 100:.0f}%")
+    verdict = "FAIL" if failures else "PASS"
+    print(f"{verdict} utilisation: core {core:.0f} um2, start {start * 100:.1f}% "
+          f"(netlist {area(synthesized, False):.0f} um2 and macros {macros:.0f} um2), "
+          f"final {final * 100:.1f}% (cells and taps {final_cells:.0f} um2)"
+          + ("; " + "; ".join(failures) if failures else ""))
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("check", choices=["vt", "utilisation"])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--synth")
+    parser.add_argument("--lef", action="append", default=[])
+    args = parser.parse_args()
+    if args.check == "vt":
+        return check_vt(args)
+    if not args.synth or not args.lef:
+        parser.error("utilisation needs --synth and --lef")
+    return check_utilisation(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
