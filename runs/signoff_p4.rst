@@ -188,3 +188,25 @@ clock their flops from ``delayed_*`` wires that only the timing checks drive, an
 timing a flop on a deeper branch of the clock tree took its neighbour's new value. The
 run-time copy of the models now ties those wires to their pins and gives flops and latches
 a small output delay.
+
+Clean checkout at 00f45e4
+-------------------------
+
+``make signoff`` ran on a fresh clone of commit 00f45e4 with an empty build folder. It
+rebuilt the layout to GDS, ran the five own checks (all passed) and the whole sign-off in
+27 minutes:
+
+::
+
+    OPEN  electrical   11 of 13 items passed
+            fail slew/func/SS: 7 pins over; worst u_sc_engine.u_path[6].llr_flops[68]$_DFFE_PP_/SE 0.1927 ns (at most 0.18)
+            fail slew/shift/SS: 7 pins over; worst ... 0.1927 ns (at most 0.18)
+    PASS  slack        45 of 45 items passed
+    OPEN  ir           1 of 2 items passed
+            fail drop/VSS: 3.1126 % (at most 3), 21.8 mV at u_sc_engine.u_path[1].u_bank[0].u_sram.u_macro (73.3, 115.2)
+    figures: ... setup_slack_ns=0.058419 hold_slack_ns=0.015899 power_mw=131.49 die_area_um2=27330 attempt_cycles_over_budget=-188
+    SIGNOFF OPEN asity_pdec (not signed off): 27 passed; open: ir, electrical
+
+The own checks read: 16 chains flushed, no unknown control output in 220 decoder cycles
+after reset, clock-pin slew at most 79.6 ps at SS and 34.2 ps at FF over 8,174 pins in both
+modes, no SLVT cell, and utilisation 46.0% at the start and 56.1% at the end.
