@@ -97,7 +97,7 @@
   "lineage": {
     "kind": "own",
     "documents": [
-      "TS 38.212 NR multiplexing and channel coding"
+      "3GPP NR multiplexing and channel coding"
     ]
   }
 }

@@ -96,7 +96,7 @@ bits     status field
 ======== ===============================================================
 
 A decoded candidate sends ceil((K - 24)/32) payload beats after the status. Payload bit a_j
-(TS 38.212 section 7.3.1 order, first bit first) is in beat 1 + floor(j/32) at bit
+(in the order of NR multiplexing and channel coding, section 7.3.1, first bit first) is in beat 1 + floor(j/32) at bit
 31 - (j mod 32). Unused bits are 0. A candidate whose CRC failed sends the same number of
 beats, all zero. An error status has no payload beats.
 

@@ -1,14 +1,15 @@
 Asity-PDEC specification
 ========================
 
-Asity-PDEC decodes NR downlink-control candidates (TS 38.212, sections 5.3.1, 5.4.1 and 7.3)
+Asity-PDEC decodes NR downlink-control candidates (NR multiplexing and channel coding, sections 5.3.1, 5.4.1 and 7.3)
 with a CRC-aided successive-cancellation list decoder of list size 8. A candidate that fails
 its CRC can be decoded again up to R times, each time with one decision flipped. The block
 sits between the demapper on its west edge and the DCI parser on its east edge, and is built
 flat in ASAP7 at 900 MHz. The ports, registers and result formats are in the interface
 description (doc/interface.rst). This document fixes the algorithm bit for bit, the cycle
 schedule, the memories, clocking, resets and the floorplan. The reference model in model/
-follows it and is the oracle of the testbench.
+follows it and is the oracle of the testbench. Section and table numbers refer to the 3GPP
+specification NR multiplexing and channel coding.
 
 Names
 -----
@@ -76,14 +77,14 @@ Parameters of a candidate
 The descriptor gives n (N = 2^n), the rate-matched length E, the payload length K including
 the 24 CRC bits, the RNTI and a tag. A = K - 24 is the number of payload bits. The candidate
 is accepted only when 25 <= K <= 164, 1 <= E <= 2047, K <= E, and n equals the value that
-TS 38.212 section 5.3.1 gives for E and K with n_min = 5, n_max = 9 and R_min = 1/8. That
+section 5.3.1 gives for E and K with n_min = 5, n_max = 9 and R_min = 1/8. That
 rule never gives K > N. Any other descriptor is rejected (interface description, Errors).
 n_PC is 0.
 
 Rate recovery
 ~~~~~~~~~~~~~
 
-The transmitter's sub-block interleaver (TS 38.212 section 5.4.1.1) maps coded bit d to
+The transmitter's sub-block interleaver (section 5.4.1.1) maps coded bit d to
 y_j = d_J(j), with J(j) = P(floor(32 j / N)) (N/32) + (j mod N/32) and P the 32-entry
 pattern of Table 5.4.1.1-1. Bit selection (section 5.4.1.2) gives e_k = y_((k + o) mod N) with
 
@@ -103,7 +104,7 @@ There is no channel interleaver on the downlink.
 Frozen and information bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The reliability sequence Q (TS 38.212 Table 5.3.1.2-1, 1,024 entries, least reliable
+The reliability sequence Q (Table 5.3.1.2-1, 1,024 entries, least reliable
 first) is read from its most reliable end. Entries of N or more are skipped. An entry i is
 pre-frozen
 
@@ -122,7 +123,7 @@ CRC interleaver. k counts the information bits of an attempt from 0.
 CRC interleaver and syndrome
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The CRC is CRC24C (TS 38.212 section 5.1) over the payload with 24 ones prepended, and its
+The CRC is CRC24C (section 5.1) over the payload with 24 ones prepended, and its
 last 16 bits are scrambled with the RNTI (section 7.3.2), the most significant RNTI bit on
 the first of them. The interleaver (section 5.3.1.1, Table 5.3.1.1-1, K_max = 164) gives
 c'_k = c_pi(k), where pi(k) = PI_max(m_k) - (164 - K) and m_k is the k-th table index m whose

@@ -25,7 +25,7 @@ def crc_parity(bits, poly=None):
 
 
 def crc_attach(payload, rnti):
-    """TS 38.212 section 7.3.2: CRC24C over 24 ones and the payload, last 16 bits scrambled."""
+    """section 7.3.2: CRC24C over 24 ones and the payload, last 16 bits scrambled."""
     parity = crc_parity([1] * 24 + list(payload))
     for i in range(16):
         parity[8 + i] ^= (rnti >> (15 - i)) & 1

@@ -1,4 +1,4 @@
-# Tables of 3GPP TS 38.212, NR multiplexing and channel coding.
+# Tables of the 3GPP specification NR multiplexing and channel coding.
 #
 # The reliability sequence, the sub-block interleaver pattern and the CRC24C generator were
 # typed in without the py3gpp package and then compared entry by entry with its copies, which

@@ -31,7 +31,7 @@ CRC_COLUMNS = [nr_tables.crc_column(m) for m in range(nr_tables.K_MAX)]
 # DESCRIPTOR
 
 def code_exponent(e, k):
-    """n of TS 38.212 section 5.3.1 with n_min 5, n_max 9 and R_min 1/8."""
+    """n of section 5.3.1 with n_min 5, n_max 9 and R_min 1/8."""
     ceil_log_e = (e - 1).bit_length()
     if 8 * e <= 9 * (1 << (ceil_log_e - 1)) and 16 * k < 9 * e:
         n1 = ceil_log_e - 1

@@ -51,7 +51,7 @@ module pdec_frozen_set
         rule_bounds = {5'(limits[18:9] >> size), limits[12:9] & ~(4'hf << size), limits[8:0]};
     endfunction
 
-    // Positions that no information bit may take, by the rules of TS 38.212 section 5.4.1.1.
+    // Positions that no information bit may take, by the rules of section 5.4.1.1.
     function automatic logic pre_frozen(input logic [8:0] leaf, input logic [2:0] size,
                                         input logic puncture, input logic shorten,
                                         input logic [17:0] bounds);

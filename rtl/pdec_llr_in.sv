@@ -79,7 +79,7 @@ module pdec_llr_in (
     assign e = desc_q[13:3];
     assign k = desc_q[21:14];
 
-    // Code length rule of TS 38.212 section 5.3.1
+    // Code length rule of section 5.3.1
     logic [14:0] k16;
     logic [14:0] e9;
     logic [14:0] e7;

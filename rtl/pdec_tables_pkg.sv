@@ -2,7 +2,7 @@
 
 package pdec_tables_pkg;
 
-  // TS 38.212 Table 5.3.1.2-1, least reliable first
+  // Table 5.3.1.2-1, least reliable first
   function automatic logic [9:0] rel_seq(input logic [9:0] index);
     case (index)
       10'd0: rel_seq = 10'h000;
@@ -1687,7 +1687,7 @@ package pdec_tables_pkg;
     endcase
   endfunction
 
-  // TS 38.212 Table 5.4.1.1-1
+  // Table 5.4.1.1-1
   function automatic logic [4:0] sbi_pattern(input logic [4:0] m);
     case (m)
       5'd0: sbi_pattern = 5'h00;
@@ -1765,7 +1765,7 @@ package pdec_tables_pkg;
     endcase
   endfunction
 
-  // TS 38.212 Table 5.3.1.1-1
+  // Table 5.3.1.1-1
   function automatic logic [7:0] crc_pi_max(input logic [7:0] m);
     case (m)
       8'd0: crc_pi_max = 8'h00;
