@@ -376,7 +376,8 @@ their test enable.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6b408d6, the last change to rtl/, with P = 4. The first
+The RTL is frozen at commit 6b408d6, the last change to the logic in rtl/, with P = 4.
+Later commits to rtl/ change comments only. The first
 synthesis had set P to the value whose cell count comes nearest the planned 48,000 (52,023
 cells at P = 4, 61,701 at P = 8). From here on an RTL change needs a reason from a
 sign-off report, a review finding or a failing test, and it is recorded with that reason.
