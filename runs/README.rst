@@ -28,6 +28,7 @@ route_p4 run 4       clock tree     +102.6     0        +9.9        not run    n
 route_p4 run 4       global route   +84.0      0        +20.0       0          n/a   9,500
 route_p4 run 4       final          +48.2      0        +15.8       0          0     9,591
 route_p4 run 5       final          +41.8      0        +15.8       0          0     9,597
+signoff clean        sign-off       +58.4      0        +15.9       0          0     9,597
 ==================== ============== ========== ======== =========== ========== ===== ==============
 
 Records:
@@ -42,3 +43,6 @@ Records:
 
 final_p4.png is the layout picture of the latest routed design. place_p8.png shows the
 first placement.
+
+The row "signoff clean" is the sign-off's own figures from ``make signoff`` on a fresh
+clone of 00f45e4 (signoff_p4.rst, Clean checkout); it rebuilt the layout of run 5.
