@@ -65,3 +65,10 @@ output_ns = [0.0, 4.5]
 figure = "attempt_cycles_over_budget"
 value = "bench_attempt_cycles - 3000 - 100 * (8 - bench_parallelism)"
 max = 0
+
+# OUTLINE
+# Fixed at RTL freeze: 46% starting utilisation, 207.8 x 131.5 um. Both revisions keep it.
+[[goal]]
+figure = "die_area_um2"
+min = 27250
+max = 27400
