@@ -25,7 +25,7 @@ EQUIV_LIBS := $(foreach group,INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_nld
     $(abspath views/fakeregfile_64x64.lib) $(LIB_DIR)/fakeram7_256x32.lib
 
 .PHONY: all synth floorplan pdn place cts groute route final gds signoff check-fails early check-floorplan \
-        check-floorplan-fails equivalence picture views check-views sim-four-state tools-check ci ci-function \
+        check-floorplan-fails check-outline-fails equivalence picture views check-views sim-four-state tools-check ci ci-function \
         ci-flow FORCE
 all: place
 
@@ -99,6 +99,16 @@ check-floorplan-fails: place
 	    --patch tests/cases/floorplan_flipped_macro.sed --expect-failure 'macro orientation N or FN'
 
 equivalence: $(EQUIV_DIR)/passed
+
+# The floorplan must stop when the netlist has moved the starting utilisation off the fixed outline's 46%.
+OUTLINE_DIR = $(FLOW_DIR)/checks/outline
+check-outline-fails: $(RESULTS)/synth.v
+	@mkdir -p $(OUTLINE_DIR)
+	sed -f tests/cases/outline_larger_flops.sed $(RESULTS)/synth.v > $(OUTLINE_DIR)/synth.v
+	@if $(LAYOUT_ENV) RESULTS_DIR=$(OUTLINE_DIR) $(LAYOUT) -exit flow/floorplan.tcl > $(OUTLINE_DIR)/floorplan.log 2>&1; then \
+	    echo "the floorplan took a netlist that moved the starting utilisation"; exit 1; fi
+	@grep 'off the 46%' $(OUTLINE_DIR)/floorplan.log
+
 
 # VIEWS
 views:
@@ -205,4 +215,4 @@ ci: ci-function ci-flow
 
 ci-function: model-check generated-check check-views signoff-function
 
-ci-flow: place check-floorplan check-floorplan-fails early equivalence
+ci-flow: place check-floorplan check-floorplan-fails check-outline-fails early equivalence

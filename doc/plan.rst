@@ -339,8 +339,10 @@ rules seen at the ports are in the interface description.
 Floorplan
 ---------
 
-The outline is a rectangle of about 1.6 to 1 with the data flow from west to east. The first
-synthesis fixes its area at 46% utilisation of cells and macros. The macros take about
+The outline is a rectangle of about 1.6 to 1 with the data flow from west to east. Its area was
+derived once, from the synthesis at the RTL freeze, at 46% utilisation of cells and macros, and
+the die and core are fixed numbers since. The floorplan stops if a netlist moves the starting
+utilisation more than half a point off 46%, and pins keep their edges and order. The macros take about
 4,900 um2 (eighteen 8.36 x 28 um and two 8.36 x 42 um).
 
 - West band: LLR pins at mid-height, ``pdec_llr_in``, rate recovery, frozen set, and the two
@@ -355,7 +357,8 @@ synthesis fixes its area at 46% utilisation of cells and macros. The macros take
 - North edge: register and scan pins over the west band, clock pins in the middle gap.
 
 At the frozen netlist (P = 4, RTL freeze below) synthesis gives 6,994 um2 of cells, so 46%
-of cells and macros gives a core of 25,882 um2, 203.5 x 127.2 um at 1.6 to 1. Eight rows of
+of cells and macros gives a core of 25,882 um2, 203.526 x 127.170 um (3,769 sites by 471 rows)
+at 1.6 to 1. Eight rows of
 2.16 um margin make the die 207.8 x 131.5 um (27,330 um2). The macro rows take 133.1 um
 with a 6.0 um clock gap, which leaves side bands of 35.1 um, and the middle band between the
 rows is 71.2 um high. A 2 um halo keeps cells off the macros' edges.

@@ -26,7 +26,8 @@ if {[llength $input_banks] != 2 || [llength $path_banks] != 16 || [llength $trac
 }
 
 # CORE SIZE
-# The core holds cells and macros at the starting utilisation, about 1.6 to 1 along the data flow.
+# The die and core were fixed at the RTL freeze from that synthesis at 46% utilisation of cells and macros,
+# 1.6 to 1 along the data flow. The flow stops if the netlist has since moved the starting utilisation off 46%.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -38,13 +39,15 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilisation 0.46
-set aspect 1.6
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set core_width [expr {3769 * $site_width}]             ;# 203.526 um
+set core_height [expr {471 * $row_height}]             ;# 127.170 um
+set utilisation [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "FLOORPLAN starting utilisation %.2f%%" [expr {100 * $utilisation}]]
+if {abs($utilisation - 0.46) > 0.005} {
+    error [format "the starting utilisation is %.2f%%, off the 46%% that fixed the outline" [expr {100 * $utilisation}]]
+}
 
 # Eight row heights of margin leave room for the pins' vias and the supply straps at the edge.
 set margin [expr {8 * $row_height}]
