@@ -25,7 +25,7 @@ EQUIV_LIBS := $(foreach group,INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_nld
     $(abspath views/fakeregfile_64x64.lib) $(LIB_DIR)/fakeram7_256x32.lib
 
 .PHONY: all synth floorplan pdn place cts groute route final gds signoff check-fails early check-floorplan \
-        check-floorplan-fails check-outline-fails equivalence picture views check-views sim-four-state tools-check ci ci-function \
+        check-floorplan-fails check-outline-fails equivalence worst-paths picture views check-views sim-four-state tools-check ci ci-function \
         ci-flow FORCE
 all: place
 
@@ -204,6 +204,22 @@ signoff: gds
 	exit $$status
 
 check-fails: $(OWN_CHECKS_FAIL)
+
+# WORST PATHS
+# The five worst setup and hold paths of each mode at each corner, one corner a session, on the final SPEF.
+PATHS_DIR = $(FLOW_DIR)/checks/paths
+PATH_REPORTS = $(foreach mode,func shift,$(foreach corner,ss ff,$(mode):$(corner):setup:$(PATHS_DIR)/$(mode)_$(corner).max \
+    $(mode):$(corner):hold:$(PATHS_DIR)/$(mode)_$(corner).min))
+worst-paths: $(RESULTS)/final.odb
+	@mkdir -p $(PATHS_DIR)
+	@status=0; for mode in func shift; do for corner in ss ff; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) CORNER=$$corner SDC_FILE=constraints/$$mode.sdc \
+	        DEF=$(RESULTS)/final.def SPEF=$(RESULTS)/final.spef REPORT=$(PATHS_DIR)/$${mode}_$$corner \
+	        $(LAYOUT) -exit scripts/worst_paths.tcl > $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep '^WORST_PATHS' $(PATHS_DIR)/$${mode}_$$corner.log || { echo "worst paths $$mode $$corner did not finish"; status=1; }; \
+	done; done; exit $$status
+	python3 scripts/worst_paths.py $(PATH_REPORTS) > $(PATHS_DIR)/worst_paths.rst
+	@cat $(PATHS_DIR)/worst_paths.rst
 
 # PICTURE
 picture: final
