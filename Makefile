@@ -190,9 +190,25 @@ check-utilisation-fails: $(RESULTS)/final.odb
 	! python3 scripts/check_cells.py utilisation --def $(FLOW_DIR)/checks/lost_rows.def --synth $(RESULTS)/synth.v \
 	    $(addprefix --lef ,$(CELL_LEFS))
 
-OWN_CHECKS := check-scan-shift sim-four-state check-clock-slew check-vt check-utilisation
+# INTEGRATION NOTES
+# The generated tables of doc/integration.rst must equal what their generator writes from the final layout now.
+# The failing case moves llr_valid to the east edge.
+INTEGRATION_DIR = $(FLOW_DIR)/checks/integration
+INTEGRATION_INPUTS = --chains $(RESULTS)/scan_chains.txt --power signoff/asity_pdec.toml --check doc/integration.rst
+check-integration: $(RESULTS)/final.odb
+	python3 scripts/pin_tables.py --def $(RESULTS)/final.def $(INTEGRATION_INPUTS)
+
+check-integration-fails: $(RESULTS)/final.odb
+	@mkdir -p $(INTEGRATION_DIR)
+	sed -f tests/cases/integration_pin_moved.sed $(RESULTS)/final.def > $(INTEGRATION_DIR)/pin_moved.def
+	@if python3 scripts/pin_tables.py --def $(INTEGRATION_DIR)/pin_moved.def $(INTEGRATION_INPUTS) \
+	    > $(INTEGRATION_DIR)/pin_moved.log 2>&1; then \
+	    echo "the integration check passed a moved pin"; exit 1; fi
+	@grep 'PIN TABLES differ' $(INTEGRATION_DIR)/pin_moved.log
+
+OWN_CHECKS := check-scan-shift sim-four-state check-clock-slew check-vt check-utilisation check-integration
 OWN_CHECKS_FAIL := check-scan-shift-fails check-four-state-fails check-clock-slew-fails check-vt-fails \
-    check-utilisation-fails
+    check-utilisation-fails check-integration-fails
 .PHONY: $(OWN_CHECKS) $(OWN_CHECKS_FAIL)
 
 # SIGN-OFF
