@@ -13,8 +13,8 @@ Ports
 =============== ===== ====== ======== ===================================================
 port            dir   width  clock    meaning
 =============== ===== ====== ======== ===================================================
-``clk_dec``     in    1             decoder clock, 900 MHz
-``clk_reg``     in    1             register clock, 100 MHz, asynchronous to ``clk_dec``
+``clk_dec``     in    1      none     decoder clock, 900 MHz
+``clk_reg``     in    1      none     register clock, 100 MHz, asynchronous to ``clk_dec``
 ``rst_dec_n``   in    1      async    decoder reset, low active
 ``rst_reg_n``   in    1      async    register reset, low active
 ``llr_valid``   in    1      clk_dec  beat offered
@@ -31,10 +31,10 @@ port            dir   width  clock    meaning
 ``reg_wdata``   in    32     clk_reg  write data
 ``reg_ack``     out   1      clk_reg  access completes in this cycle
 ``reg_rdata``   out   32     clk_reg  read data, valid with ``reg_ack``
-``scan_en``     in    1             scan shift enable, 0 in functional mode
-``scan_mode``   in    1             scan mode, 0 in functional mode
-``scan_in``     in    16            chain inputs
-``scan_out``    out   16            chain outputs
+``scan_en``     in    1      none     scan shift enable, 0 in functional mode
+``scan_mode``   in    1      none     scan mode, 0 in functional mode
+``scan_in``     in    16     clk_dec  chain inputs
+``scan_out``    out   16     clk_dec  chain outputs
 =============== ===== ====== ======== ===================================================
 
 Every output comes from a flop. ``llr_ready``, ``res_valid`` and ``reg_ack`` are then ANDed

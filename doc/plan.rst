@@ -143,7 +143,7 @@ Leaves u_0 to u_(N-1) are decoded in increasing index. A node at stage s (2^s le
 LLR vector of length 2^s. The root is stage n and holds the channel LLRs in natural order.
 For a node with LLRs L (length 2m, first half a, second half b):
 
-- the left child gets f(a_i, b_i) = sign(a_i) sign(b_i) min(|a_i|, |b_i|), negative
+- the left child gets f(a_i, b_i) = sign(a_i) sign(b_i) min(\|a_i\|, \|b_i\|), negative
   exactly when one input is negative, and 0 when either input is 0,
 - the right child gets g(a_i, b_i, beta_i) = sat(b_i + a_i) for beta_i = 0 and
   sat(b_i - a_i) for beta_i = 1, where beta is the left child's partial-sum vector,
@@ -152,7 +152,7 @@ For a node with LLRs L (length 2m, first half a, second half b):
 Path metrics
 ~~~~~~~~~~~~
 
-The hard decision of an LLR L is 1 when L < 0. Deciding u against L costs |L| when u differs
+The hard decision of an LLR L is 1 when L < 0. Deciding u against L costs \|L\| when u differs
 from the hard decision and 0 otherwise. A path metric adds the cost and saturates at 4095.
 
 An attempt starts with one valid path in slot 0 with metric 0 and syndrome S0(K). Slots 1 to

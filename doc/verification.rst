@@ -171,38 +171,38 @@ Runs
 
 Each run is named by its plusargs. ``+period_ns`` is added last by the sign-off command.
 
-===================== ========== ======================================================================
-run                   set        what it does
-===================== ========== ======================================================================
-+test=workload        workload   N = 512, K = 164 candidates back to back at R = 0 and 1, no gaps,
-                                 prints ``FIGURE attempt_cycles`` (the latency difference, which must
-                                 equal A(512, 164)) and ``FIGURE cycles``; its activity gives power
-+test=mixed           mixed      every n, repetition, puncturing and shortening, CRC failures, random
-                                 gaps and random R for candidates that pass in attempt 0, counter
-                                 reads in traffic
-+test=retry           retry      retrials that a later flip recovers, a threshold that stops the
-                                 retrial, retrials that all fail, then 32 weak candidates, and a
-                                 ``rst_dec_n`` pulse in retrial 1, 2 and 3 of a candidate, each
-                                 followed by one that a flip at retrial 2 recovers
-+test=errors          errors     the set in order, then each error kind aimed at offsets -2 to
-                                 beats + 1 around a decoded result, a rejected descriptor right
-                                 behind a protocol error status that waits, a one-beat rejected
-                                 descriptor aimed at a long result while a shorter one waits for
-                                 the engine, and four rounds of the short records in random order,
-                                 back to back and with gaps
-+test=regs            mixed      register map, writes to read-only and unlisted addresses, back-to-back
-                                 accesses, configuration written while a candidate decodes, a first
-                                 beat right after ``reg_ack`` of a RETRY write, accesses during a long
-                                 decoder reset
-+test=backtoback      backtoback N = 512, K = 164, R = 0 followed at once by N = 32, K = 25, then 16 weak
-                                 candidates back to back at R = 1 to 7
-+test=rst_dec +seed=1 mixed      ``rst_dec_n`` alone, see below
-+test=rst_dec +seed=2 mixed
-+test=rst_reg +seed=1 mixed      ``rst_reg_n`` alone
-+test=rst_reg +seed=2 mixed
-+test=rst_both +seed=1 mixed     both resets together
+====================== ========== ======================================================================
+run                    set        what it does
+====================== ========== ======================================================================
++test=workload         workload   N = 512, K = 164 candidates back to back at R = 0 and 1, no gaps,
+                                  prints ``FIGURE attempt_cycles`` (the latency difference, which must
+                                  equal A(512, 164)) and ``FIGURE cycles``; its activity gives power
++test=mixed            mixed      every n, repetition, puncturing and shortening, CRC failures, random
+                                  gaps and random R for candidates that pass in attempt 0, counter
+                                  reads in traffic
++test=retry            retry      retrials that a later flip recovers, a threshold that stops the
+                                  retrial, retrials that all fail, then 32 weak candidates, and a
+                                  ``rst_dec_n`` pulse in retrial 1, 2 and 3 of a candidate, each
+                                  followed by one that a flip at retrial 2 recovers
++test=errors           errors     the set in order, then each error kind aimed at offsets -2 to
+                                  beats + 1 around a decoded result, a rejected descriptor right
+                                  behind a protocol error status that waits, a one-beat rejected
+                                  descriptor aimed at a long result while a shorter one waits for
+                                  the engine, and four rounds of the short records in random order,
+                                  back to back and with gaps
++test=regs             mixed      register map, writes to read-only and unlisted addresses, back-to-back
+                                  accesses, configuration written while a candidate decodes, a first
+                                  beat right after ``reg_ack`` of a RETRY write, accesses during a long
+                                  decoder reset
++test=backtoback       backtoback N = 512, K = 164, R = 0 followed at once by N = 32, K = 25, then 16 weak
+                                  candidates back to back at R = 1 to 7
++test=rst_dec +seed=1  mixed      ``rst_dec_n`` alone, see below
++test=rst_dec +seed=2  mixed
++test=rst_reg +seed=1  mixed      ``rst_reg_n`` alone
++test=rst_reg +seed=2  mixed
++test=rst_both +seed=1 mixed      both resets together
 +test=rst_both +seed=2 mixed
-===================== ========== ======================================================================
+====================== ========== ======================================================================
 
 The twelve runs take 14 s together on the RTL (the sign-off's ``rtl_simulation_s``), of which
 the retry run takes 5.2 s and the back-to-back run 2.0 s. The limit is 40 s for all runs.
@@ -257,23 +257,66 @@ flop stage of one path), one comparison of the 16-to-8 ranking or one bit of a r
 The port sequences of the errors run catch an inverted ``accept && llr_last`` condition in the
 state logic of the LLR port.
 
-Five survive. We see no test at the ports that can tell the first three from the design:
+Five survive, numbered below as in the sign-off's draw. Four of them change no output for
+any input, and the fifth moves only a cycle that the specification leaves free, so no test of
+the specification can catch them. The sign-off's own proof set none of them aside. Two tests
+were written against the retry-control pair before this was seen, and they stay in as tests of
+their own: a one-beat rejected descriptor aimed at a long result while a shorter one waits for
+the engine (errors run), and a decoder reset in retrials 1 to 3 followed by a candidate that
+needs the scan of the gap memory (retry run).
 
-- ``test_enable`` inverted at the SE pin of the engine's clock gate. With ``scan_en`` at 0 this
-  keeps the engine clock running in slots that it would gate off, which costs power only.
-- ``engine_hit[0]`` stuck at 1 in the read enable of input bank 0. The extra reads only replace
-  read data that the macro model leaves unknown after an edge without a read. No output uses
-  that data, or the unchanged RTL would already give results that vary from run to run.
-- The start row of the frozen-set scan for n = 5 stuck. The scan then reads every row, and the
-  expected last beat of an N = 32 candidate offered on an idle decoder is accepted 128 cycles
-  after its first beat instead of 25. That still meets the specification's bound of 128 cycles,
-  which the llr_port group checks.
+Mutant 20, ``test_enable`` inverted at the SE pin of the engine's clock gate
+  With ``scan_en`` at 0 the engine clock then runs in every cycle. The design gates it off only
+  while the node walk is parked, between candidates and in slots that no attempt uses, so the
+  extra edges all fall there. Every enable in the engine and the list unit is then 0, because
+  each comes from ``att_start`` or from a control flop of the schedule or the list unit, and
+  these are 0 once the walk parks. The path banks, the LLR and partial-sum flops, the pointer
+  rows and the slot metrics, validity and syndromes therefore hold. The registers without an
+  enable (crossbar selects, sorter ranks, the outcome pipeline, the control qualifiers) are
+  reloaded from these held values, and each is read only under a strobe that stays 0 until the
+  next attempt. The CRC column search runs on, but ``att_start`` restarts it, and from the next
+  edge it runs alike in both versions. Every attempt therefore starts from the same state, and
+  ``u_trace``, ``u_gap`` and the retry control see the same strobes and words. Only power
+  differs.
 
-The other two are in the retry control: ``launch`` inverted as the load condition of
-``win_beats``, and the decoder reset stuck off for ``pair_valid``. We tried a one-beat rejected
-descriptor aimed at a long result while a shorter one waits for the engine, and a decoder reset
-in retrials 1 to 3 followed by a candidate that needs the scan of the gap memory. Neither shows
-them, and both stay in the errors and retry runs as tests of their own.
+Mutant 23, ``engine_hit[0]`` stuck at 1 in the read enable of input bank 0
+  Input bank 0 then reads in every cycle, at the address that the unchanged logic gives it. A
+  read writes no word, so the contents are the same. The read data has two users, and each takes
+  it only in the cycle after a read that it issued itself: rate recovery for a repetition add
+  (``c_read`` under ``c_add``), and the engine through ``load_in_first`` and ``load_in_second``,
+  which follow its read enable by one cycle. The design issues both reads too, at the same
+  address. The extra reads only replace data that the macro leaves unknown and nothing uses.
+
+Mutant 95, ``launch`` inverted as the load condition of ``win_beats``
+  ``win_beats`` then follows the payload beats of ``waiting_k`` in every cycle but the launch.
+  The result formatter reads it only with ``win_valid``, at the end of the candidate's last
+  attempt slot. ``waiting_k`` changes only with a candidate record, which comes in the cycle
+  after the expected last beat is accepted. The LLR port takes that beat only after a cycle with
+  ``eng_free_ahead`` high, and the retry control raises that flag when it returns to idle, K - 13
+  cycles after the traceback starts, and drops it with the record. A record therefore never
+  arrives between a launch and its ``win_valid`` (the RTL states this as its
+  ``record_while_busy`` assertion), and ``waiting_k`` still holds the K that the launch copied. A
+  decoder reset ends the candidate before its ``win_valid``. Both versions read the same value.
+
+Mutant 100, the decoder reset lost on ``pair_valid``
+  ``pair_valid`` then differs from the design only at the first edge of a decoder reset, where it
+  takes ``gap_valid`` or ``read_valid`` of the cycle before instead of 0. Both of these are reset
+  at that edge. At the next edge it can load ``best_pair``. ``best_pair`` is read only through
+  ``flip_next`` at the end of an attempt slot, and after a reset no slot ends before a launch,
+  which sets ``best_pair`` to its empty value. No output can differ.
+
+Mutant 104, the n = 5 start row of the frozen-set scan lost
+  The n = 5 case of ``top_row`` never matches, so an N = 32 candidate starts its scan at row
+  123, like N = 512. Rows above 20 hold no position below 32, so the scan finds the same
+  threshold T and the decoding is unchanged. It only takes longer. In the mixed run the expected
+  last beat of an N = 32 candidate offered to an idle decoder was accepted 128 cycles after its
+  first beat instead of 25. From row 123 the scan reads at most 124 rows, so it ends at most 128
+  cycles after the first beat, and the beat is accepted at the latest in the cycle after. The
+  specification bounds the scan at 128 cycles from the first beat (Frozen and information bits)
+  and lets rate recovery hold a beat for 8 more cycles (interface description, LLR port). It
+  fixes no earlier cycle, and results are timed from the accepted last beat, so none moves. The
+  llr_port group checks that bound. A tighter one would test this implementation rather than
+  the specification.
 
 Review findings
 ---------------

@@ -34,15 +34,15 @@ flow/cts.tcl now gives each macro a BUFx12f of its own beside its clock pins. Th
 is fed from the net that feeds the nearest leaf buffer of the ungated tree, so the macro
 sits at the same depth as the flops around it and never behind the engine's clock gate.
 
-====================================== ================= =================
+======================================= ================= =================
 figure (SS, func, placement parasitics) leaf hang         own buffer
-====================================== ================= =================
-worst hold before repair               -428.7 ps         -78.9 ps
-hold buffers                           13,305            7,458
-area added by hold repair              9.6%              4.8%
-worst hold after repair                -299.2 ps         +10.0 ps
-worst setup after repair               +9.5 ps           +116.3 ps
-====================================== ================= =================
+======================================= ================= =================
+worst hold before repair                -428.7 ps         -78.9 ps
+hold buffers                            13,305            7,458
+area added by hold repair               9.6%              4.8%
+worst hold after repair                 -299.2 ps         +10.0 ps
+worst setup after repair                +9.5 ps           +116.3 ps
+======================================= ================= =================
 
 The remaining 79 ps before repair are the macros' own hold requirement at their data pins
 (typical view, 10% derate), which the repair then pads. Most of the 7,458 buffers sit on
