@@ -25,7 +25,7 @@ EQUIV_LIBS := $(foreach group,INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_nld
     $(abspath views/fakeregfile_64x64.lib) $(LIB_DIR)/fakeram7_256x32.lib
 
 .PHONY: all synth floorplan pdn place cts groute route final gds signoff check-fails early check-floorplan \
-        check-floorplan-fails check-outline-fails equivalence worst-paths picture views check-views sim-four-state tools-check ci ci-function \
+        check-floorplan-fails check-outline-fails equivalence worst-paths picture congestion-picture views check-views sim-four-state tools-check ci ci-function \
         ci-flow FORCE
 all: place
 
@@ -206,9 +206,45 @@ check-integration-fails: $(RESULTS)/final.odb
 	    echo "the integration check passed a moved pin"; exit 1; fi
 	@grep 'PIN TABLES differ' $(INTEGRATION_DIR)/pin_moved.log
 
+# CELL CLASSES
+# The breakdown sorts the cells of every stage by the step that put them in, and stops on a cell that no rule
+# names. The hold buffers' share of the cell area is the ECO revision's limit. Both read a finished build's
+# files, so RESULTS may point at another build. Neither lists the netlist, whose rule would start synthesis.
+# The failing cases rename the lockup latch to a name of no class, and every repair buffer to a hold buffer.
+BREAKDOWN_STAGES := floorplan place cts groute route final
+HOLD_SHARE_LIMIT := 10
+HOLD_SHARE_DEF ?= $(RESULTS)/final.def
+CLASS_DIR = $(FLOW_DIR)/checks/classes
+breakdown: $(foreach stage,$(BREAKDOWN_STAGES),$(RESULTS)/$(stage).def)
+	python3 scripts/cell_breakdown.py breakdown --synth $(RESULTS)/synth.v \
+	    $(foreach stage,$(BREAKDOWN_STAGES),--def $(stage)=$(RESULTS)/$(stage).def) $(addprefix --lef ,$(CELL_LEFS))
+	python3 scripts/cell_breakdown.py hold-loads --def $(RESULTS)/final.def $(addprefix --lef ,$(CELL_LEFS))
+
+check-breakdown-fails: $(RESULTS)/final.def
+	@mkdir -p $(CLASS_DIR)
+	sed -f tests/cases/breakdown_unknown_cell.sed $(RESULTS)/final.def > $(CLASS_DIR)/unknown_cell.def
+	@if python3 scripts/cell_breakdown.py breakdown --synth $(RESULTS)/synth.v --def final=$(CLASS_DIR)/unknown_cell.def \
+	    $(addprefix --lef ,$(CELL_LEFS)) > $(CLASS_DIR)/unknown_cell.log 2>&1; then \
+	    echo "the breakdown passed a cell of no class"; exit 1; fi
+	@grep 'FAIL final: no class for 1 instances, first spare_latch' $(CLASS_DIR)/unknown_cell.log
+
+check-hold-share: $(HOLD_SHARE_DEF)
+	python3 scripts/cell_breakdown.py hold-share --def $(HOLD_SHARE_DEF) $(addprefix --lef ,$(CELL_LEFS)) \
+	    --limit $(HOLD_SHARE_LIMIT)
+
+check-hold-share-fails: $(RESULTS)/final.def
+	@mkdir -p $(CLASS_DIR)
+	sed -f tests/cases/hold_share_renamed_buffers.sed $(RESULTS)/final.def > $(CLASS_DIR)/renamed_buffers.def
+	@if python3 scripts/cell_breakdown.py hold-share --def $(CLASS_DIR)/renamed_buffers.def $(addprefix --lef ,$(CELL_LEFS)) \
+	    --limit $(HOLD_SHARE_LIMIT) > $(CLASS_DIR)/renamed_buffers.log 2>&1; then \
+	    echo "the hold share check passed a layout of renamed repair buffers"; exit 1; fi
+	@grep '^FAIL hold-share' $(CLASS_DIR)/renamed_buffers.log
+
+.PHONY: breakdown check-breakdown-fails check-hold-share check-hold-share-fails
+
 OWN_CHECKS := check-scan-shift sim-four-state check-clock-slew check-vt check-utilisation check-integration
 OWN_CHECKS_FAIL := check-scan-shift-fails check-four-state-fails check-clock-slew-fails check-vt-fails \
-    check-utilisation-fails check-integration-fails
+    check-utilisation-fails check-integration-fails check-breakdown-fails check-hold-share-fails
 .PHONY: $(OWN_CHECKS) $(OWN_CHECKS_FAIL)
 
 # SIGN-OFF
@@ -237,10 +273,29 @@ worst-paths: $(RESULTS)/final.odb
 	python3 scripts/worst_paths.py $(PATH_REPORTS) > $(PATHS_DIR)/worst_paths.rst
 	@cat $(PATHS_DIR)/worst_paths.rst
 
-# PICTURE
-picture: final
-	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/final.def PLATFORM_DIR=$(PLATFORM_DIR) \
-	    IMAGE=runs/final_p$(P).png openroad -no_splash -exit scripts/layout_picture.tcl
+# PICTURES
+# The open layout viewer draws both from DEF files, so they may come from another build's RESULTS. It cannot
+# read the router's database, so the congestion map comes from its own global route of the placement that
+# the router saw, on the flow's layers.
+PICTURE_DIR = $(FLOW_DIR)/checks/pictures
+PICTURE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+picture: $(RESULTS)/final.def
+	@mkdir -p $(PICTURE_DIR)
+	rm -f runs/final_p$(P).png
+	$(PICTURE_ENV) DEF=$< IMAGE=runs/final_p$(P).png openroad -no_splash -threads $(THREADS) \
+	    -exit scripts/layout_picture.tcl > $(PICTURE_DIR)/layout.log 2>&1 || { tail -20 $(PICTURE_DIR)/layout.log; exit 1; }
+	@grep '^PICTURE' $(PICTURE_DIR)/layout.log
+	@test -s runs/final_p$(P).png
+
+congestion-picture: $(RESULTS)/groute.def
+	@mkdir -p $(PICTURE_DIR)
+	rm -f runs/congestion_p$(P).png
+	$(PICTURE_ENV) DEF=$< IMAGE=runs/congestion_p$(P).png HEATMAP=$(PICTURE_DIR)/congestion.csv openroad -no_splash \
+	    -threads $(THREADS) -exit scripts/congestion_picture.tcl > $(PICTURE_DIR)/congestion.log 2>&1 \
+	    || { tail -20 $(PICTURE_DIR)/congestion.log; exit 1; }
+	@grep -A12 'GRT-0096' $(PICTURE_DIR)/congestion.log
+	@grep '^CONGESTION' $(PICTURE_DIR)/congestion.log
+	@test -s runs/congestion_p$(P).png
 
 # CONTINUOUS INTEGRATION
 ci: ci-function ci-flow

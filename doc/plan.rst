@@ -368,6 +368,27 @@ straps over the macros, whose supply pins are on M4, and M8 and M9 straps for th
 at the chip's bump pitch. The runs that fixed these sizes are recorded in runs/
 (synth_p, place_p4).
 
+Cell classes
+~~~~~~~~~~~~
+
+We count the standard cells of a layout by the step that put them in. Synthesis names the
+logic and the flops, and the layout steps name what they insert: ``hold`` for hold repair,
+``rebuffer``, ``load_slew`` and ``remap`` for the other repairs, ``clkbuf`` for the clock
+tree, ``input``, ``output``, ``scan_en_port`` and ``scan_mode_port`` for the port buffers,
+``TAP`` and ``PHY_EDGE`` for taps, ``FILLER`` for fill. The scan-enable tree is found
+instead as the buffers and inverters in the fan-out of ``scan_en``, because its repair
+names them like any other. scripts/cell_breakdown.py applies these rules and stops on a
+cell that none of them covers.
+
+Hold buffers are the cells whose name starts with ``hold`` and every instance of the kit's
+delay cells (HB1 to HB4) under any name. The same rule holds in the base and in the ECO
+revision, so a hold fix that the ECO places by hand must take a ``hold`` name or a delay
+cell. Their share is taken against the area of every standard cell of the layout, hold
+buffers included, without fill, taps and macros. Fill and taps follow from the rows and
+not from the logic, and the 4,916 um2 of macros would lower the share by a third and hide a
+growing repair. The share covers the whole layout, so in the ECO revision the base's hold
+buffers count with the ECO's own.
+
 Scan
 ----
 
