@@ -26,6 +26,8 @@ foreach {corner flavour} {ss SS ff FF} {
 # CELLS
 # Repair uses LVT only. The smallest fractional-drive cells are left out to ease routing.
 set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL*}
+# Hold repair may use the kit's delay cells, which give about three times a small buffer's delay for each um2.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # PARASITICS
 # The platform's clock wire figure is far above M5, on which the tree is routed.
