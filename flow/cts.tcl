@@ -94,16 +94,33 @@ dict for {name pins} $macro_pins {
         if {$best eq "" || $distance < $best_distance} {
             set best $net
             set best_distance $distance
+            set best_x $lx
+            set best_y $ly
         }
     }
-    # The buffer starts just outside the pin wall and is legalised with the rest.
+    # The ungated leaves lie up to 90 um from the south path banks. One wire of that length, on either side of
+    # the macro's buffer, gave 105 to 138 ps of slew, so relays split it into spans of at most 40 um. The
+    # macro's own buffer starts just outside its pin wall, and all are legalised with the rest.
     set macro [[lindex $pins 0] getInst]
     lassign [$macro getLocation] mx my
     set offset [expr {$x < $mx + [[$macro getMaster] getWidth] / 2 ? -3 * $dbu : 3 * $dbu}]
+    set end_x [expr {$x + $offset}]
+    set spans [expr {max(1, int(ceil(double(abs($end_x - $best_x) + abs($y - $best_y)) / (40 * $dbu))))}]
+    set source $best
+    for {set relay 1} {$relay < $spans} {incr relay} {
+        set buffer [odb::dbInst_create $block $clock_buffer clkbuf_macro_${index}_relay_$relay]
+        $buffer setLocation [expr {int($best_x + ($end_x - $best_x) * $relay / $spans)}] \
+            [expr {int($best_y + ($y - $best_y) * $relay / $spans)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $source
+        set source [odb::dbNet_create $block clknet_macro_${index}_relay_$relay]
+        $source setSigType CLOCK
+        [$buffer findITerm Y] connect $source
+    }
     set buffer [odb::dbInst_create $block $clock_buffer clkbuf_macro_$index]
-    $buffer setLocation [expr {int($x + $offset)}] [expr {int($y)}]
+    $buffer setLocation [expr {int($end_x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $best
+    [$buffer findITerm A] connect $source
     set net [odb::dbNet_create $block clknet_macro_$index]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
