@@ -87,20 +87,21 @@ $(EQUIV_DIR)/passed: $(RESULTS)/place.odb scripts/strip_ports.py
 	@tail -5 $(EQUIV_DIR)/equivalence.log
 	touch $@
 
-.PHONY: handoff eqcheck sim-bench sim-four-state check-four-state-fails tools-check
+.PHONY: handoff check-handoff check-handoff-fails eqcheck sim-bench sim-four-state check-four-state-fails tools-check
 eqcheck: equivalence
 
 # BENCH IN FOUR STATES
 # The bench runs on the RTL with the project's own models of the SRAMs and the clock gate.
 SIM_MODELS := views/fakeregfile_64x64.v views/fakeram7_256x32.v views/ICGx1_ASAP7_75t_L.sv
 SIM_DIR = $(FLOW_DIR)/simulation
+SIM_THREADS = --threads $(THREADS) --build-threads $(THREADS)
 $(SIM_DIR)/files.f: FORCE
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 sim-bench: $(SIM_DIR)/files.f
-	$(SIMULATOR) sim -f $(SIM_DIR)/files.f --top $(BENCH_TOP) --seed $(SEED) $(PLUSARGS)
+	$(SIMULATOR) sim -f $(SIM_DIR)/files.f --top $(BENCH_TOP) --seed $(SEED) $(SIM_THREADS) $(PLUSARGS)
 
 # FOUR-STATE CHECK OF THE FINAL NETLIST
 # The final netlist starts from X with the kit's cell models and no timing, and tests/four_state_tb.sv fails
@@ -110,16 +111,54 @@ $(SIM_DIR)/netlist.f: $(RESULTS)/final.odb $(KIT_MODELS_LVT)
 	@printf '%s\n' $(KIT_MODELS_LVT) $(SIM_MODELS) $(RESULTS)/final.v tests/four_state_tb.sv > $@
 
 sim-four-state: $(SIM_DIR)/netlist.f
-	$(SIMULATOR) sim -f $(SIM_DIR)/netlist.f --top four_state_tb --seed $(SEED) -nospecify > $(SIM_DIR)/four_state.log 2>&1 \
+	$(SIMULATOR) sim -f $(SIM_DIR)/netlist.f --top four_state_tb --seed $(SEED) -nospecify $(SIM_THREADS) \
+	    > $(SIM_DIR)/four_state.log 2>&1 \
 	    || { grep FOUR_STATE $(SIM_DIR)/four_state.log; exit 1; }
 	@grep 'FOUR_STATE' $(SIM_DIR)/four_state.log | tail -2
 
 check-four-state-fails: $(SIM_DIR)/netlist.f
 	sed -f tests/cases/four_state_cut_ack.sed $(RESULTS)/final.v > $(SIM_DIR)/cut_ack.v
 	sed 's|$(RESULTS)/final.v|$(SIM_DIR)/cut_ack.v|' $(SIM_DIR)/netlist.f > $(SIM_DIR)/cut_ack.f
-	@if $(SIMULATOR) sim -f $(SIM_DIR)/cut_ack.f --top four_state_tb --seed $(SEED) -nospecify > $(SIM_DIR)/cut_ack.log 2>&1; then \
+	@if $(SIMULATOR) sim -f $(SIM_DIR)/cut_ack.f --top four_state_tb --seed $(SEED) -nospecify $(SIM_THREADS) \
+	    > $(SIM_DIR)/cut_ack.log 2>&1; then \
 	    echo "the four-state check passed a netlist with reg_ack undriven"; exit 1; fi
 	@grep -q 'FOUR_STATE FAIL' $(SIM_DIR)/cut_ack.log && grep 'FOUR_STATE FAIL' $(SIM_DIR)/cut_ack.log
+
+# SCAN SHIFT OF THE FINAL NETLIST
+SCAN_DIR = $(FLOW_DIR)/checks/scan
+$(SCAN_DIR)/netlist.f: $(RESULTS)/final.odb $(KIT_MODELS_LVT) tests/scan_shift_tb.sv
+	@mkdir -p $(SCAN_DIR)
+	@printf '%s\n' $(KIT_MODELS_LVT) $(SIM_MODELS) $(RESULTS)/final.v tests/scan_shift_tb.sv > $@
+
+SCAN_SHIFT = $(SIMULATOR) sim -f $(SCAN_DIR)/netlist.f --top scan_shift_tb --seed $(SEED) -nospecify $(SIM_THREADS)
+check-scan-shift: $(SCAN_DIR)/netlist.f
+	$(SCAN_SHIFT) +chains=$(RESULTS)/scan_chains.txt > $(SCAN_DIR)/shift.log 2>&1 \
+	    || { grep '^SCAN' $(SCAN_DIR)/shift.log | tail -20; exit 1; }
+	@grep 'SCAN PASS' $(SCAN_DIR)/shift.log
+
+check-scan-shift-fails: $(SCAN_DIR)/netlist.f $(SCAN_DIR)/wrong_length.txt
+	@if $(SCAN_SHIFT) +chains=$(SCAN_DIR)/wrong_length.txt > $(SCAN_DIR)/wrong_length.log 2>&1; then \
+	    echo "the shift test passed a wrong chain length"; exit 1; fi
+	@grep 'SCAN FAIL' $(SCAN_DIR)/wrong_length.log
+
+# CLOCK SLEW OF THE FINAL LAYOUT
+SLEW_DIR = $(FLOW_DIR)/checks/clock_slew
+SLEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) LIMIT_PS=$(CLOCK_SLEW_PS)
+check-clock-slew: $(RESULTS)/final.odb
+	@mkdir -p $(SLEW_DIR)
+	@status=0; for mode in func shift; do for corner in ss ff; do \
+	    $(SLEW_ENV) CORNER=$$corner MODE=$$mode SDC_FILE=constraints/$$mode.sdc DEF=$(RESULTS)/final.def \
+	        REPORT=$(SLEW_DIR)/$${mode}_$$corner.rpt $(LAYOUT) -exit scripts/clock_slew.tcl \
+	        > $(SLEW_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep '^CLOCK_SLEW' $(SLEW_DIR)/$${mode}_$$corner.log || { echo "clock slew $$mode $$corner did not finish"; status=1; }; \
+	done; done; exit $$status
+
+# The extractor refuses wires that miss the swapped cells' pins (RCX-0577) unless it is told to keep them.
+check-clock-slew-fails: $(SLEW_DIR)/weak.def
+	@if $(SLEW_ENV) CORNER=ss MODE=func SDC_FILE=$(FUNC_SDC) DEF=$(SLEW_DIR)/weak.def REPORT=$(SLEW_DIR)/weak.rpt \
+	    EXTRACT_OPTIONS=-allow_connection_faults $(LAYOUT) -exit scripts/clock_slew.tcl > $(SLEW_DIR)/weak.log 2>&1; then \
+	    echo "the clock slew check passed weakened clock buffers"; exit 1; fi
+	@grep '^CLOCK_SLEW' $(SLEW_DIR)/weak.log
 
 # TOOL CHECK
 tools-check:
@@ -132,18 +171,54 @@ tools-check:
 	@$(SIMULATOR) --version 2>/dev/null | head -1
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, one Liberty view for each corner, netlist, SPEF and the functional constraints.
-HANDOFF_DIR = $(FLOW_DIR)/handoff
-handoff: $(RESULTS)/asity_pdec.gds
-	@mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/views.sdc
-	for corner in ss ff; do \
-	    PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) RESULTS_DIR=$(RESULTS) HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$$corner \
-	        HANDOFF_SDC=$(HANDOFF_DIR)/views.sdc $(LAYOUT) -exit flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
-	        || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
-	done
-	cp $(RESULTS)/asity_pdec.gds $(HANDOFF_DIR)/
-	cp $(RESULTS)/final.spef $(HANDOFF_DIR)/asity_pdec.spef
-	cp $(FUNC_SDC) $(HANDOFF_DIR)/asity_pdec_func.sdc
-	cp $(SHIFT_SDC) $(HANDOFF_DIR)/asity_pdec_shift.sdc
-	@ls $(HANDOFF_DIR)
+# Each revision's views come from its own final database and constraints, into build/handoff/REVISION. The
+# Liberty views are written from the functional constraints without their set_driving_cell lines.
+REVISION ?= base
+ifeq ($(REVISION),base)
+VIEW_NAME := asity_pdec
+VIEW_RESULTS := $(RESULTS)
+VIEW_FUNC_SDC := $(FUNC_SDC)
+VIEW_SHIFT_SDC := $(SHIFT_SDC)
+else ifeq ($(REVISION),eco)
+VIEW_NAME := asity_pdec_eco
+VIEW_RESULTS := $(FLOW_DIR)/eco/results
+VIEW_FUNC_SDC := eco/func.sdc
+VIEW_SHIFT_SDC := eco/shift.sdc
+else
+$(error REVISION must be base or eco)
+endif
+HANDOFF_DIR = build/handoff/$(REVISION)
+HANDOFF_WORK = build/handoff/$(REVISION)_work
+VIEW_INPUTS := $(addprefix $(VIEW_RESULTS)/,final.odb final.def final.v final.spef $(VIEW_NAME).gds)
+VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) RESULTS_DIR=$(VIEW_RESULTS) HANDOFF_DIR=$(HANDOFF_DIR) \
+           VIEW_NAME=$(VIEW_NAME)
+define view_session
+	$(VIEW_ENV) $(2) $(LAYOUT) -exit flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }
+endef
+
+handoff: $(VIEW_INPUTS) $(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC) flow/handoff.tcl
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	grep -v '^set_driving_cell' $(VIEW_FUNC_SDC) > $(HANDOFF_WORK)/views.sdc
+	$(call view_session,ss,CORNER=ss SDC_FILE=$(HANDOFF_WORK)/views.sdc)
+	$(call view_session,ff,CORNER=ff SDC_FILE=$(HANDOFF_WORK)/views.sdc)
+	$(call view_session,func,CORNER=ss MODE=func SDC_FILE=$(VIEW_FUNC_SDC))
+	$(call view_session,shift,CORNER=ss MODE=shift SDC_FILE=$(VIEW_SHIFT_SDC))
+	cp $(VIEW_RESULTS)/final.spef $(HANDOFF_DIR)/$(VIEW_NAME)_ss.spef
+	cp $(VIEW_RESULTS)/final.spef $(HANDOFF_DIR)/$(VIEW_NAME)_ff.spef
+	cp $(VIEW_RESULTS)/$(VIEW_NAME).gds $(HANDOFF_DIR)/
+	@ls -l $(HANDOFF_DIR)
+
+# HAND-OFF CHECK
+# The views are read back against the revision's DEF and the flat timing of its netlist and SPEF. The
+# failing cases pull a pin of the abstract off its edge and lower hold arcs of the slow view.
+HANDOFF_CHECK = python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --name $(VIEW_NAME) \
+    --def $(VIEW_RESULTS)/final.def --layout '$(LAYOUT) -exit' --platform $(PLATFORM_DIR) --threads $(THREADS)
+check-handoff: handoff
+	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/check
+
+check-handoff-fails: handoff
+	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/pin_moved --patch tests/cases/handoff_pin_moved.sed --patch-view .lef \
+	    --expect-failure "LEF pin edges equal the DEF's"
+	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/hold_lowered --patch tests/cases/handoff_hold_lowered.sed \
+	    --patch-view _ss.lib --expect-failure "ss hold arcs agree with flat timing"
