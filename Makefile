@@ -128,47 +128,19 @@ $(KIT_MODELS_LVT): $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) s
 	cat $(filter %.v,$^) | sed 's/_ASAP7_75t_R/_ASAP7_75t_L/g' | awk -f scripts/kit_models.awk > $@
 
 # SCAN SHIFT
-# A pseudo-random stream is flushed through all sixteen chains of the final netlist. The chain lengths come
-# from the stitching step. The failing case claims a wrong length for one chain.
-SCAN_DIR = $(FLOW_DIR)/checks/scan
-$(SCAN_DIR)/scan_shift: $(RESULTS)/final.odb $(KIT_MODELS_LVT) tests/scan_shift_tb.sv
+# A pseudo-random stream is flushed through all sixteen chains of the final netlist in four states. The chain
+# lengths come from the stitching step. The failing case claims a wrong length for one chain.
+$(SCAN_DIR)/wrong_length.txt: $(RESULTS)/final.odb tests/cases/scan_chain_wrong_length.sed
 	@mkdir -p $(SCAN_DIR)
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb \
-	    --Mdir $(SCAN_DIR)/obj -o ../scan_shift $(KIT_MODELS_LVT) $(SIM_MODELS) $(RESULTS)/final.v tests/scan_shift_tb.sv \
-	    > $(SCAN_DIR)/build.log 2>&1 || { tail -20 $(SCAN_DIR)/build.log; exit 1; }
-
-check-scan-shift: $(SCAN_DIR)/scan_shift
-	$(SCAN_DIR)/scan_shift +chains=$(RESULTS)/scan_chains.txt > $(SCAN_DIR)/shift.log 2>&1 || { tail -20 $(SCAN_DIR)/shift.log; exit 1; }
-	@grep "SCAN PASS" $(SCAN_DIR)/shift.log
-
-check-scan-shift-fails: $(SCAN_DIR)/scan_shift
-	sed -f tests/cases/scan_chain_wrong_length.sed $(RESULTS)/scan_chains.txt > $(SCAN_DIR)/wrong_length.txt
-	@if $(SCAN_DIR)/scan_shift +chains=$(SCAN_DIR)/wrong_length.txt > $(SCAN_DIR)/wrong_length.log 2>&1; then \
-	    echo "the shift test passed a wrong chain length"; exit 1; fi
-	@grep 'SCAN FAIL' $(SCAN_DIR)/wrong_length.log
+	sed -f tests/cases/scan_chain_wrong_length.sed $(RESULTS)/scan_chains.txt > $@
 
 # CLOCK SLEW
 # Every pin of both clock trees is read at each corner and mode on the extracted final layout. The failing
 # case puts the decoder tree's leaf buffers on the smallest inverter.
 CLOCK_SLEW_PS := 90
-SLEW_DIR = $(FLOW_DIR)/checks/clock_slew
-SLEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LIMIT_PS=$(CLOCK_SLEW_PS)
-check-clock-slew: $(RESULTS)/final.odb
+$(SLEW_DIR)/weak.def: $(RESULTS)/final.odb tests/cases/clock_slew_weak_buffers.sed
 	@mkdir -p $(SLEW_DIR)
-	@status=0; for mode in func shift; do for corner in ss ff; do \
-	    $(SLEW_ENV) CORNER=$$corner MODE=$$mode SDC_FILE=constraints/$$mode.sdc DEF=$(RESULTS)/final.def \
-	        REPORT=$(SLEW_DIR)/$${mode}_$$corner.rpt openroad -no_splash -threads $(THREADS) -exit scripts/clock_slew.tcl \
-	        > $(SLEW_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep '^CLOCK_SLEW' $(SLEW_DIR)/$${mode}_$$corner.log || { echo "clock slew $$mode $$corner did not finish"; status=1; }; \
-	done; done; exit $$status
-
-check-clock-slew-fails: $(RESULTS)/final.odb
-	@mkdir -p $(SLEW_DIR)
-	sed -f tests/cases/clock_slew_weak_buffers.sed $(RESULTS)/final.def > $(SLEW_DIR)/weak.def
-	@if $(SLEW_ENV) CORNER=ss MODE=func SDC_FILE=$(FUNC_SDC) DEF=$(SLEW_DIR)/weak.def REPORT=$(SLEW_DIR)/weak.rpt \
-	    openroad -no_splash -threads $(THREADS) -exit scripts/clock_slew.tcl > $(SLEW_DIR)/weak.log 2>&1; then \
-	    echo "the clock slew check passed weakened clock buffers"; exit 1; fi
-	@grep '^CLOCK_SLEW' $(SLEW_DIR)/weak.log
+	sed -f tests/cases/clock_slew_weak_buffers.sed $(RESULTS)/final.def > $@
 
 # VT SHARE AND UTILISATION
 CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef fakeregfile_64x64.lef fakeram7_256x32.lef)
@@ -242,9 +214,9 @@ check-hold-share-fails: $(RESULTS)/final.def
 
 .PHONY: breakdown check-breakdown-fails check-hold-share check-hold-share-fails
 
-OWN_CHECKS := check-scan-shift sim-four-state check-clock-slew check-vt check-utilisation check-integration
+OWN_CHECKS := check-scan-shift sim-four-state check-clock-slew check-vt check-utilisation check-integration check-handoff
 OWN_CHECKS_FAIL := check-scan-shift-fails check-four-state-fails check-clock-slew-fails check-vt-fails \
-    check-utilisation-fails check-integration-fails check-breakdown-fails check-hold-share-fails
+    check-utilisation-fails check-integration-fails check-breakdown-fails check-hold-share-fails check-handoff-fails
 .PHONY: $(OWN_CHECKS) $(OWN_CHECKS_FAIL)
 
 # SIGN-OFF

@@ -1,11 +1,12 @@
 set platform $::env(PLATFORM_DIR)
-set corner $::env(CORNER)
+set results $::env(RESULTS_DIR)
 set out $::env(HANDOFF_DIR)
+set name $::env(VIEW_NAME)
 set_thread_count $::env(NUM_CORES)
 
 # ONE CORNER
-# Each timing view is written in a session with its own corner alone, so that the fast view never takes the
-# slow corner's clock-to-output.
+# Each session loads one corner alone. With both loaded, the fast view took the slow corner's minimum period.
+set corner $::env(CORNER)
 set flavour [dict get {ss SS ff FF} $corner]
 set lib_dir $platform/lib/NLDM
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_LVT_${flavour}_nldm_220122.lib.gz
@@ -16,18 +17,29 @@ read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_${flavour}_nldm_220123.lib
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${flavour}_nldm_220122.lib.gz
 read_liberty views/fakeregfile_64x64.lib
 read_liberty $lib_dir/fakeram7_256x32.lib
-read_db $::env(RESULTS_DIR)/final.odb
+read_db $results/final.odb
 
 # CONSTRAINTS
-# The copy read here has no set_driving_cell, which would count the port driver into every arc of the view.
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
+read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/final.spef
 
-# VIEWS
-write_timing_model -library_name asity_pdec_$corner $out/asity_pdec_$corner.lib
+# MODE CONSTRAINTS
+# A mode's session writes its constraints as the timer holds them, with the reference pins resolved, so that
+# the file reads without the sign-off helper.
+if {[info exists ::env(MODE)]} {
+    write_sdc -no_timestamp $out/${name}_$::env(MODE).sdc
+    exit
+}
+
+# TIMING VIEW
+# The constraints read here have no set_driving_cell, so that no arc can count the port driver in.
+# The kit's extraction rules have one model, so both corners take the final extraction.
+read_spef $results/final.spef
+write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
+
+# ABSTRACT AND NETLIST
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $out/asity_pdec.lef
-    write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $out/asity_pdec.v
+    write_abstract_lef -bloat_occupied_layers $out/$name.lef
+    write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $out/$name.v
 }

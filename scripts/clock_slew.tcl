@@ -1,6 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
 set limit $::env(LIMIT_PS)
+set_thread_count $::env(NUM_CORES)
 
 # VIEWS
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -25,8 +26,19 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
+# The layout is extracted with the final stage's layer values, and the timer sees the wires only once the
+# extraction is read back from its SPEF. A layout with swapped cells has wires that miss the new pins, so its
+# failing case brings options that keep such an extraction.
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set extract_options [expr {[info exists ::env(EXTRACT_OPTIONS)] ? $::env(EXTRACT_OPTIONS) : ""}]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_options
+set spef [file rootname $::env(REPORT)].spef
+write_spef $spef
+read_spef $spef
+file delete $spef
 
 # CLOCK NETWORK
 # The network is followed from each clock port through buffers, inverters and clock gates down to the
