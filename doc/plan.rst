@@ -405,3 +405,104 @@ Later commits to rtl/ change comments only. The first
 synthesis had set P to the value whose cell count comes nearest the planned 48,000 (52,023
 cells at P = 4, 61,701 at P = 8). From here on an RTL change needs a reason from a
 sign-off report, a review finding or a failing test, and it is recorded with that reason.
+
+ECO revision
+------------
+
+The ECO revision ``asity_pdec_eco`` ships beside the base and differs from it only in two
+rules that test-chip correlation moved. It is made by a script on the base's final, routed and
+filled database, so the base's RTL, constraints and scripts stay as they are and make rebuilds
+the base first.
+
+==================================== ================ ================
+rule                                 base             ECO revision
+==================================== ================ ================
+hold uncertainty, SS and FF          5 ps             10 ps
+data transition                      180 ps           120 ps
+==================================== ================ ================
+
+Every other target is the base's: setup at SS with 35 ps of uncertainty and 5% OCV in both
+modes, 90 ps of clock transition, 3% of IR drop on each rail, the SLVT share and the port
+budgets. The ECO's constraints are the base's two mode files with these three lines changed,
+kept as patches in eco/ that make applies to copies in the build folder.
+
+What stays
+~~~~~~~~~~
+
+The RTL, the macros, every flop and latch, the clock tree (its buffers, clock gates, nets and
+sinks), the outline and the pins are the base's. The script sets all of them dont_touch and
+never repairs clock nets. Only three kinds of change are made:
+
+- a cell is resized (a stronger drive of the same function),
+- a buffer or delay cell is added,
+- a hold buffer of the base is removed.
+
+The legaliser may then move a new or resized cell, while every other cell is locked.
+
+We count these changes as follows, and both limits are checked by make:
+
+- Cells are the base's standard cells without fill and taps, 74,504 in the current base.
+  Fill is removed and placed again by every ECO and follows from the rows alone. Taps and
+  macros are fixed, and any change to them fails the count.
+- A cell is changed when it was added, removed or moved (its place or orientation differs
+  from the base's DEF). Added, removed and moved cells together must stay under 4% of the
+  base's cells. A cell resized in place keeps its name, place and nets and is listed but not
+  counted.
+- Hold buffers and their area are those of the cell classes (Floorplan, Cell classes), and
+  the base's hold buffers count with the ECO's own, so the share is that of the revision as
+  it ships. The ECO's own hold cells could never reach 10% of the cell area within the 4%
+  limit (2,980 buffers of at most 0.1 um2 are about 3%), so counting them alone would bind
+  nothing. The base holds 11.0%, which the ECO must bring under 10%.
+
+Repair
+~~~~~~
+
+The script reads the base's SPEF, times both modes at both corners in one session, and reads
+slew in a third mode without case analysis, because the sign-off also reads the nets that case
+analysis holds constant (the scan enable tree). Pins over the slew limit are sorted into
+classes by their net, and each class has its own fix:
+
+============== ======================================== ===================================
+class          net                                      fix
+============== ======================================== ===================================
+weak driver    resizable driver, up to 12 loads, 50 um  stronger driver in place
+long net       as above, over 50 um of half perimeter   stronger driver, else a buffer
+fixed driver   flop, macro or input port drives it      buffer beside the driver
+high fanout    over 12 loads                            buffer at the far half of the loads
+============== ======================================== ===================================
+
+A stronger driver is taken only where the row has room for it between its neighbours, and
+only where the cell's own inputs keep their slew. Otherwise the net gets a buffer.
+
+The repair aims at 110 ps, 8% under the limit. On the base, the sign-off's extraction read a
+pin's slew from 10.3 ps less to 4.4 ps more than the flow's own, and new wires are only
+estimated until they are routed, so the aim leaves their error and that spread in hand.
+
+Hold buffers of the base are then taken out, largest first and each size by falling slack,
+where every path through the buffer keeps 5 ps of hold slack without the buffer's delay at
+the slow corner, which is more than it adds at either corner. Removal stops at a share of
+9.5%, half a point under the limit for the base's later changes. A buffer whose driver would
+then break the slew aim is put back.
+
+Ends under 5 ps of hold slack get a BUFx2 delay cell in front of the end pin, named ``hold``,
+while the end keeps 10 ps of setup slack. The base kept hold within 0.1 ps of the sign-off's
+figure, so 5 ps covers the new wires. The kit's HB delay cells stay barred, as in the base.
+
+Unchanged cells are locked during legalisation and released after it. Only the nets whose
+pins changed or moved lose their wires and are routed again, incrementally. A net that the
+router stops on for want of pin access is cleared and routed again too. The layout
+is then filled and extracted. A further round, up to three in all, repairs on that extraction
+while a net is within 4% of the slew limit (115 ps), where the sign-off could read it over, or a
+hold end is under 0 ps.
+
+Proof and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The ECO's netlist is proved equal to the base's final netlist register by register, with
+scan live, and to the RTL as the base's netlist is. Its sign-off configuration includes the
+same locked limits and keeps logic, ports, pins, pin order, outline and clock tree frozen
+against the base's final DEF. The 120 ps limit is read from its constraints by the sign-off's
+electrical check at every pin, corner and mode. The 10 ps of hold uncertainty is in its
+constraints too, and its configuration raises the decoder clock's bar to 10 ps. The locked
+entries for the register clock and for the shift mode bind first, so there the constraints
+alone carry the 10 ps.

@@ -1,0 +1,52 @@
+# ECO EQUIVALENCE
+# eqcheck proves the ECO's netlist equal to the base's, register by register and with scan live, and to the RTL
+# as the base's placed netlist is proved. It refuses links and inputs in its own folder, so each job runs in the
+# real build folder with its inputs one level below.
+ECO_EQUIV_DIR = $(shell readlink -m $(ECO_DIR))/equivalence
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_EQUIV_DIR)/base/passed $(ECO_EQUIV_DIR)/rtl/passed
+
+$(ECO_EQUIV_DIR)/base/passed: $(RESULTS)/final.odb $(ECO_RESULTS)/final.odb
+	@rm -rf $(@D) && mkdir -p $(@D)/inputs
+	cp $(RESULTS)/final.v $(@D)/inputs/base.v
+	cp $(ECO_RESULTS)/final.v $(@D)/inputs/eco.v
+	printf '%s\n' \
+	    "input_paths: ['inputs/base.v', 'inputs/eco.v']" \
+	    "verilog_design1_top: 'asity_pdec'" \
+	    "verilog_design2_top: 'asity_pdec'" \
+	    "liberty_files: [$(EQUIV_LIB_LIST)]" \
+	    "registers: paired" \
+	    "clock: ['clk_dec', 'clk_reg']" \
+	    "control_rule: off" \
+	    "threads: $(ECO_THREADS)" \
+	    "budget_wall_s: 1800" > $(@D)/job.yaml
+	cd $(@D) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 || { tail -30 equivalence.log; exit 1; }
+	@tail -5 $(@D)/equivalence.log
+	touch $@
+
+$(ECO_EQUIV_DIR)/rtl/passed: $(ECO_RESULTS)/final.odb scripts/strip_ports.py
+	@rm -rf $(@D) && mkdir -p $(@D)/inputs
+	cd $(@D) && $(SYNTHESIS) ref --top asity_pdec -G P=$(P) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	    --remove-port scan_out -o inputs/reference.v $(abspath $(RTL_FILES)) > reference.log 2>&1
+	python3 scripts/strip_ports.py --port scan_out $(ECO_RESULTS)/final.v $(@D)/inputs/netlist.v
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+	    "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
+	    "verilog_design1_top: 'asity_pdec'" \
+	    "verilog_design2_top: 'asity_pdec'" \
+	    "liberty_files: [$(EQUIV_LIB_LIST)]" \
+	    "mode: replace" \
+	    "golden_x: dont_care" \
+	    "coarse_cells: true" \
+	    "clock: ['clk_dec', 'clk_reg']" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0, scan_mode: 0}" \
+	    "reset: {rst_dec_n: 0, rst_reg_n: 0}" \
+	    "reset_cycles: 4" \
+	    "threads: $(ECO_THREADS)" \
+	    "hints: ['$(shell readlink -m $(REPORTS))/synth/stages']" \
+	    "budget_wall_s: 1800" > $(@D)/job.yaml
+	cd $(@D) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 || { tail -30 equivalence.log; exit 1; }
+	@tail -5 $(@D)/equivalence.log
+	touch $@
