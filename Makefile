@@ -33,6 +33,7 @@ KIT_MODELS_LVT := $(FLOW_DIR)/checks/cells_lvt.v
 
 include tools/flow.mk
 include verify.mk
+include eco/eco.mk
 
 # CONTENT STAMPS
 # A stage runs again only when the content of its inputs or its settings change: each stamp holds their
@@ -225,9 +226,10 @@ signoff: gds
 	@status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
 	signoff run signoff/asity_pdec.toml || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
-check-fails: $(OWN_CHECKS_FAIL)
+check-fails: $(OWN_CHECKS_FAIL) eco-checks-fails
 
 # WORST PATHS
 # The five worst setup and hold paths of each mode at each corner, one corner a session, on the final SPEF.

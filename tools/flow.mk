@@ -182,8 +182,8 @@ VIEW_SHIFT_SDC := $(SHIFT_SDC)
 else ifeq ($(REVISION),eco)
 VIEW_NAME := asity_pdec_eco
 VIEW_RESULTS := $(FLOW_DIR)/eco/results
-VIEW_FUNC_SDC := eco/func.sdc
-VIEW_SHIFT_SDC := eco/shift.sdc
+VIEW_FUNC_SDC := $(FLOW_DIR)/eco/func.sdc
+VIEW_SHIFT_SDC := $(FLOW_DIR)/eco/shift.sdc
 else
 $(error REVISION must be base or eco)
 endif

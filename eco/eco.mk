@@ -1,0 +1,122 @@
+# ECO REVISION
+# asity_pdec_eco is a script on the base's final database. Its constraints are the base's with the patches in
+# eco/ applied to copies in the build folder, and its results go to a folder of their own.
+ECO_THREADS ?= 4
+ECO_DIR := $(FLOW_DIR)/eco
+ECO_RESULTS := $(ECO_DIR)/results
+ECO_REPORTS := $(ECO_DIR)/reports
+ECO_LOGS := $(ECO_DIR)/logs
+ECO_SDC := $(ECO_DIR)/func.sdc $(ECO_DIR)/shift.sdc
+ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(ECO_THREADS)
+
+include tools/eco.mk
+
+.PHONY: eco eco-gds eco-measure eco-measure-result eco-checks eco-checks-fails eco-check-changes eco-check-clock-slew \
+        eco-check-changes-fails eco-check-hold-share eco-check-hold-share-fails eco-signoff
+
+# CONSTRAINTS
+# A copy is rewritten only when its content changes, so that a patch applied again starts nothing.
+$(ECO_DIR)/%.sdc: constraints/%.sdc eco/%.sdc.patch FORCE
+	@mkdir -p $(@D)
+	@patch -s -o - constraints/$*.sdc eco/$*.sdc.patch > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# MEASUREMENT
+# Slew and hold of a final layout under the ECO's constraints, both modes in one session. The base is measured
+# by eco-measure, the ECO's own result by eco-measure-result.
+FREE_RADIUS_UM := 5
+MEASURE_DIR = $(ECO_DIR)/measure
+define eco_measure
+	@mkdir -p $(MEASURE_DIR)
+	$(ECO_ENV) ECO_DB=$(1)/final.odb ECO_SPEF=$(1)/final.spef FUNC_SDC=$(ECO_DIR)/func.sdc SHIFT_SDC=$(ECO_DIR)/shift.sdc \
+	    FREE_RADIUS_UM=$(FREE_RADIUS_UM) REPORT=$(MEASURE_DIR)/$(2).rpt $(LAYOUT) -exit eco/measure.tcl \
+	    > $(MEASURE_DIR)/$(2).log 2>&1 || { tail -5 $(MEASURE_DIR)/$(2).log; exit 1; }
+	@sed -n '/^ECO MEASURE/,$$p' $(MEASURE_DIR)/$(2).log
+endef
+
+eco-measure: $(RESULTS)/final.odb $(ECO_SDC)
+	$(call eco_measure,$(RESULTS),base)
+
+eco-measure-result: $(ECO_RESULTS)/final.odb $(ECO_SDC)
+	$(call eco_measure,$(ECO_RESULTS),eco)
+
+# REPAIR STAGE
+$(ECO_DIR)/eco.stamp: $(RESULTS)/final.odb $(ECO_SDC) FORCE
+	$(call content_stamp,$(RESULTS)/final.def $(RESULTS)/final.spef $(ECO_SDC) flow/setup.tcl eco/timing.tcl eco/eco.tcl \
+	    views/fakeregfile_64x64.lib,)
+
+$(ECO_RESULTS)/final.odb: $(ECO_DIR)/eco.stamp
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	$(ECO_ENV) BASE_RESULTS=$(RESULTS) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
+	    FUNC_SDC=$(ECO_DIR)/func.sdc SHIFT_SDC=$(ECO_DIR)/shift.sdc $(LAYOUT) -exit eco/eco.tcl \
+	    > $(ECO_LOGS)/eco.log 2>&1 || { tail -20 $(ECO_LOGS)/eco.log; exit 1; }
+	@cat $(ECO_REPORTS)/eco_summary.rpt
+
+eco: $(ECO_RESULTS)/final.odb
+
+# GDS
+$(ECO_DIR)/gds.stamp: $(ECO_RESULTS)/final.odb FORCE
+	$(call content_stamp,$(ECO_RESULTS)/final.def scripts/merge_gds.py,$(GDS_FILES))
+
+$(ECO_RESULTS)/asity_pdec_eco.gds: $(ECO_DIR)/gds.stamp
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_RESULTS)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_FILES)) --allow-empty 'fake*' --out $@
+
+eco-gds: $(ECO_RESULTS)/asity_pdec_eco.gds
+
+# OWN CHECKS
+# Cells added, removed or moved against the base, the hold-buffer share and the clock slew of the ECO's layout.
+# The sign-off's electrical check reads the 120 ps data limit from the ECO's constraints, at every pin, corner
+# and mode, so data slew needs no check of its own.
+ECO_CHANGE_LIMIT := 4
+HOLD_SHARE_LIMIT ?= 10
+ECO_CHECK_DIR = $(ECO_DIR)/checks
+eco-check-changes: $(ECO_RESULTS)/final.odb
+	python3 eco/check_changes.py --base $(RESULTS)/final.def --eco $(ECO_RESULTS)/final.def --limit $(ECO_CHANGE_LIMIT)
+
+# The same count must reject a layout in which thousands of the base's cells moved.
+eco-check-changes-fails: $(ECO_RESULTS)/final.odb
+	@mkdir -p $(ECO_CHECK_DIR)
+	sed -f tests/cases/eco_moved_cells.sed $(ECO_RESULTS)/final.def > $(ECO_CHECK_DIR)/moved_cells.def
+	@if python3 eco/check_changes.py --base $(RESULTS)/final.def --eco $(ECO_CHECK_DIR)/moved_cells.def \
+	    --limit $(ECO_CHANGE_LIMIT) > $(ECO_CHECK_DIR)/moved_cells.log 2>&1; then \
+	    echo "the change count passed a layout with moved cells"; exit 1; fi
+	@grep '^CHANGES FAIL' $(ECO_CHECK_DIR)/moved_cells.log
+
+eco-check-hold-share: $(ECO_RESULTS)/final.odb
+	python3 scripts/cell_breakdown.py hold-share --def $(ECO_RESULTS)/final.def $(addprefix --lef ,$(CELL_LEFS)) \
+	    --limit $(HOLD_SHARE_LIMIT)
+
+# The share must fail once the repair buffers of the ECO's layout take hold names.
+eco-check-hold-share-fails: $(ECO_RESULTS)/final.odb
+	@mkdir -p $(ECO_CHECK_DIR)
+	sed -f tests/cases/eco_hold_renamed.sed $(ECO_RESULTS)/final.def > $(ECO_CHECK_DIR)/hold_renamed.def
+	@if python3 scripts/cell_breakdown.py hold-share --def $(ECO_CHECK_DIR)/hold_renamed.def \
+	    $(addprefix --lef ,$(CELL_LEFS)) --limit $(HOLD_SHARE_LIMIT) > $(ECO_CHECK_DIR)/hold_renamed.log 2>&1; then \
+	    echo "the hold share passed a layout of renamed repair buffers"; exit 1; fi
+	@grep '^FAIL hold-share' $(ECO_CHECK_DIR)/hold_renamed.log
+
+eco-check-clock-slew: $(ECO_RESULTS)/final.odb $(ECO_SDC)
+	@mkdir -p $(ECO_CHECK_DIR)/clock_slew
+	@status=0; for mode in func shift; do for corner in ss ff; do \
+	    $(SLEW_ENV) CORNER=$$corner MODE=$$mode SDC_FILE=$(ECO_DIR)/$$mode.sdc DEF=$(ECO_RESULTS)/final.def \
+	        REPORT=$(ECO_CHECK_DIR)/clock_slew/$${mode}_$$corner.rpt $(LAYOUT) -exit scripts/clock_slew.tcl > $(ECO_CHECK_DIR)/clock_slew/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep '^CLOCK_SLEW' $(ECO_CHECK_DIR)/clock_slew/$${mode}_$$corner.log \
+	        || { echo "clock slew $$mode $$corner did not finish"; status=1; }; \
+	done; done; exit $$status
+
+eco-checks:
+	@status=0; \
+	for check in eco-check-changes eco-check-hold-share eco-check-clock-slew eco-equivalence; do \
+	    $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
+	exit $$status
+
+eco-checks-fails: eco-check-changes-fails eco-check-hold-share-fails
+
+# SIGN-OFF
+# The ECO's own checks and the sign-off command run even when one fails, and the target fails at the end.
+eco-signoff: eco-gds
+	@status=0; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	signoff run signoff/asity_pdec_eco.toml || status=1; \
+	exit $$status
