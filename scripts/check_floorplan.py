@@ -10,6 +10,8 @@ import sys
 UTILISATION = 0.46
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.1
+CORE_UM = (203.526, 127.170)
+DIE_UM = (207.846, 131.490)
 PLACED_UTILISATION_MAX = 0.65
 MACRO_HALO_UM = 2.0
 TOP_SIGNAL_LAYER = 7
@@ -118,8 +120,8 @@ def setting(text, pattern, name):
 def check_settings(check, args):
     floorplan = open(args.floorplan).read()
     place = open(args.place).read()
-    check.expect("setting utilisation", math.isclose(float(setting(floorplan, r"^set utilisation\s+([\d.]+)", "utilisation")), UTILISATION))
-    check.expect("setting aspect", math.isclose(float(setting(floorplan, r"^set aspect\s+([\d.]+)", "aspect")), ASPECT))
+    stop = float(setting(floorplan, r"abs\(\$utilisation - ([\d.]+)\)", "utilisation stop"))
+    check.expect("setting utilisation stop at %.0f%%" % (UTILISATION * 100), math.isclose(stop, UTILISATION))
     halo = float(setting(floorplan, r"^set macro_halo\s+([\d.]+)", "macro_halo"))
     check.expect("setting macro halo", halo >= MACRO_HALO_UM, "%.1f um" % halo)
     check.expect("setting halo used for rows", "-halo_width_x $macro_halo" in floorplan and "-halo_width_y $macro_halo" in floorplan)
@@ -141,6 +143,10 @@ def check_layout(check, layout, sizes):
     core_height = core[3] - core[1]
     aspect = core_width / core_height
     check.expect("core aspect %.1f" % ASPECT, abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "%.2f" % aspect)
+    check.expect("core %.3f x %.3f um" % CORE_UM, all(abs(a - b) < 1e-3 for a, b in zip((core_width, core_height), CORE_UM)),
+                 "%.3f x %.3f" % (core_width, core_height))
+    check.expect("die %.3f x %.3f um" % DIE_UM, all(abs(a - b) < 1e-3 for a, b in zip((die[2] - die[0], die[3] - die[1]), DIE_UM)),
+                 "%.3f x %.3f" % (die[2] - die[0], die[3] - die[1]))
 
     missing = sorted({c["master"] for c in layout["components"] if c["master"] not in sizes})
     check.expect("every master has a LEF size", not missing, " ".join(missing[:5]))
