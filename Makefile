@@ -55,7 +55,7 @@ $(FLOW_DIR)/place.stamp: $(RESULTS)/pdn.odb FORCE
 $(FLOW_DIR)/cts.stamp: $(RESULTS)/place.odb FORCE
 	$(call content_stamp,$(RESULTS)/place.def flow/setup.tcl flow/cts.tcl $(FUNC_SDC) views/fakeregfile_64x64.lib,)
 $(FLOW_DIR)/groute.stamp: $(RESULTS)/cts.odb FORCE
-	$(call content_stamp,$(RESULTS)/cts.def flow/setup.tcl flow/global_route.tcl $(FUNC_SDC) views/fakeregfile_64x64.lib,)
+	$(call content_stamp,$(RESULTS)/cts.def flow/setup.tcl flow/global_route.tcl flow/scan_enable.tcl $(FUNC_SDC) $(SHIFT_SDC) views/fakeregfile_64x64.lib,)
 $(FLOW_DIR)/route.stamp: $(RESULTS)/groute.odb FORCE
 	$(call content_stamp,$(RESULTS)/groute.def flow/setup.tcl flow/route.tcl,)
 $(FLOW_DIR)/final.stamp: $(RESULTS)/route.odb FORCE

@@ -146,7 +146,7 @@ report_clock_skew > $::env(REPORTS_DIR)/cts_skew.rpt
 # to lose it once routed.
 report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/cts_hold_before.rpt
 repair_clock_nets
-# The scan enable is held by case analysis in the functional mode and still needs its buffer tree kept up.
+# The scan enable's first tree is kept up, so that it goes on holding room for the last one.
 repair_design -case_ports
 repair_timing -setup
 repair_timing -hold -hold_margin 10

@@ -50,38 +50,76 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -min > $::env(REPORTS_DIR)/groute_shift_hold.rpt
 repair_timing -hold -hold_margin 20
-# The hold buffers crowd the scan enable's loads, so its tree is repaired once more after them. Repair still
-# left an INVx1 of an earlier rebuffering at 320 ps after extraction, so every buffer and inverter of the tree
-# but the port buffer is also made to drive 4 at least.
-repair_design -case_ports
-set pending [list [[ord::get_db_block] findNet scan_en]]
-set seen {}
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-        continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)x(\d+)[a-z]*_ASAP7_75t_L$} [[$inst getMaster] getName] -> kind drive]} {
-            continue
-        }
-        if {$drive < 4 && ![$inst isDoNotTouch]} {
-            $inst swapMaster [[ord::get_db] findMaster ${kind}x4_ASAP7_75t_L]
-        }
-        lappend pending [[$inst findITerm Y] getNet]
-    }
-}
 detailed_placement
 check_placement
 global_route -start_incremental
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -min >> $::env(REPORTS_DIR)/groute_shift_hold.rpt
-report_check_types -max_slew -max_capacitance -violators >> $::env(REPORTS_DIR)/groute_drv.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $::env(REPORTS_DIR)/groute_shift_hold.rpt
+
+# SCAN ENABLE TREE
+# The tree from placement only held room. It is built again here from the final places of its loads, after
+# the last hold repair, and is set dont_touch, so that only the legaliser and the router see it from now on.
+source flow/scan_enable.tcl
+set port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+set scan_enable_root [[$port_buffer findITerm Y] getNet]
+global_route -start_incremental
+set scan_enable_sinks [remove_scan_enable_tree $scan_enable_root]
+set scan_enable_buffers [build_scan_enable_tree $scan_enable_root $scan_enable_sinks {
+    leaf   BUFx12_ASAP7_75t_L   32  16
+    branch BUFx12_ASAP7_75t_L   12  50
+    region BUFx16f_ASAP7_75t_L   8 100
+} BUFx16f_ASAP7_75t_L 50]
+global_connect
+detailed_placement
+check_placement
+global_route -end_incremental -allow_congestion
+
+# TREE SIZING
+# The timer gives the cells on a net held by case analysis no output slew, so the tree is sized and timed with
+# the case taken off scan_en, which then gets the budget of the other shift inputs. It is sized to 75 ps on
+# global routes to keep its pins under 100 ps after extraction.
+unset_case_analysis [get_ports scan_en]
+set dec_clock [at_mean_arrival clk_dec]
+set_input_delay {*}$dec_clock -max 2000 [get_ports scan_en]
+set_input_delay {*}$dec_clock -min 0 [get_ports scan_en]
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set resized [size_scan_enable_tree $scan_enable_buffers 75 {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    puts "SCAN_ENABLE sizing round $round: $resized buffers up a size"
+    if {!$resized} {
+        break
+    }
+}
+check_placement
+set_dont_touch [get_cells scan_en_*]
+set_dont_touch [get_nets scan_en_*]
+
+# SCAN ENABLE TIMING
+# The tester moves scan_en between shift and capture, so its paths to the scan enable pins are timed here at
+# both corners.
+estimate_parasitics -global_routing
+report_scan_enable_tree $scan_enable_buffers $::env(REPORTS_DIR)/groute_scan_enable.rpt
+foreach corner {ss ff} {
+    foreach delay {min max} {
+        set report [open $::env(REPORTS_DIR)/groute_scan_enable.rpt a]
+        puts $report "\nscan_en, [dict get {min hold max setup} $delay] at $corner"
+        close $report
+        report_checks -from [get_ports scan_en] -path_delay $delay -corner $corner -group_path_count 5 -format end \
+            >> $::env(REPORTS_DIR)/groute_scan_enable.rpt
+    }
+}
+set_case_analysis 1 [get_ports scan_en]
+
+# REPORTS
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators >> $::env(REPORTS_DIR)/groute_drv.rpt
+report_worst_slack -min >> $::env(REPORTS_DIR)/groute_shift_hold.rpt
 
 write_db $::env(RESULTS_DIR)/groute.odb
 write_guides $::env(RESULTS_DIR)/groute.guide

@@ -86,7 +86,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 # REPAIR
 estimate_parasitics -placement
-# The scan enable is held by case analysis in the functional mode and still needs a buffer tree.
+# The scan enable is held by case analysis in both modes. Its first tree only holds room for the one that
+# global routing builds last.
 repair_design -case_ports
 repair_timing -setup
 detailed_placement
