@@ -112,12 +112,21 @@ check-outline-fails: $(RESULTS)/synth.v
 
 
 # VIEWS
-views:
+# The sign-off takes the 256x32 from the kit's own view with its power taken out. That file is written into
+# build/ and never committed. The flow keeps the kit's file, whose timing is the same.
+RAM_LIB := build/kit_views/fakeram7_256x32.lib
+
+views: $(RAM_LIB)
 	python3 scripts/gen_sram_views.py --platform $(PLATFORM_DIR) --out views
 
-check-views:
+check-views: $(RAM_LIB)
 	python3 scripts/gen_sram_views.py --platform $(PLATFORM_DIR) --out build/views
 	diff -r --exclude='*.sv' views build/views
+
+$(RAM_LIB): scripts/gen_sram_views.py $(LIB_DIR)/fakeram7_256x32.lib
+	python3 scripts/gen_sram_views.py --platform $(PLATFORM_DIR) --ram-lib $@
+
+early signoff signoff-function eco-signoff: $(RAM_LIB)
 
 # KIT CELL MODELS
 # The kit ships RVT models only. The LVT netlist runs on a copy renamed to LVT, without the clock gates, whose

@@ -389,6 +389,82 @@ not from the logic, and the 4,916 um2 of macros would lower the share by a third
 growing repair. The share covers the whole layout, so in the ECO revision the base's hold
 buffers count with the ECO's own.
 
+Power grid
+----------
+
+We size the grid for static drop at SS (0.63 V), where the 3% limit is 18.9 mV. We aim at
+2% (12.6 mV) for the base revision, so that the ECO revision with its hold buffers still
+stays under the limit. The macros draw the figures that the targets assume, 1.2 mW
+for each 64x64 and 1.0 mW for each 256x32, and their views carry no power of their own.
+The drop rests on these figures and on typical-only macro views, so it is an estimate.
+
+On the workload each rail carries about 56 mA at SS:
+
+=============================== ========== ==========
+load                            mW         mA
+=============================== ========== ==========
+18 banks (64x64), 1.90 mA each  21.6       34.3
+2 memories (256x32)             2.0        3.2
+cells and nets                  11.5       18.3
+total                           35.1       55.7
+=============================== ========== ==========
+
+The 16 path banks alone draw 30.5 mA, and a bank draws about 8 uA/um2, nine times the
+logic's density. The drop therefore gathers in the two bank rows along the north and south
+core edges, 133 um long and 28 um high, with 15.2 mA in each.
+
+- M1 and M2 rails (0.018 um) follow the rows and reach M5 at every strap crossing.
+- M5 straps are 0.12 um every 5.4 um over the logic and every 2.7 um over the macros. Three
+  straps of each rail cross the M4 supply rails of every bank, except bank 0 of paths 1, 3,
+  5 and 7, which stands 0.1 um east of its neighbour and gets two.
+- M6 straps are 0.288 um every 5.4 um. They carry a bank row's current sideways to M7.
+- M7 straps are 0.544 um every 21.6 um. M7 carries signals, so this is the one layer that
+  we made lighter, from the earlier 10.8 um pitch.
+- M8 and M9 straps are 2 um, the layers' widest, every 10.8 um. No signal uses them, so
+  they stay wide and carry the bump current along the rows.
+
+Our estimate for a bank midway between two bumps of its rail, at the bank rows' average
+density, is:
+
+=============================== ==========
+path of the current             mV at SS
+=============================== ==========
+bump to the bank, M9 and M8     2.0
+M7 down to M6                   1.0
+M6 along the row                1.7
+M5, V4 and V5 into the bank     1.4
+total                           6.1 (0.97%)
+=============================== ==========
+
+The layout gives 6.7 mV (1.06%) at the worst bank (``u_path[3].u_bank[0]``, VSS) and
+7.8 mV (1.23%) at the worst cell, one of the buffers that drive the SRAM clock pins at the
+end of a pin channel. With M7 at 10.8 um the worst drop was 1.0%. The halved M7 gives the
+router 7% more M7 tracks for 0.2 points of drop. M5, M6, M8 and M9 stay as they were,
+because lighter M5 or M6 straps would take the margin from the bank rows, and lighter M8 or
+M9 straps would free nothing.
+
+Bumps
+~~~~~
+
+The chip is expected to feed the block from bumps on a 50 um grid for each rail, with the
+rails 25 um apart along a row. Each bump's 16 um pad lands on the block's M9 strap of its
+rail, and the block's figures take the bumps as ideal sources, so the chip's own drop to
+the bumps comes on top. The chip's grid must place the bumps here (die coordinates, centre
+of the pad):
+
+====== ============================================ ==================
+rail   x (um)                                       y (um)
+====== ============================================ ==================
+VSS    6.16, 49.36, 103.36, 157.36, 200.56          15, 65, 115
+VDD    20.56, 74.56, 128.56, 171.76                 15, 65, 115
+====== ============================================ ==================
+
+Each x position is an M9 strap of its rail within 7.5 um of the 50 um grid (VSS near 0, 50,
+100, 150 and 200 um, VDD near 25, 75, 125 and 175 um). The VSS straps stand at
+6.16 + 10.8k um and the VDD straps at 9.76 + 10.8k um. We keep the rows where they were,
+because the rows at 15 and 115 um lie on the centre lines of the bank rows and the row at
+65 um feeds the middle band and both side columns.
+
 Scan
 ----
 

@@ -15,9 +15,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-# The top straps are 2 um wide, the layers' widest, at half the usual pitch. At about 4.8 W/mm2 the drop with
-# 1.6 um straps 21.6 um apart was 6.7%, most of it on the way from the bumps to the macro rows at the core edges.
+# Signals route on M7, so its straps stand 21.6 um apart, twice the pitch of M9, as far as the drop allows.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
+# No signal uses M8 or M9, so their straps keep the layers' widest metal at 10.8 um, to spread the bump current
+# to the macro rows.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}

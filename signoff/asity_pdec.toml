@@ -42,8 +42,10 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "views/fakeregfile_64x64.lib" }
 model = ["views/fakeregfile_64x64.v"]
 
+# The 256x32 view is the kit's with its power taken out, written by make into build/.
 [[macro]]
 name = "fakeram7_256x32"
+lib = { typical = "build/kit_views/fakeram7_256x32.lib" }
 model = ["views/fakeram7_256x32.v"]
 
 # SCAN
@@ -67,9 +69,10 @@ reason = "the widest register field is the 12-bit threshold, so no register read
 # The chip's bumps stand 50 um apart for each rail, in rows at 15, 65 and 115 um. Along a row VSS and VDD
 # alternate about 25 um apart, with VSS in five columns from edge to edge and VDD in the four between. A bump's
 # 16 um pad lands on the M9 strap of its rail nearest to it, so each bump is a row of points along 16 um of
-# that strap.
+# that strap. Power and drop are taken at SS, the timing corner, whose supply is the lowest.
 [power]
 workload = "test=workload"
+corner = "SS"
 sources.VDD = [
     ["M9", 20.56, 7.00], ["M9", 20.56, 8.60], ["M9", 20.56, 10.20], ["M9", 20.56, 11.80], ["M9", 20.56, 13.40], ["M9", 20.56, 15.00], ["M9", 20.56, 16.60], ["M9", 20.56, 18.20], ["M9", 20.56, 19.80], ["M9", 20.56, 21.40], ["M9", 20.56, 23.00],
     ["M9", 74.56, 7.00], ["M9", 74.56, 8.60], ["M9", 74.56, 10.20], ["M9", 74.56, 11.80], ["M9", 74.56, 13.40], ["M9", 74.56, 15.00], ["M9", 74.56, 16.60], ["M9", 74.56, 18.20], ["M9", 74.56, 19.80], ["M9", 74.56, 21.40], ["M9", 74.56, 23.00],
