@@ -50,3 +50,27 @@ $(ECO_EQUIV_DIR)/rtl/passed: $(ECO_RESULTS)/final.odb scripts/strip_ports.py
 	cd $(@D) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 || { tail -30 equivalence.log; exit 1; }
 	@tail -5 $(@D)/equivalence.log
 	touch $@
+
+# ECO NETLIST IN SIMULATION
+# The ECO keeps every flop and chain, so its final netlist is flushed with the base's chain list and run from X
+# with the four-state bench, as the base's is.
+ECO_SIM_DIR = $(ECO_DIR)/simulation
+.PHONY: eco-check-scan-shift eco-four-state
+$(ECO_SIM_DIR)/scan.f: $(ECO_RESULTS)/final.odb $(KIT_MODELS_LVT) tests/scan_shift_tb.sv
+	@mkdir -p $(ECO_SIM_DIR)
+	@printf '%s\n' $(KIT_MODELS_LVT) $(SIM_MODELS) $(ECO_RESULTS)/final.v tests/scan_shift_tb.sv > $@
+
+$(ECO_SIM_DIR)/four_state.f: $(ECO_RESULTS)/final.odb $(KIT_MODELS_LVT) tests/four_state_tb.sv
+	@mkdir -p $(ECO_SIM_DIR)
+	@printf '%s\n' $(KIT_MODELS_LVT) $(SIM_MODELS) $(ECO_RESULTS)/final.v tests/four_state_tb.sv > $@
+
+eco-check-scan-shift: $(ECO_SIM_DIR)/scan.f
+	$(SIMULATOR) sim -f $(ECO_SIM_DIR)/scan.f --top scan_shift_tb --seed $(SEED) -nospecify $(SIM_THREADS) \
+	    +chains=$(RESULTS)/scan_chains.txt > $(ECO_SIM_DIR)/shift.log 2>&1 \
+	    || { grep '^SCAN' $(ECO_SIM_DIR)/shift.log | tail -20; exit 1; }
+	@grep 'SCAN PASS' $(ECO_SIM_DIR)/shift.log
+
+eco-four-state: $(ECO_SIM_DIR)/four_state.f
+	$(SIMULATOR) sim -f $(ECO_SIM_DIR)/four_state.f --top four_state_tb --seed $(SEED) -nospecify $(SIM_THREADS) \
+	    > $(ECO_SIM_DIR)/four_state.log 2>&1 || { grep FOUR_STATE $(ECO_SIM_DIR)/four_state.log; exit 1; }
+	@grep 'FOUR_STATE' $(ECO_SIM_DIR)/four_state.log | tail -2
