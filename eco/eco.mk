@@ -107,7 +107,8 @@ eco-check-clock-slew: $(ECO_RESULTS)/final.odb $(ECO_SDC)
 
 eco-checks:
 	@status=0; \
-	for check in eco-check-changes eco-check-hold-share eco-check-clock-slew eco-equivalence; do \
+	for check in eco-check-changes eco-check-hold-share eco-check-clock-slew eco-equivalence eco-check-scan-shift \
+	    eco-four-state; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
 	exit $$status
 
