@@ -149,7 +149,7 @@ repair_clock_nets
 # The scan enable's first tree is kept up, so that it goes on holding room for the last one.
 repair_design -case_ports
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold_delay_cells -hold_margin 10
 detailed_placement
 check_placement
 

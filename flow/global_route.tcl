@@ -21,7 +21,7 @@ repair_design -case_ports
 repair_timing -setup
 # The SRAM data pins lost up to 17 ps of hold at the fast corner between global routes and extraction, so
 # hold keeps 20 ps in hand here.
-repair_timing -hold -hold_margin 20
+repair_hold_delay_cells -hold_margin 20
 detailed_placement
 check_placement
 global_route -start_incremental
@@ -49,7 +49,7 @@ read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -min > $::env(REPORTS_DIR)/groute_shift_hold.rpt
-repair_timing -hold -hold_margin 20
+repair_hold_delay_cells -hold_margin 20
 detailed_placement
 check_placement
 global_route -start_incremental

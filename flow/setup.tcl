@@ -26,11 +26,15 @@ foreach {corner flavour} {ss SS ff FF} {
 # CELLS
 # Repair uses LVT only. The smallest fractional-drive cells are left out to ease routing.
 set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL*}
-# Hold repair may use the kit's delay cells, which give about three times a small buffer's delay for each um2.
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-# The input pin of HB4xp67 lies 18 nm from its left edge. Twice the router left a corner spacing fault on M1
-# where a wire reached it beside a neighbour, so the cell keeps one site free on that side.
-set_placement_padding -masters HB4xp67_ASAP7_75t_L -left 1
+# Only hold repair may use the kit's delay cells, which give about three times a small buffer's delay for each
+# um2. Left free, they also became port and repair buffers. HB4xp67 stays barred: three times the router left a
+# corner spacing fault on M1 at its input pin, which lies 18 nm from the cell's edge.
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+proc repair_hold_delay_cells {args} {
+    unset_dont_use $::delay_cells
+    repair_timing -hold {*}$args
+    set_dont_use $::delay_cells
+}
 
 # PARASITICS
 # The platform's clock wire figure is far above M5, on which the tree is routed.

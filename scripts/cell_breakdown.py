@@ -153,13 +153,13 @@ def scan_enable_tree(components, nets):
 
 def classify(name, master, synthesized, tree):
     plain = unescape(name)
+    if DELAY_CELL.match(master):
+        return "hold buffers"
     for label, pattern, expected in NAME_RULES:
         if re.match(pattern, plain):
             if not re.match(expected, master):
                 return None
             return label
-    if DELAY_CELL.match(master):
-        return "hold buffers"
     if name in tree:
         return SCAN_ENABLE_TREE
     for label, pattern, expected in REPAIR_RULES:
