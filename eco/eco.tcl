@@ -147,12 +147,20 @@ set buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_AS
 array set fresh {}
 array set touched {}
 
+# A net that the timer cannot map back to the database (a port's net read through a pin) counts as data.
+proc is_clock_net {net} {
+    if {[catch {[sta::sta_to_db_net $net] getSigType} type]} {
+        return 0
+    }
+    return [expr {$type eq "CLOCK"}]
+}
+
 proc slow_nets {aim} {
     set nets {}
     foreach pin [get_pins -hierarchical *] {
         if {[get_property $pin slew_max] > $aim} {
             set net [get_nets -quiet -of_objects $pin]
-            if {[llength $net] && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+            if {[llength $net] && ![is_clock_net $net]} {
                 dict set nets [get_full_name $net] 1
             }
         }
@@ -160,7 +168,7 @@ proc slow_nets {aim} {
     foreach port [get_ports *] {
         if {[get_property $port slew_max] > $aim} {
             set net [get_nets -quiet -of_objects $port]
-            if {[llength $net] && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+            if {[llength $net] && ![is_clock_net $net]} {
                 dict set nets [get_full_name $net] 1
             }
         }
@@ -600,8 +608,11 @@ foreach scene $timing_scenes {
     puts $summary [format "%-8s setup %9.2f ps, hold %7.2f ps" $scene $setup $hold_slack]
 }
 set worst 0.0
-foreach net_name [slow_nets 0.0] {
-    set worst [expr {max($worst, [worst_slew [get_nets $net_name]])}]
+foreach object [concat [get_pins -hierarchical *] [get_ports *]] {
+    set net [get_nets -quiet -of_objects $object]
+    if {[llength $net] && ![is_clock_net $net]} {
+        set worst [expr {max($worst, [get_property $object slew_max])}]
+    }
 }
 puts $summary [format "nets over %.0f ps: %d, worst data slew %.1f ps" $slew_limit [llength [slow_nets $slew_limit]] $worst]
 close $summary
