@@ -3,16 +3,16 @@ asity_pdec,attempt_cycles_over_budget,-188
 asity_pdec,bench_attempt_cycles,3212
 asity_pdec,bench_cycles,30261
 asity_pdec,bench_parallelism,4
-asity_pdec,cell_area_um2,9455.06
+asity_pdec,cell_area_um2,9041.67
 asity_pdec,core_area_um2,25882.4
 asity_pdec,die_area_um2,27329.7
 asity_pdec,excepted_endpoints,180
 asity_pdec,exceptions,11
-asity_pdec,hold_slack_ns,0.015914
+asity_pdec,hold_slack_ns,0.014807
 asity_pdec,max_delays_ns,11.111
 asity_pdec,period_ns,1.111
-asity_pdec,power_mw,131.496
-asity_pdec,setup_slack_ns,0.065072
+asity_pdec,power_mw,34.9644
+asity_pdec,setup_slack_ns,0.101942
 asity_pdec,synth_cells,51325
 asity_pdec,timed_endpoints,32852
-asity_pdec,wire_length_um,722750
+asity_pdec,wire_length_um,680552

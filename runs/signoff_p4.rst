@@ -178,6 +178,12 @@ The flow's own final report reads up to 96.5 ps at the inputs of three macro clo
 a time, reads under 80 ps, and the sign-off's electrical check finds no clock pin over
 90 ps. Our check is the one that make signoff runs.
 
+Correction, found later (closing_p4.rst): the clock slew check timed the clock pins without
+their wires. The timer sees an extraction only once it is written and read back as SPEF,
+which the check did not do, so its 79.6 and 34.2 ps are pin loads alone. With the wires read
+back the same kind of layout (a9ca7d2) read 95.3 ps at ``clkbuf_macro_15/A`` at SS, as the
+flow's report had, and three pins were over 90 ps.
+
 Each check also fails on its bad input (``make check-fails``): a chain length off by a
 thousand, ``reg_ack`` left undriven, the decoder tree's leaf buffers swapped for the
 smallest inverter (1,754 pins over, 385 ps), every cell on SLVT, and rows 200 and up
