@@ -257,7 +257,8 @@ worst-paths: $(RESULTS)/final.odb
 	@cat $(PATHS_DIR)/worst_paths.rst
 
 # PICTURES
-# The open layout viewer draws both from DEF files, so they may come from another build's RESULTS. It cannot
+# Both are reduced to 900 px and a small palette to keep the repository light. The open layout viewer draws
+# both from DEF files, so they may come from another build's RESULTS. It cannot
 # read the router's database, so the congestion map comes from its own global route of the placement that
 # the router saw, on the flow's layers.
 PICTURE_DIR = $(FLOW_DIR)/checks/pictures
@@ -268,6 +269,7 @@ picture: $(RESULTS)/final.def
 	$(PICTURE_ENV) DEF=$< IMAGE=runs/final_p$(P).png openroad -no_splash -threads $(THREADS) \
 	    -exit scripts/layout_picture.tcl > $(PICTURE_DIR)/layout.log 2>&1 || { tail -20 $(PICTURE_DIR)/layout.log; exit 1; }
 	@grep '^PICTURE' $(PICTURE_DIR)/layout.log
+	convert runs/final_p$(P).png -resize 900x -colors 48 +dither runs/final_p$(P).png
 	@test -s runs/final_p$(P).png
 
 congestion-picture: $(RESULTS)/groute.def
@@ -278,6 +280,7 @@ congestion-picture: $(RESULTS)/groute.def
 	    || { tail -20 $(PICTURE_DIR)/congestion.log; exit 1; }
 	@grep -A12 'GRT-0096' $(PICTURE_DIR)/congestion.log
 	@grep '^CONGESTION' $(PICTURE_DIR)/congestion.log
+	convert runs/congestion_p$(P).png -resize 900x -colors 64 runs/congestion_p$(P).png
 	@test -s runs/congestion_p$(P).png
 
 # CONTINUOUS INTEGRATION
