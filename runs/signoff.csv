@@ -16,3 +16,20 @@ asity_pdec,setup_slack_ns,0.101942
 asity_pdec,synth_cells,51325
 asity_pdec,timed_endpoints,32852
 asity_pdec,wire_length_um,680552
+asity_pdec_eco,attempt_cycles_over_budget,-188
+asity_pdec_eco,bench_attempt_cycles,3212
+asity_pdec_eco,bench_cycles,30261
+asity_pdec_eco,bench_parallelism,4
+asity_pdec_eco,cell_area_um2,9087.47
+asity_pdec_eco,core_area_um2,25882.4
+asity_pdec_eco,die_area_um2,27329.7
+asity_pdec_eco,excepted_endpoints,180
+asity_pdec_eco,exceptions,11
+asity_pdec_eco,hold_slack_ns,0.009807
+asity_pdec_eco,max_delays_ns,11.111
+asity_pdec_eco,period_ns,1.111
+asity_pdec_eco,power_mw,34.9838
+asity_pdec_eco,setup_slack_ns,0.102502
+asity_pdec_eco,synth_cells,51325
+asity_pdec_eco,timed_endpoints,32852
+asity_pdec_eco,wire_length_um,684316
