@@ -511,13 +511,13 @@ never repairs clock nets. Only three kinds of change are made:
 
 - a cell is resized (a stronger drive of the same function),
 - a buffer or delay cell is added,
-- a hold buffer of the base is removed.
+- a hold buffer of the base is removed (only while the share is over 9.5%).
 
 The legaliser may then move a new or resized cell, while every other cell is locked.
 
 We count these changes as follows, and both limits are checked by make:
 
-- Cells are the base's standard cells without fill and taps, 74,504 in the current base.
+- Cells are the base's standard cells without fill and taps, 70,580 in the closing base.
   Fill is removed and placed again by every ECO and follows from the rows alone. Taps and
   macros are fixed, and any change to them fails the count.
 - A cell is changed when it was added, removed or moved (its place or orientation differs
@@ -528,7 +528,7 @@ We count these changes as follows, and both limits are checked by make:
   the base's hold buffers count with the ECO's own, so the share is that of the revision as
   it ships. The ECO's own hold cells could never reach 10% of the cell area within the 4%
   limit (2,980 buffers of at most 0.1 um2 are about 3%), so counting them alone would bind
-  nothing. The base holds 11.0%, which the ECO must bring under 10%.
+  nothing. The closing base holds 7.21%, because its hold repair uses the kit's delay cells.
 
 Repair
 ~~~~~~
@@ -557,12 +557,13 @@ estimated until they are routed, so the aim leaves their error and that spread i
 Hold buffers of the base are then taken out, largest first and each size by falling slack,
 where every path through the buffer keeps 5 ps of hold slack without the buffer's delay at
 the slow corner, which is more than it adds at either corner. Removal stops at a share of
-9.5%, half a point under the limit for the base's later changes. A buffer whose driver would
-then break the slew aim is put back.
+9.5%, half a point under the limit for the base's later changes, so on the closing base,
+at 7.21%, none is taken out. A buffer whose driver would then break the slew aim is put
+back.
 
 Ends under 5 ps of hold slack get a BUFx2 delay cell in front of the end pin, named ``hold``,
 while the end keeps 10 ps of setup slack. The base kept hold within 0.1 ps of the sign-off's
-figure, so 5 ps covers the new wires. The kit's HB delay cells stay barred, as in the base.
+figure, so 5 ps covers the new wires. On the closing base no end needs one.
 
 Unchanged cells are locked during legalisation and released after it. Only the nets whose
 pins changed or moved lose their wires and are routed again, incrementally. A net that the
