@@ -12,7 +12,7 @@ ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(ECO_THREADS)
 include tools/eco.mk
 
 .PHONY: eco eco-gds eco-measure eco-measure-result eco-checks eco-checks-fails eco-check-changes eco-check-clock-slew \
-        eco-check-changes-fails eco-check-hold-share eco-check-hold-share-fails eco-signoff
+        eco-check-changes-fails eco-check-hold-share eco-check-hold-share-fails eco-check-vt eco-signoff
 
 # CONSTRAINTS
 # A copy is rewritten only when its content changes, so that a patch applied again starts nothing.
@@ -105,10 +105,13 @@ eco-check-clock-slew: $(ECO_RESULTS)/final.odb $(ECO_SDC)
 	        || { echo "clock slew $$mode $$corner did not finish"; status=1; }; \
 	done; done; exit $$status
 
+eco-check-vt: $(ECO_RESULTS)/final.odb
+	python3 scripts/check_cells.py vt --def $(ECO_RESULTS)/final.def
+
 eco-checks:
 	@status=0; \
-	for check in eco-check-changes eco-check-hold-share eco-check-clock-slew eco-equivalence eco-check-scan-shift \
-	    eco-four-state; do \
+	for check in eco-check-changes eco-check-hold-share eco-check-clock-slew eco-check-vt eco-equivalence \
+	    eco-check-scan-shift eco-four-state; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
 	exit $$status
 

@@ -29,7 +29,18 @@ route_p4 run 4       global route   +84.0      0        +20.0       0          n
 route_p4 run 4       final          +48.2      0        +15.8       0          0     9,591
 route_p4 run 5       final          +41.8      0        +15.8       0          0     9,597
 signoff clean        sign-off       +58.4      0        +15.9       0          0     9,597
+scan_enable          final          +47.8      0        +15.5       0          0     9,620
+power_grid           final          +44.7      0        +13.8       0          0     9,562
+closing run 1        final          +79.9      0        +14.1       not kept   0     not kept
+closing run 2        final          +81.2      0        +14.0       not kept   1     not kept
+closing run 2        sign-off       +98.6      0        +13.7       not kept   1     8,938
+closing run 3        final          +99.8      0        +12.9       not kept   0     9,129
+closing run 4        final          +91.1      0        +14.3       not kept   1     not kept
+closing run 5        final          +88.8      0        +15.0       1          0     9,178
+closing run 5        sign-off       +101.9     0        +14.8       1          0     9,042
 ==================== ============== ========== ======== =========== ========== ===== ==============
+
+The area of the sign-off rows is the sign-off's cell area, without taps.
 
 Records:
 
@@ -40,9 +51,20 @@ Records:
 - route_p4.rst: macro spacing at the router, the clock root's slew, hold at the SRAM pins
 - signoff_p4.rst: the whole sign-offs of runs 2, 3 and 4, their failures and fixes, and
   the scan enable fix of run 5
+- scan_enable.rst: the scan-enable tree built by location after the last hold repair
+- power_grid.rst: the SRAM views' power and the grid derived from the specification's macro
+  figures
+- breakdown_p4.rst: the cells of each stage by class, and the hold-buffer share
+- closing_p4.rst: closing the base to SIGNOFF PASS, class by class, with the worst paths of
+  each mode and corner, the room left for the ECO and the pictures. Closing run 1 frees the
+  delay cells for hold repair, run 2 adds the SRAM clock relays, run 3 brings in the
+  scan-enable tree, the power grid and a site of padding beside HB4xp67, run 4 gives the
+  delay cells to hold repair alone, and run 5 leaves HB4xp67 out
+- eco_measure_p4.rst: the a9ca7d2 base timed under the ECO revision's rules
+- eco_p4.rst: the ECO runs on the a9ca7d2 base and on the closing base
 
-final_p4.png is the layout picture of the latest routed design. place_p8.png shows the
-first placement.
+final_p4.png is the layout picture of the closing layout (run 5), and congestion_p4.png its
+congestion map (closing_p4.rst, Pictures). place_p8.png shows the first placement.
 
 The row "signoff clean" is the sign-off's own figures from ``make signoff`` on a fresh
 clone of 00f45e4 (signoff_p4.rst, Clean checkout); it rebuilt the layout of run 5.

@@ -1,15 +1,63 @@
 ECO revision on the P = 4 base
 ==============================
 
-The ECO stage ran on the base's final layout of commit a9ca7d2 (build/flow/p4, made by
-``make gds THREADS=8``) with 4 threads. Its results are in build/flow/p4/eco/results. The base
-measured under the ECO's rules is in eco_measure_p4.rst: 1,434 data pins over 120 ps at SS,
-most of them on the scan enable tree, on flop outputs that also feed the next scan input, and
-on weak drivers of earlier repairs, no hold end under 0 ps, and hold buffers at 11.0% of the
-cell area.
+The ECO stage was first written and run on the base layout of commit a9ca7d2, then run again
+on the closing base of 9ba33b1 (closing_p4.rst). Both ran with 4 threads into
+build/flow/p4/eco/results. The closing run comes first here, and the runs that decided the
+script follow.
+
+On the closing base
+-------------------
+
+The closing base had 279 data pins over 120 ps at SS under the ECO's constraints, none at FF,
+worst 162.5 ps, most on delay cells and small inverters of earlier repairs and on scan flop
+outputs, no hold end under 0 ps with 10 ps of uncertainty, and hold buffers at 7.21% of the
+cell area (``make eco-measure``). One round of ``make eco`` was enough::
+
+    ECO rounds: 1
+    slew nets repaired by class: {fixed driver} 80 {weak driver} 552 {long net} 1
+    cells: 627 added (0 hold), 0 removed, 6 resized, 1 moved; 0 hold buffers recovered, 0 put back
+    hold buffers: 651.5 of 9087.5 um2, 7.17%
+    nets over 120 ps: 0, worst data slew 110.5 ps
+
+========================================== =================== ===================
+item                                       base                ECO
+========================================== =================== ===================
+data pins over 120 ps at SS (flow)         279                 0
+worst data slew, SS / TT / FF (sign-off)   160.2 / 104.2 /     110.7 / 76.3 /
+                                           75.3 ps             65.6 ps
+setup, func SS (sign-off)                  +101.9 ps           +102.5 ps
+hold, SS / FF, 10 ps uncertainty           +22.2 / +9.8 ps     +22.3 / +9.8 ps
+(sign-off, both modes)
+cells added / removed / resized / moved    n/a                 627 / 0 / 6 / 1
+hold buffers, share of cell area           7.21%               7.17%
+worst clock pin, SS / FF (own check)       85.8 / 58.3 ps      85.8 / 58.3 ps
+static drop VSS / VDD (sign-off, SS)       1.24% / 1.13%       1.24% / 1.13%
+========================================== =================== ===================
+
+The base's hold figures with 10 ps are its sign-off's 5 ps figures less 5 ps. ``make
+eco-check-changes`` counted 628 of 70,580 cells added, removed or moved (0.89%, under 4%),
+and the hold-share check 7.17%. The sign-off's frozen check found no change of logic, ports,
+pins, pin order, outline or clock tree, and counted the same 627 added, 6 resized and 1 moved
+cells. It also counted 18,192 nets rerouted: only the touched nets lose their wires, but the
+router moves neighbouring wires to fit the new ones. Both proofs of ``make eco-equivalence``
+passed (exit 0), the scan shift flushed all 16 chains of the ECO netlist and the four-state
+run found no unknown control output.
+
+The whole sign-off of the ECO revision (``signoff run signoff/asity_pdec_eco.toml --record``)
+passed every check but DRC and LVS, which had no GDS to read because ``make eco-gds`` had not
+run yet. With the GDS written, ``--only drc,lvs`` was run on its own (build/so_eco_decks).
+The clean-checkout run of ``make signoff`` covers both revisions in one go (README).
+
+On the a9ca7d2 base
+-------------------
+
+That base had 1,434 data pins over 120 ps at SS, most of them on the scan enable tree, on flop
+outputs that also feed the next scan input, and on weak drivers of earlier repairs, no hold end
+under 0 ps, and hold buffers at 11.0% of the cell area (eco_measure_p4.rst).
 
 First tries
------------
+~~~~~~~~~~~
 
 The first run stopped in its first buffer:
 
@@ -36,7 +84,7 @@ the next run ended its second round with a net at 116.3 ps in the flow's timer, 
 any net is within 4% of the limit, and the final run needed three.
 
 Final run
----------
+~~~~~~~~~
 
 ``make eco`` (eco/eco.mk included) ran three rounds in about two minutes:
 
@@ -83,7 +131,7 @@ when the ``_05*_`` cells are moved, and 14.59% of hold buffers when the repair b
 hold names.
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff run signoff/asity_pdec_eco.toml --only electrical,slack --out build/so_eco_el``:
 
@@ -123,22 +171,21 @@ own count did, with 4,657 nets rerouted. Equiv and rtl compare with scan held of
 base.
 
 Equivalence
------------
+~~~~~~~~~~~
 
 ``make eco-equivalence`` proved the ECO's netlist equal to the base's final netlist (mode
 strict, registers paired, scan live, 20 macros at their pins) and to the RTL (as the base's
 placed netlist is proved, with scan held off), both EQUIVALENT with exit 0.
 
 Repeatability
--------------
+~~~~~~~~~~~~~
 
 A second run of eco/eco.tcl on the same base, into build/eco_repeat, wrote the same
 final.def, final.v, final.spef and final.sdc byte for byte, and the same summary.
 
 Not run
--------
+~~~~~~~
 
-The whole sign-off of the ECO revision, and so its IR drop, power, DRC, LVS, routing and
-gate-level checks, was not run here. The scan shift and four-state checks were not run on the
-ECO's netlist. The base's IR miss on VSS is likely to carry over, since the ECO adds no supply
-and changes little of the cells' power.
+On that base the whole sign-off of the ECO revision, the scan shift and the four-state run of
+its netlist were not run. They were run on the closing base (above). The removal of base hold
+buffers, which brought that base from 11.0% to 9.50%, does nothing on the closing base.

@@ -7,55 +7,75 @@ sends a status word and the payload to the DCI parser on its east edge at a late
 candidate's parameters. It is built flat in ASAP7 at 900 MHz with 20 SRAM macros, at P = 4
 f/g units per path.
 
-![routed layout](runs/final_p4.png)
+Two revisions ship in the same outline with the same pins. The base revision `asity_pdec` is
+the first tapeout. The ECO revision `asity_pdec_eco` is a scripted ECO on the base's routed
+database for the next stepping's hold and transition rules.
+
+![routed layout of the base, cells coloured by unit](runs/final_p4.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the review
-of the plan is doc/design_review.rst and the test plan is doc/verification.rst. The RTL is
-frozen at commit 6b408d6 (doc/plan.rst, RTL freeze).
+of the plan is doc/design_review.rst, the test plan is doc/verification.rst and the notes for
+chip integration are doc/integration.rst. The RTL is frozen at commit 6b408d6 (doc/plan.rst,
+RTL freeze).
 
-**The base revision is not signed off.** Its last sign-off ends SIGNOFF OPEN with two items
-open, listed in signoff/pending. The ECO revision has not been started.
+**Status.** Both revisions gave SIGNOFF PASS in the build of the working tree at the layout of
+commit 9ba33b1 (runs/closing_p4.rst, runs/eco_p4.rst). The clean-checkout run of `make
+signoff`, which is the base revision's and the ECO revision's sign-off of record, is in
+progress and is not yet reported here. Release 1.0 has not been made.
 
 ## Targets and results
 
-Figures are from `make signoff` on a clean checkout of commit 00f45e4 (runs/signoff_p4.rst),
-except where a row names another run. Figures that rest on the SRAMs' typical-only views are
+Figures are the sign-off's, from the whole runs of `signoff run` on each revision built from
+the working tree at the flow of commit 9ba33b1, with the own checks of `make signoff`, except
+where a row names another source. Figures that rest on the SRAMs' typical-only views are
 estimates.
 
-| target | limit | measured |
-|---|---|---|
-| decoder clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns | +58.4 ps worst slack, both modes |
-| hold at SS and FF, 5 ps uncertainty | 0 ps | +15.9 ps worst slack |
-| attempt length at N 512, K 164 | 3,400 cycles at P = 4 (3,000 at P = 8) | 3,212 cycles (bench test=workload) |
-| data transition | 180 ps | 193 ps on 7 scan-enable pins at SS (open) |
-| clock transition, every clock-tree pin, all corners and modes | 90 ps | 79.6 ps at SS, 34.2 ps at FF |
-| SLVT share | 28% of cells | 0% |
-| starting utilisation | 46% | 46.0% at the floorplan, 56.1% routed |
-| static IR drop per rail, estimate | 3% | VDD passes, VSS 3.11% (open) |
-| cells | about 48,000 | 51,325 after synthesis at P = 4 |
-| die | about 1.6 to 1 | 207.8 x 131.5 um, 27,330 um2 |
-| power on the workload, estimate | | 131.5 mW |
-| hold buffers (ECO) | 10% of cell area | not measured yet |
+| target | limit, base | limit, ECO | asity_pdec | asity_pdec_eco |
+|---|---|---|---|---|
+| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty, 1.111 ns | 0 ps | 0 ps | +101.9 ps | +102.5 ps |
+| hold at SS / FF, both modes | 0 ps with 5 ps uncertainty | 0 ps with 10 ps | +27.2 / +14.8 ps | +22.3 / +9.8 ps |
+| data transition, every pin, SS / TT / FF | 180 ps | 120 ps | 160.2 / 104.2 / 75.3 ps | 110.7 / 76.3 / 65.6 ps |
+| clock transition, every clock-tree pin, SS / FF (own check) | 90 ps | 90 ps | 85.8 / 58.3 ps | 85.8 / 58.3 ps |
+| hold buffers, share of cell area (own check) | none | 10% | 7.21% | 7.17% |
+| instances added or moved against the base (own check) | none | under 4% | | 0.89% (627 added, 1 moved, 6 resized in place) |
+| static IR drop per rail at SS, estimate | 3% | 3% | 1.24% VSS, 1.13% VDD | 1.24% VSS, 1.13% VDD |
+| power on the workload at SS, estimate | none | none | 35.0 mW | 35.0 mW |
+| SLVT share (own check) | 28% of cells | 28% | 0% | 0% |
+| starting utilisation | 46% | 46% | 46.0% at the floorplan, 54.3% routed | same outline |
+| die | 27,250 to 27,400 um2 | same | 207.8 x 131.5 um, 27,330 um2 | same |
+| attempt length at N 512, K 164 | 3,400 cycles at P = 4 | same | 3,212 cycles (bench test=workload) | same RTL |
+| cells | about 48,000 | | 51,325 after synthesis, 70,580 routed | 71,207 routed |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | same | 28 / 17 | 28 / 17 |
 
 ## Closed and open
 
-Closed:
+Closed, in the runs named above:
 - specification, reference model (checked against an independent NR encoder chain), full RTL
   and the self-checking testbench: 12 runs pass, coverage passes, mutants 28 of 30 and 17 of
   20 caught,
-- synthesis, scan (16 chains), clock trees, routing on M1 to M7, GDS; equivalence, the RTL
-  match, gate-level simulation, crossings, setup and hold in both modes at every corner,
-  clocks, DRC, LVS, grid, placement, routing and macros in the sign-off,
-- the project's own checks: scan shift through every chain, a four-state run in which no
-  control output is unknown after reset, clock-pin slew, SLVT share and utilisation.
+- the base revision: synthesis, scan (16 chains), clock trees, a scan-enable tree built after
+  the last hold repair, routing on M1 to M7, GDS, and every sign-off check (equivalence, the
+  RTL match, gate-level simulation, crossings, timing in both modes at every corner,
+  electrical, clocks, DRC, LVS, grid, IR drop, power, placement, routing, macros),
+- the ECO revision: the same checks, the frozen check against the base's final DEF, and
+  equivalence of its netlist to the base's netlist and to the RTL,
+- the own checks of both revisions: scan shift through every chain and a four-state run on
+  the team's simulator, clock-pin slew, SLVT share, utilisation, hold-buffer share, the ECO's
+  change count, the integration notes' tables against the layout, and the hand-off views
+  read back against the base's layout (`make check-handoff`).
 
 Open:
-- `asity_pdec:electrical:slew/*/SS`: 7 scan-enable pins at 193 ps against 180 ps,
-- `asity_pdec:ir:drop/VSS`: 3.11% against 3%. The macro power counts the SRAM views' own
-  internal power on top of the specification's 1.2 and 1.0 mW per macro, so the figure is an
-  overestimate, and the bump pitch behind the feed points (50 um) is an assumption of ours,
-- the ECO revision (`asity_pdec_eco`) with the new hold and transition rules,
-- the hand-off views are built by `make handoff` but nothing checks them yet.
+- the clean-checkout `make signoff` of both revisions, and `signoff run --release` on each
+  configuration, have not been reported yet, so neither revision is signed off of record and
+  release 1.0 is not made,
+- the hand-off views of the ECO revision (`make handoff REVISION=eco`) have not been built or
+  checked in a recorded run.
+
+Known weaknesses, listed in the documents: mutants 20, 23, 95 and 100 change no output and
+mutant 104 only a cycle that the specification leaves free (doc/verification.rst, Mutant
+check); the sign-off's rtl check rests 5 sorter compare points on random cycles; power and IR
+drop rest on the specification's macro figures; the hand-off Liberty views carry no shift mode
+and no typical corner; no capture or at-speed test mode is constrained.
 
 The design is one flat level, so flat timing across levels and the split of the IR-drop
 limit between levels do not apply.
@@ -69,17 +89,20 @@ The test command, which CI runs:
 It runs the model's tests, checks that generated files are current, runs the sign-off's
 function checks (lock, design, bench, coverage, mutants), builds the flow through placement,
 checks the placed design against the floorplan and scan targets (and that the check fails on
-a macro turned the wrong way), runs the early sign-off on the placed DEF and proves the
-placed netlist equal to the RTL. It takes about 9 minutes.
+a macro turned the wrong way and that the floorplan stops on a netlist that moves the starting
+utilisation), runs the early sign-off on the placed DEF and proves the placed netlist equal to
+the RTL. It takes about 9 minutes.
 
-`make signoff` rebuilds from a clean checkout to GDS and runs the whole sign-off and the own
-checks (about 35 minutes). `make check-fails` shows each own check failing on its bad input.
-`make handoff` writes GDS, LEF, Liberty, netlist, SPEF and SDC under build/. Builds go to
-build/, which may be a link to a cache folder.
+`make signoff` rebuilds everything from a clean checkout: the base to GDS, its own checks and
+whole sign-off, then the ECO revision from the base's final database, its own checks and whole
+sign-off (about 65 minutes). `make check-fails` shows each own check failing on its bad input.
+`make handoff` (and `make handoff REVISION=eco`) writes GDS, LEF, Liberty at SS and FF,
+netlist, SPEF and the SDC of both modes under build/handoff/. Builds go to build/, which may be
+a link to a cache folder.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and Verilator,
-Yosys, OpenROAD and KLayout. Synthesis, placement and routing, simulation and equivalence run
-on the team's tools, described with their versions and steps in tools/README.rst. The model
-needs Python 3 with the packages in model/requirements.txt.
+Yosys, OpenROAD, KLayout and ImageMagick (pictures only). Synthesis, placement and routing,
+simulation and equivalence run on the team's tools, described with their versions and steps in
+tools/README.rst. The model needs Python 3 with the packages in model/requirements.txt.
