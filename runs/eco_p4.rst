@@ -46,7 +46,9 @@ run found no unknown control output.
 
 The whole sign-off of the ECO revision (``signoff run signoff/asity_pdec_eco.toml --record``)
 passed every check but DRC and LVS, which had no GDS to read because ``make eco-gds`` had not
-run yet. With the GDS written, ``--only drc,lvs`` was run on its own (build/so_eco_decks).
+run yet. With the GDS written, ``--only drc,lvs`` was run on its own (build/so_eco_decks) and both
+passed (DRC 3 of 3 items, LVS 7 of 7). ``make check-handoff REVISION=eco`` built the ECO's
+hand-off views and read them back: 29 passed, 0 failed.
 The clean-checkout run of ``make signoff`` covers both revisions in one go (README).
 
 On the a9ca7d2 base

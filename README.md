@@ -61,15 +61,15 @@ Closed, in the runs named above:
   equivalence of its netlist to the base's netlist and to the RTL,
 - the own checks of both revisions: scan shift through every chain and a four-state run on
   the team's simulator, clock-pin slew, SLVT share, utilisation, hold-buffer share, the ECO's
-  change count, the integration notes' tables against the layout, and the hand-off views
-  read back against the base's layout (`make check-handoff`).
+  change count, the integration notes' tables against the layout, and the hand-off views of
+  each revision read back against its layout (`make check-handoff`, `REVISION=eco`). The ECO
+  revision's DRC and LVS ran in a run of their own, after its GDS was written
+  (runs/eco_p4.rst).
 
 Open:
 - the clean-checkout `make signoff` of both revisions, and `signoff run --release` on each
   configuration, have not been reported yet, so neither revision is signed off of record and
-  release 1.0 is not made,
-- the hand-off views of the ECO revision (`make handoff REVISION=eco`) have not been built or
-  checked in a recorded run.
+  release 1.0 is not made.
 
 Known weaknesses, listed in the documents: mutants 20, 23, 95 and 100 change no output and
 mutant 104 only a cycle that the specification leaves free (doc/verification.rst, Mutant
