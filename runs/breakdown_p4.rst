@@ -314,3 +314,58 @@ fill                322348    9113.0
 cells                74504    9460.9 100.0%
 macros                  20    4915.7
 ================== ======= ========= ======
+
+
+Closing layout
+--------------
+
+The closing layout of commit 9ba33b1 (closing_p4.rst), from the same ``make breakdown``. Its
+hold repair uses the kit's delay cells HB1 to HB3, and its scan-enable tree is built after the
+last hold repair (scan_enable.rst):
+
+================== ======= ========= ======
+class                cells       um2  share
+================== ======= ========= ======
+logic                42375    4735.5  52.4%
+flops                 7377    2690.7  29.8%
+clock gates              1       0.3   0.0%
+tie cells             1056      46.2   0.5%
+lockup latch             1       0.2   0.0%
+clock tree             393     103.5   1.1%
+port buffers           132       9.8   0.1%
+scan-enable tree       331      78.8   0.9%
+repair buffers        8759     649.7   7.2%
+rebuilt logic          630      75.6   0.8%
+hold buffers          9525     651.5   7.2%
+taps                  4670     136.2
+fill                338079    9532.2
+cells                70580    9041.7 100.0%
+macros                  20    4915.7
+================== ======= ========= ======
+
+Against the a9ca7d2 layout the hold buffers fall from 12,374 cells and 1,038 um2 (11.0%) to
+9,525 cells and 652 um2 (7.2%), and the routed cells from 74,504 to 70,580. Hold and repair
+buffers, at about 650 um2 each, are now the largest classes after the logic and the flops.
+The repair buffers stay that large because synthesis leaves the buffering of wide nets to
+placement. Where the hold buffers lead:
+
+================== ======= ======== ======
+load               buffers      um2  share
+================== ======= ======== ======
+SRAM wdata_in         5271    390.3  59.9%
+flop SI               3305    195.7  30.0%
+flop D                 389     26.4   4.1%
+SRAM wd_in             132      8.8   1.4%
+logic                  111      7.5   1.2%
+SRAM waddr_in           96      7.0   1.1%
+SRAM raddr_in           86      6.5   1.0%
+SRAM addr_in            42      2.8   0.4%
+SRAM wmask_in           32      2.2   0.3%
+SRAM wen_in             23      1.7   0.3%
+flop RESETN             13      0.9   0.1%
+SRAM ren_in              9      0.6   0.1%
+SRAM we_in               9      0.6   0.1%
+SRAM ce_in               6      0.4   0.1%
+output port              1      0.1   0.0%
+all                   9525    651.5 100.0%
+================== ======= ======== ======
