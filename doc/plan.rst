@@ -482,6 +482,16 @@ synthesis had set P to the value whose cell count comes nearest the planned 48,0
 cells at P = 4, 61,701 at P = 8). From here on an RTL change needs a reason from a
 sign-off report, a review finding or a failing test, and it is recorded with that reason.
 
+Base revision
+-------------
+
+The base revision ``asity_pdec``, the first tapeout, is commit 269c06f. ``make signoff`` on a
+fresh clone of it rebuilt the layout and gave SIGNOFF PASS with every own check passing
+(runs/closing_p4.rst). The ECO revision starts from its routed database. From here on the
+base's RTL, constraints and flow scripts (rtl/, constraints/, flow/, tools/synth.tcl and
+tools/flow.mk) stay as they are, so that make rebuilds that database exactly. A later change
+to them needs a reason from a report, a review or a failing test, and is recorded with it.
+
 ECO revision
 ------------
 

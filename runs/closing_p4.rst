@@ -12,6 +12,23 @@ from its cause to the run that closed it. The closing layout is that of commit 9
     figures: ... cell_area_um2=9041.7 wire_length_um=6.8055e+05 power_mw=34.964 setup_slack_ns=0.10194
     hold_slack_ns=0.014807 ...
 
+Clean checkout
+--------------
+
+``make signoff`` ran on a fresh clone of commit 269c06f with an empty build folder and an
+empty HOME. It rebuilt the base to GDS, ran its own checks (scan shift, four-state, clock
+slew, SLVT share, utilisation, integration tables, hand-off views, all passed) and its whole
+sign-off, then built the ECO revision from the base's final database, ran the ECO's own
+checks (change count, hold-buffer share, clock slew, both proofs, scan shift, four-state, all
+passed) and its whole sign-off, in about 38 minutes::
+
+    SIGNOFF PASS asity_pdec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS asity_pdec_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both record checks compared the figures with runs/signoff.csv and passed, so the clean build
+repeated the working tree's layouts. Commit 269c06f is the base revision (doc/plan.rst, Base
+revision).
+
 Classes
 -------
 

@@ -18,16 +18,18 @@ of the plan is doc/design_review.rst, the test plan is doc/verification.rst and 
 chip integration are doc/integration.rst. The RTL is frozen at commit 6b408d6 (doc/plan.rst,
 RTL freeze).
 
-**Status.** Both revisions gave SIGNOFF PASS in the build of the working tree at the layout of
-commit 9ba33b1 (runs/closing_p4.rst, runs/eco_p4.rst). The clean-checkout run of `make
-signoff`, which is the base revision's and the ECO revision's sign-off of record, is in
-progress and is not yet reported here. Release 1.0 has not been made.
+**Status.** Both revisions are signed off. `make signoff` on a fresh clone of commit 269c06f,
+with an empty build folder, rebuilt the base to GDS and the ECO revision from it, passed every
+own check of both, and gave `SIGNOFF PASS asity_pdec` (29 passed) and `SIGNOFF PASS
+asity_pdec_eco` (30 passed) in about 38 minutes. Commit 269c06f is the base revision of the
+first tapeout (doc/plan.rst, Base revision). Release 1.0 is not made yet: `signoff run
+--release` on each configuration has not been reported.
 
 ## Targets and results
 
-Figures are the sign-off's, from the whole runs of `signoff run` on each revision built from
-the working tree at the flow of commit 9ba33b1, with the own checks of `make signoff`, except
-where a row names another source. Figures that rest on the SRAMs' typical-only views are
+Figures are the sign-off's and the own checks' from `make signoff` on the clean checkout of
+commit 269c06f. The runs of the working tree at the same flow gave the same figures
+(runs/closing_p4.rst, runs/eco_p4.rst). Figures that rest on the SRAMs' typical-only views are
 estimates.
 
 | target | limit, base | limit, ECO | asity_pdec | asity_pdec_eco |
@@ -49,7 +51,7 @@ estimates.
 
 ## Closed and open
 
-Closed, in the runs named above:
+Closed, in the clean-checkout run of 269c06f:
 - specification, reference model (checked against an independent NR encoder chain), full RTL
   and the self-checking testbench: 12 runs pass, coverage passes, mutants 28 of 30 and 17 of
   20 caught,
@@ -62,14 +64,13 @@ Closed, in the runs named above:
 - the own checks of both revisions: scan shift through every chain and a four-state run on
   the team's simulator, clock-pin slew, SLVT share, utilisation, hold-buffer share, the ECO's
   change count, the integration notes' tables against the layout, and the hand-off views of
-  each revision read back against its layout (`make check-handoff`, `REVISION=eco`). The ECO
-  revision's DRC and LVS ran in a run of their own, after its GDS was written
-  (runs/eco_p4.rst).
+  the base read back against its layout (`make check-handoff`). The ECO revision's hand-off
+  check (`REVISION=eco`, 29 passed) and its SLVT check (0 of 71,207 cells) ran in the working
+  tree on the same layout, since neither is part of `make signoff` at 269c06f.
 
 Open:
-- the clean-checkout `make signoff` of both revisions, and `signoff run --release` on each
-  configuration, have not been reported yet, so neither revision is signed off of record and
-  release 1.0 is not made.
+- `signoff run --release` on each configuration has not been reported, so release 1.0 is not
+  made.
 
 Known weaknesses, listed in the documents: mutants 20, 23, 95 and 100 change no output and
 mutant 104 only a cycle that the specification leaves free (doc/verification.rst, Mutant
