@@ -49,7 +49,9 @@ passed every check but DRC and LVS, which had no GDS to read because ``make eco-
 run yet. With the GDS written, ``--only drc,lvs`` was run on its own (build/so_eco_decks) and both
 passed (DRC 3 of 3 items, LVS 7 of 7). ``make check-handoff REVISION=eco`` built the ECO's
 hand-off views and read them back: 29 passed, 0 failed.
-The clean-checkout run of ``make signoff`` covers both revisions in one go (README).
+``make signoff`` on a fresh clone of 269c06f then built and signed off both revisions in one
+run: ``SIGNOFF PASS asity_pdec_eco: 30 passed`` with DRC, LVS and the record check, and every
+own check of the ECO passed (closing_p4.rst, Clean checkout).
 
 On the a9ca7d2 base
 -------------------
