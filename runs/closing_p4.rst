@@ -26,7 +26,8 @@ passed) and its whole sign-off, in about 38 minutes::
     SIGNOFF PASS asity_pdec_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Both record checks compared the figures with runs/signoff.csv and passed, so the clean build
-repeated the working tree's layouts. Commit 269c06f is the base revision (doc/plan.rst, Base
+repeated the working tree's layouts. In the same clone's build, ``signoff run --release`` passed on both
+configurations (29 and 30 passed), which is release 1.0. Commit 269c06f is the base revision (doc/plan.rst, Base
 revision).
 
 Classes

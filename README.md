@@ -18,12 +18,14 @@ of the plan is doc/design_review.rst, the test plan is doc/verification.rst and 
 chip integration are doc/integration.rst. The RTL is frozen at commit 6b408d6 (doc/plan.rst,
 RTL freeze).
 
-**Status.** Both revisions are signed off. `make signoff` on a fresh clone of commit 269c06f,
-with an empty build folder, rebuilt the base to GDS and the ECO revision from it, passed every
-own check of both, and gave `SIGNOFF PASS asity_pdec` (29 passed) and `SIGNOFF PASS
-asity_pdec_eco` (30 passed) in about 38 minutes. Commit 269c06f is the base revision of the
-first tapeout (doc/plan.rst, Base revision). Release 1.0 is not made yet: `signoff run
---release` on each configuration has not been reported.
+**Release 1.0.** This is release 1.0 of both revisions, and both are signed off. Its figures
+come from commit 269c06f: `make signoff` on a fresh clone of it, with an empty build folder,
+rebuilt the base to GDS and the ECO revision from it, passed every own check of both, and gave
+`SIGNOFF PASS asity_pdec` (29 passed) and `SIGNOFF PASS asity_pdec_eco` (30 passed) in about
+38 minutes. `signoff run --release` then passed on each configuration in that clone's build
+(`SIGNOFF PASS asity_pdec: 29 passed`, `SIGNOFF PASS asity_pdec_eco: 30 passed`). Commit
+269c06f is the base revision of the first tapeout (doc/plan.rst, Base revision). Later commits
+change documents and one own check of the ECO (its SLVT share) only.
 
 ## Targets and results
 
@@ -51,7 +53,7 @@ estimates.
 
 ## Closed and open
 
-Closed, in the clean-checkout run of 269c06f:
+Closed, in the clean-checkout run of 269c06f and its release runs:
 - specification, reference model (checked against an independent NR encoder chain), full RTL
   and the self-checking testbench: 12 runs pass, coverage passes, mutants 28 of 30 and 17 of
   20 caught,
@@ -68,9 +70,7 @@ Closed, in the clean-checkout run of 269c06f:
   check (`REVISION=eco`, 29 passed) and its SLVT check (0 of 71,207 cells) ran in the working
   tree on the same layout, since neither is part of `make signoff` at 269c06f.
 
-Open:
-- `signoff run --release` on each configuration has not been reported, so release 1.0 is not
-  made.
+Open: nothing of the targets. The signoff/pending list is empty.
 
 Known weaknesses, listed in the documents: mutants 20, 23, 95 and 100 change no output and
 mutant 104 only a cycle that the specification leaves free (doc/verification.rst, Mutant
