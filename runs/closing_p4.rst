@@ -27,7 +27,8 @@ passed) and its whole sign-off, in about 38 minutes::
 
 Both record checks compared the figures with runs/signoff.csv and passed, so the clean build
 repeated the working tree's layouts. In the same clone's build, ``signoff run --release`` passed on both
-configurations (29 and 30 passed), which is release 1.0. Commit 269c06f is the base revision (doc/plan.rst, Base
+configurations (29 and 30 passed), which is release 1.0. ``make signoff`` on a fresh clone of the release commit a83a06d
+gave both verdicts again, with every own check passing. Commit 269c06f is the base revision (doc/plan.rst, Base
 revision).
 
 Classes

@@ -25,7 +25,9 @@ rebuilt the base to GDS and the ECO revision from it, passed every own check of 
 38 minutes. `signoff run --release` then passed on each configuration in that clone's build
 (`SIGNOFF PASS asity_pdec: 29 passed`, `SIGNOFF PASS asity_pdec_eco: 30 passed`). Commit
 269c06f is the base revision of the first tapeout (doc/plan.rst, Base revision). Later commits
-change documents and one own check of the ECO (its SLVT share) only.
+change documents and add one own check of the ECO (its SLVT share). `make signoff` on a fresh
+clone of the release commit a83a06d gave the same two verdicts, with every own check of both
+revisions passing, its SLVT check among them.
 
 ## Targets and results
 
