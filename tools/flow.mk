@@ -172,7 +172,8 @@ tools-check:
 
 # HAND-OFF VIEWS
 # Each revision's views come from its own final database and constraints, into build/handoff/REVISION. The
-# Liberty views are written from the functional constraints without their set_driving_cell lines.
+# Liberty views are written from the functional constraints without their set_driving_cell lines. The speed
+# grade's layout holds SLVT cells, so its sessions and its check also read the SLVT views.
 REVISION ?= base
 ifeq ($(REVISION),base)
 VIEW_NAME := asity_pdec
@@ -184,14 +185,20 @@ VIEW_NAME := asity_pdec_eco
 VIEW_RESULTS := $(FLOW_DIR)/eco/results
 VIEW_FUNC_SDC := $(FLOW_DIR)/eco/func.sdc
 VIEW_SHIFT_SDC := $(FLOW_DIR)/eco/shift.sdc
+else ifeq ($(REVISION),1g)
+VIEW_NAME := asity_pdec_1g
+VIEW_RESULTS := $(FLOW_DIR)/grade/results
+VIEW_FUNC_SDC := $(FLOW_DIR)/grade/func.sdc
+VIEW_SHIFT_SDC := $(FLOW_DIR)/grade/shift.sdc
+VIEW_SLVT := SLVT_VIEWS=1
 else
-$(error REVISION must be base or eco)
+$(error REVISION must be base, eco or 1g)
 endif
 HANDOFF_DIR = build/handoff/$(REVISION)
 HANDOFF_WORK = build/handoff/$(REVISION)_work
 VIEW_INPUTS := $(addprefix $(VIEW_RESULTS)/,final.odb final.def final.v final.spef $(VIEW_NAME).gds)
 VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) RESULTS_DIR=$(VIEW_RESULTS) HANDOFF_DIR=$(HANDOFF_DIR) \
-           VIEW_NAME=$(VIEW_NAME)
+           VIEW_NAME=$(VIEW_NAME) $(VIEW_SLVT)
 define view_session
 	$(VIEW_ENV) $(2) $(LAYOUT) -exit flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }
@@ -212,7 +219,7 @@ handoff: $(VIEW_INPUTS) $(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC) flow/handoff.tcl
 # HAND-OFF CHECK
 # The views are read back against the revision's DEF and the flat timing of its netlist and SPEF. The
 # failing cases pull a pin of the abstract off its edge and lower hold arcs of the slow view.
-HANDOFF_CHECK = python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --name $(VIEW_NAME) \
+HANDOFF_CHECK = $(VIEW_SLVT) python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --name $(VIEW_NAME) \
     --def $(VIEW_RESULTS)/final.def --layout '$(LAYOUT) -exit' --platform $(PLATFORM_DIR) --threads $(THREADS)
 check-handoff: handoff
 	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/check
