@@ -34,6 +34,7 @@ KIT_MODELS_LVT := $(FLOW_DIR)/checks/cells_lvt.v
 include tools/flow.mk
 include verify.mk
 include eco/eco.mk
+include grade/grade.mk
 
 # CONTENT STAMPS
 # A stage runs again only when the content of its inputs or its settings change: each stamp holds their
@@ -126,7 +127,7 @@ check-views: $(RAM_LIB)
 $(RAM_LIB): scripts/gen_sram_views.py $(LIB_DIR)/fakeram7_256x32.lib
 	python3 scripts/gen_sram_views.py --platform $(PLATFORM_DIR) --ram-lib $@
 
-early signoff signoff-function eco-signoff: $(RAM_LIB)
+early signoff signoff-function eco-signoff grade-signoff: $(RAM_LIB)
 
 # KIT CELL MODELS
 # The kit ships RVT models only. The LVT netlist runs on a copy renamed to LVT, without the clock gates, whose
@@ -236,9 +237,10 @@ signoff: gds
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
 	signoff run signoff/asity_pdec.toml || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	exit $$status
 
-check-fails: $(OWN_CHECKS_FAIL) eco-checks-fails
+check-fails: $(OWN_CHECKS_FAIL) eco-checks-fails grade-checks-fails
 
 # WORST PATHS
 # The five worst setup and hold paths of each mode at each corner, one corner a session, on the final SPEF.

@@ -1,4 +1,4 @@
-"""Count the cells that the ECO added, removed or moved against the base's final DEF."""
+"""Count the cells that an ECO added, removed, moved or changed against its start DEF."""
 
 import argparse
 import sys
@@ -44,7 +44,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="the base's final DEF")
     parser.add_argument("--eco", required=True, help="the ECO's final DEF")
-    parser.add_argument("--limit", type=float, required=True, help="largest share of changed cells, percent")
+    parser.add_argument("--limit", type=float, help="largest share of changed cells, percent; none to report only")
     args = parser.parse_args()
 
     base = read_components(args.base)
@@ -53,6 +53,9 @@ def main():
     # CELLS THAT COUNT
     # Fill is removed and placed again by every ECO, so it never counts. Taps and macros are fixed and must
     # stand where they stood.
+    def vt_twin(master):
+        return master.rsplit("_ASAP7_75t_", 1)[0]
+
     def counted(master):
         return not master.startswith(FILL_PREFIXES + TAP_PREFIXES)
 
@@ -67,6 +70,7 @@ def main():
     moved = [name for name in cells if name in eco and base[name][2:] != eco[name][2:]]
     resized = [name for name in cells if name in eco and base[name][0] != eco[name][0]]
     in_place = [name for name in resized if base[name][2:] == eco[name][2:]]
+    swapped = [name for name in in_place if vt_twin(base[name][0]) == vt_twin(eco[name][0])]
     share = 100.0 * (len(added) + len(removed) + len(moved)) / len(cells)
 
     # REPORT
@@ -75,15 +79,17 @@ def main():
     print(f"{'added':<24} {len(added):>8}")
     print(f"{'removed':<24} {len(removed):>8}")
     print(f"{'moved':<24} {len(moved):>8}")
-    print(f"{'resized in place':<24} {len(in_place):>8}")
+    print(f"{'resized in place':<24} {len(in_place) - len(swapped):>8}")
+    print(f"{'other Vt in place':<24} {len(swapped):>8}")
+    bound = f" (under {args.limit:g}%)" if args.limit is not None else ""
     print(f"CHANGES {len(added) + len(removed) + len(moved)} of {len(cells)} cells added, removed or moved, "
-          f"{share:.2f}% (under {args.limit:g}%)")
+          f"{share:.2f}%{bound}")
     for fault in faults[:20]:
         print(f"FAULT {fault}")
     if faults:
         print(f"CHANGES FAIL {len(faults)} fixed cells changed")
         return 1
-    if share >= args.limit:
+    if args.limit is not None and share >= args.limit:
         print(f"CHANGES FAIL {share:.2f}% is not under {args.limit:g}%")
         return 1
     print("CHANGES PASS")

@@ -11,7 +11,8 @@ import sys
 # Both sides come from the same timer and parasitics, so only the view's tables separate them. An optimistic
 # view hides misses at the top, so at any port arc its slack may exceed the flat block's by 1 ps at most. A
 # pessimistic view costs the top margin but no miss, so it may fall short by up to 1% of the port clock's
-# period (11.1 ps on clk_dec, 100 ps on clk_reg), which is a third of either clock's setup uncertainty or less.
+# period (11.1 ps on clk_dec at 900 MHz and 10 ps at 1 GHz, 100 ps on clk_reg), which is a third of either
+# clock's setup uncertainty or less.
 OPTIMISTIC_PS = 1.0
 PESSIMISTIC_SHARE = 0.01
 CORNERS = ("ss", "ff")

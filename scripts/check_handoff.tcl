@@ -17,6 +17,15 @@ if {[info exists ::env(BLOCK_LIBERTY)]} {
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${flavour}_nldm_220122.lib.gz
     read_liberty views/fakeregfile_64x64.lib
     read_liberty $lib_dir/fakeram7_256x32.lib
+
+    # The SLVT views bring their LEF, and a session that holds one links every instance to a LEF master, so the
+    # kit's other LEF views come first.
+    if {[info exists ::env(SLVT_VIEWS)]} {
+        foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef fakeregfile_64x64.lef fakeram7_256x32.lef} {
+            read_lef $platform/lef/$lef
+        }
+        source scripts/slvt_views.tcl
+    }
 }
 read_verilog $::env(NETLIST)
 link_design $::env(TOP)

@@ -18,6 +18,9 @@ read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_${flavour}_nldm_220123.lib
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${flavour}_nldm_220122.lib.gz
 read_liberty views/fakeregfile_64x64.lib
 read_liberty $lib_dir/fakeram7_256x32.lib
+if {[info exists ::env(SLVT_VIEWS)]} {
+    source scripts/slvt_views.tcl
+}
 read_def $::env(DEF)
 
 # CONSTRAINTS
