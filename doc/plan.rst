@@ -593,3 +593,86 @@ electrical check at every pin, corner and mode. The 10 ps of hold uncertainty is
 constraints too, and its configuration raises the decoder clock's bar to 10 ps. The locked
 entries for the register clock and for the shift mode bind first, so there the constraints
 alone carry the 10 ps.
+
+Speed grade
+-----------
+
+The speed grade ``asity_pdec_1g`` is the ECO revision run with a 1 GHz decoder clock. It ships
+in the same outline with the same pins, so it drops into the same place on the chip. It is
+made by a script on the ECO revision's final database (grade/grade.tcl), and both released
+revisions build as before.
+
+==================================== ================ ================
+rule                                 ECO revision     speed grade
+==================================== ================ ================
+clk_dec period                       1.111 ns         1.000 ns
+clk_dec setup uncertainty            35 ps            35 ps
+decoder-period bounds on resets and  1,111 ps         1,000 ps
+clock crossings
+SRAM power, 64x64 / 256x32           1.2 / 1.0 mW     1.34 / 1.12 mW
+==================================== ================ ================
+
+Every other rule is the ECO revision's: 10 ps of hold uncertainty on both clocks in both modes,
+120 ps of data transition, 90 ps of clock transition, the register clock and the shift mode at
+100 MHz, the port budgets in picoseconds, 3% of IR drop on each rail, at most 10% of the cell
+area in hold buffers and at most 28% of the cells in SLVT. The port budgets keep their
+picoseconds, so the block keeps 111 ps less of each decoder period behind an input or ahead of
+an output. The SRAM figures are the specification's scaled by 1000/900 and rounded up. The
+grade's constraints are the ECO revision's copies with one patch in grade/ for the functional
+mode (the period and the three bounds of one decoder period). The shift constraints are the
+ECO's unchanged.
+
+What changes
+~~~~~~~~~~~~
+
+The RTL, the macros, every flop and latch, every delay cell, the clock tree, the outline, the
+pins, the fill and every wire are the ECO revision's. The only change is a cell's threshold
+voltage. The kit's SLVT cells have the LVT cells' footprints and pins and differ only in their
+implant layers, so a cell swapped in place keeps its site and its wires, and the layout needs
+no new route.
+
+The script reads the ECO revision's SPEF and times both modes at both corners. It sorts the ends
+under 25 ps of setup slack at SS by the unit of their start and end and by what takes most of
+their path's time (an SRAM arc, wire, a stage with more than 12 loads, or cell delay, each when
+over a quarter of the path). Along each such path it swaps the LVT cells with the longest stage
+delay first, until the end has 25 ps. A swap that leaves any hold path of either mode under
+3 ps is undone, and that cell is not swapped again. Every swap is then tried back in LVT, the
+cells with most slack first, and stays LVT where the paths through the cell and through the
+drivers of its inputs keep 25 ps. A last round mends any end that this left under 25 ps.
+
+The aim of 25 ps covers the difference between the flow's timer and the sign-off's, which read
+the ECO revision's setup 13.9 ps higher, and leaves margin. Hold cannot be bought back without
+new cells and wires, so the 3 ps keep protects it instead. Resizing, where the row has room, and
+buffers on long wires were planned for the wire and fan-out classes, but no end in those classes
+needed them (runs/grade_p4.rst).
+
+We count the changes against the ECO revision's final DEF, over its standard cells without fill
+and taps (71,207):
+
+- swapped: same function and drive, other threshold voltage, same place,
+- resized: another drive of the same function,
+- added and removed: names that appear in only one of the two layouts,
+- moved: a place or orientation that differs.
+
+The 4% limit on added, removed and moved cells is the ECO revision's and does not bind the
+grade, whose counts are reported. The SLVT share is counted over every standard cell but fill
+and taps, against the specification's 28%.
+
+Proof and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The grade's netlist is proved equal to the ECO revision's netlist register by register, with
+scan live, and to the RTL. Its sign-off configuration includes the locked 1 GHz limits, and
+keeps logic, ports, pins, pin order, outline and clock tree frozen against the ECO revision's
+final DEF. The scan shift, the four-state run, the clock slew, the SLVT share, the hold-buffer
+share and the hand-off check run on it as on the other revisions.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+At 1 GHz the SRAMs are taken at the specification's figures scaled by 1000/900 (1.34 mW for
+each 64x64 bank and 1.12 mW for each 256x32 memory), and the workload runs the decoder clock at
+1 ns. The sign-off then gives 38.9 mW at SS, 26.6 mW of it in the macros, and a static drop of
+1.25% on VDD and 1.37% on VSS, both at ``clkbuf_macro_5`` (runs/grade_p4.rst). These are
+estimates, as the SRAM figures are. The grid was derived from 55.7 mA a rail (Power grid). The
+grade draws about 62 mA, and its drop stays under half the limit.

@@ -38,9 +38,18 @@ closing run 3        final          +99.8      0        +12.9       not kept   0
 closing run 4        final          +91.1      0        +14.3       not kept   1     not kept
 closing run 5        final          +88.8      0        +15.0       1          0     9,178
 closing run 5        sign-off       +101.9     0        +14.8       1          0     9,042
+eco a9ca7d2          sign-off       +59.2      0        +10.8       not kept   0     not kept
+eco closing          ECO            +88.7      0        +10.0       3          0     9,224
+eco closing          sign-off       +102.5     0        +9.8        3          0     9,087
+grade 1 GHz start    ECO database   -22.4      -230.0   +10.0       not run    n/a   9,224
+grade 1 GHz          swap           +25.0      0        +10.0       not run    n/a   9,224
+grade 1 GHz          sign-off       +31.8      0        +9.8        not run    0     9,087
 ==================== ============== ========== ======== =========== ========== ===== ==============
 
-The area of the sign-off rows is the sign-off's cell area, without taps.
+The area of the sign-off rows is the sign-off's cell area, without taps. The ECO rows give the
+hold slack with the ECO revision's 10 ps of uncertainty, and the speed-grade rows time the
+decoder clock at 1.0 ns. The ECO's overflow is that of its incremental global route before
+the router rerouted the nets around it (3), and the speed grade routes nothing.
 
 Records:
 
@@ -62,6 +71,8 @@ Records:
   delay cells to hold repair alone, and run 5 leaves HB4xp67 out
 - eco_measure_p4.rst: the a9ca7d2 base timed under the ECO revision's rules
 - eco_p4.rst: the ECO runs on the a9ca7d2 base and on the closing base
+- grade_p4.rst: the 1 GHz speed grade, its failing paths by class, the swaps, and the
+  router's rerouting of untouched nets in the ECO
 
 final_p4.png is the layout picture of the closing layout (run 5), and congestion_p4.png its
 congestion map (closing_p4.rst, Pictures). place_p8.png shows the first placement.

@@ -16,6 +16,23 @@ asity_pdec,setup_slack_ns,0.101942
 asity_pdec,synth_cells,51325
 asity_pdec,timed_endpoints,32852
 asity_pdec,wire_length_um,680552
+asity_pdec_1g,attempt_cycles_over_budget,-188
+asity_pdec_1g,bench_attempt_cycles,3212
+asity_pdec_1g,bench_cycles,30261
+asity_pdec_1g,bench_parallelism,4
+asity_pdec_1g,cell_area_um2,9087.47
+asity_pdec_1g,core_area_um2,25882.4
+asity_pdec_1g,die_area_um2,27329.7
+asity_pdec_1g,excepted_endpoints,180
+asity_pdec_1g,exceptions,11
+asity_pdec_1g,hold_slack_ns,0.009807
+asity_pdec_1g,max_delays_ns,11
+asity_pdec_1g,period_ns,1
+asity_pdec_1g,power_mw,38.9358
+asity_pdec_1g,setup_slack_ns,0.031827
+asity_pdec_1g,synth_cells,51325
+asity_pdec_1g,timed_endpoints,32852
+asity_pdec_1g,wire_length_um,684316
 asity_pdec_eco,attempt_cycles_over_budget,-188
 asity_pdec_eco,bench_attempt_cycles,3212
 asity_pdec_eco,bench_cycles,30261

@@ -78,9 +78,10 @@ reason = "the widest register field is the 12-bit threshold, so no register read
 # The chip's bumps stand 50 um apart for each rail, in rows at 15, 65 and 115 um. Along a row VSS and VDD
 # alternate about 25 um apart, with VSS in five columns from edge to edge and VDD in the four between. A bump's
 # 16 um pad lands on the M9 strap of its rail nearest to it, so each bump is a row of points along 16 um of
-# that strap. Power and drop are taken at SS, the timing corner, whose supply is the lowest.
+# that strap. Power and drop are taken at SS, the timing corner, whose supply is the lowest. The workload runs
+# the decoder clock at the grade's 1 ns, ahead of the design's own period, which the sign-off adds last.
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=1.0"
 corner = "SS"
 sources.VDD = [
     ["M9", 20.56, 7.00], ["M9", 20.56, 8.60], ["M9", 20.56, 10.20], ["M9", 20.56, 11.80], ["M9", 20.56, 13.40], ["M9", 20.56, 15.00], ["M9", 20.56, 16.60], ["M9", 20.56, 18.20], ["M9", 20.56, 19.80], ["M9", 20.56, 21.40], ["M9", 20.56, 23.00],
