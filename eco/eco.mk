@@ -12,7 +12,7 @@ ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(ECO_THREADS)
 include tools/eco.mk
 
 .PHONY: eco eco-gds eco-measure eco-measure-result eco-checks eco-checks-fails eco-check-changes eco-check-clock-slew \
-        eco-check-changes-fails eco-check-hold-share eco-check-hold-share-fails eco-check-vt eco-signoff
+        eco-check-changes-fails eco-check-hold-share eco-check-hold-share-fails eco-check-vt eco-check-handoff eco-held-route eco-signoff
 
 # CONSTRAINTS
 # A copy is rewritten only when its content changes, so that a patch applied again starts nothing.
@@ -53,6 +53,20 @@ $(ECO_RESULTS)/final.odb: $(ECO_DIR)/eco.stamp
 	@cat $(ECO_REPORTS)/eco_summary.rpt
 
 eco: $(ECO_RESULTS)/final.odb
+
+# HELD ROUTE
+# A variant of the stage that keeps the wiring of every untouched net (eco/held_route.tcl, sourced ahead of the
+# rounds), into a folder of its own. The shipped revision keeps its own route step.
+HELD_DIR := $(FLOW_DIR)/eco_held
+eco-held-route: $(RESULTS)/final.odb $(ECO_SDC) eco/eco.tcl eco/held_route.tcl
+	@mkdir -p $(HELD_DIR)/results $(HELD_DIR)/reports $(HELD_DIR)/logs
+	cp $(ECO_SDC) $(HELD_DIR)/
+	sed '/^# ROUNDS$$/i source eco/held_route.tcl' eco/eco.tcl > $(HELD_DIR)/eco_held.tcl
+	$(ECO_ENV) BASE_RESULTS=$(RESULTS) RESULTS_DIR=$(HELD_DIR)/results REPORTS_DIR=$(HELD_DIR)/reports \
+	    FUNC_SDC=$(ECO_DIR)/func.sdc SHIFT_SDC=$(ECO_DIR)/shift.sdc $(LAYOUT) -exit $(HELD_DIR)/eco_held.tcl \
+	    > $(HELD_DIR)/logs/eco.log 2>&1 || { tail -20 $(HELD_DIR)/logs/eco.log; exit 1; }
+	@grep '^Route round\|^Routed' $(HELD_DIR)/logs/eco.log
+	@cat $(HELD_DIR)/reports/eco_summary.rpt
 
 # GDS
 $(ECO_DIR)/gds.stamp: $(ECO_RESULTS)/final.odb FORCE
@@ -108,10 +122,13 @@ eco-check-clock-slew: $(ECO_RESULTS)/final.odb $(ECO_SDC)
 eco-check-vt: $(ECO_RESULTS)/final.odb
 	python3 scripts/check_cells.py vt --def $(ECO_RESULTS)/final.def
 
+eco-check-handoff:
+	$(MAKE) --no-print-directory check-handoff REVISION=eco
+
 eco-checks:
 	@status=0; \
 	for check in eco-check-changes eco-check-hold-share eco-check-clock-slew eco-check-vt eco-equivalence \
-	    eco-check-scan-shift eco-four-state; do \
+	    eco-check-scan-shift eco-four-state eco-check-handoff; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
 	exit $$status
 

@@ -40,7 +40,10 @@ eco-check-changes`` counted 628 of 70,580 cells added, removed or moved (0.89%, 
 and the hold-share check 7.17%. The sign-off's frozen check found no change of logic, ports,
 pins, pin order, outline or clock tree, and counted the same 627 added, 6 resized and 1 moved
 cells. It also counted 18,192 nets rerouted: only the touched nets lose their wires, but the
-router moves neighbouring wires to fit the new ones. Both proofs of ``make eco-equivalence``
+router moves neighbouring wires to fit the new ones. A later reading found that about 16,800 of
+these differ only by pin stubs and patches that the router tidies on every net, and that a route
+step holding every other net's wiring brings the count to about 1,300 at 4 ps of slew margin on
+one pin. The revision keeps its shipped route step (grade_p4.rst, Rerouting in the ECO). Both proofs of ``make eco-equivalence``
 passed (exit 0), the scan shift flushed all 16 chains of the ECO netlist and the four-state
 run found no unknown control output.
 

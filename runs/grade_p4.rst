@@ -136,3 +136,85 @@ The SRAM figures are the specification's scaled by 1000/900, and the logic's pow
 clock, so the workload's energy is almost the same. The 217 SLVT cells add 0.015 mW of leakage.
 The worst point of both rails stays at the clock buffer ``clkbuf_macro_5``. The ECO revision's
 figures are from its sign-off in the clean checkout of 269c06f.
+
+Rerouting in the ECO
+--------------------
+
+The sign-off's frozen check counted 18,192 nets rerouted by the ECO revision for 628 changed
+cells. We compared each net's wiring between the base's and the ECO's final DEF, leaving out
+the nets whose pins changed. That gave 16,929 untouched nets with other wiring, 636 touched
+nets and 627 new ones, which sum to the frozen check's figure.
+
+- About 16,800 of the untouched nets differ only by M1 pin stubs of 9 to 18 nm that the router
+  took off and by patch rectangles it added or removed. They are spread evenly over the die,
+  far from the changes. The detailed router tidies every net in this way whenever it has
+  anything to route. A detailed route of the base with nothing to route changed nothing.
+- 118 untouched nets really moved, all beside new cells. The router pushes neighbours aside,
+  and the incremental global route rerouted the nets around its overflow of 3 (GRT-0752, and
+  DRT-9862 on 756 nets whose wires it had cut).
+- dont_touch holds no wire. 116 of the 393 clock nets, which the ECO sets dont_touch, were
+  rewired.
+
+The ECO's route step was then tried with every other net's wiring held, on the same database
+before routing. All rows are the same ECO with the same cells and placement:
+
+============================================================= =========== ======= ============
+route step                                                    untouched   router  route step
+                                                              nets        DRC
+                                                              rewired     left
+============================================================= =========== ======= ============
+shipped (touched nets cleared, incremental global route)      16,929      0       37.4 s
+other nets made special wiring                                0           13      139 s
+the same, with the nets named by a violation released         5           1       226 s
+the same, first round capped at 3 iterations                  24          0 to 1  45 s
+other nets given wire type FIXED                              0           14      17.8 s
+FIXED, with checked rounds that release named and near nets   38          0       19.8 s
+============================================================= =========== ======= ============
+
+Special wiring was dropped. With timing loaded, a route while nets were special left some nets
+of the shift scenes without parasitics in that session, even after the SPEF was read again, and
+the ECO saw 23 hold misses that a fresh session of the same DEF and SPEF did not show. The
+router reports no fault against fixed wiring, so the chosen step checks each round with every
+net released (drt::check_drc). Held nets that a violation names join the routed set, in later
+rounds also those within 0.5, 1 and 2 um of it, and the first round stops after three
+iterations. On this version of the layout tool, wires of type FIXED were kept and did not stall
+the router.
+
+``make eco-held-route`` runs the ECO stage with that step (eco/held_route.tcl, sourced ahead of
+the rounds of a copy of eco/eco.tcl) into build/flow/p4/eco_held. It routed the 1,266 touched
+nets and released 85 neighbours in two rounds::
+
+    Route round 1: 1269 nets routed, 71881 held
+    Route round 2: 1351 nets routed, 71799 held
+    Routed 1266 changed nets and 85 neighbours
+    ss       setup     89.04 ps, hold   20.18 ps
+    ff       setup    313.73 ps, hold    9.72 ps
+    nets over 120 ps: 0, worst data slew 114.7 ps
+
+``signoff run signoff/asity_pdec_eco.toml --only frozen,electrical,slack -D
+eco=build/flow/p4/eco_held --out build/so_eco_held`` passed all three on that layout:
+
+=========================================== ================= =================
+figure (sign-off)                           shipped ECO       held route
+=========================================== ================= =================
+cells added / removed / resized / moved     627 / 0 / 6 / 1   627 / 0 / 6 / 1
+nets rerouted (frozen check)                18,192            1,301
+setup, func, SS                             +102.5 ps         +103.7 ps
+hold, func, SS / FF                         +22.3 / +9.8 ps   +21.7 / +9.4 ps
+worst data transition, SS                   110.7 ps          114.8 ps
+=========================================== ================= =================
+
+The 1,301 are the 636 touched nets, the 627 new nets and 38 untouched nets, 5 of which moved
+and the rest of which lost only stubs next to a released neighbour. The worst transition is one
+pin (hold23176/Y), whose net is unchanged, but a new net now runs on the next M4 track beside it
+for 4.6 um (0.24 fF of coupling).
+
+The speed grade itself routes nothing, since every change is a swap in place, and the frozen
+check counted 0 nets rerouted. The held route step has no use there.
+
+The shipped ECO revision keeps its own route step. The held step would bring its rerouted nets
+from 18,192 to about 1,300, almost all of them the changed nets themselves, and would route in
+half the time. It would also cost 4 ps of slew margin at one pin (hold23176/Y, 114.8 ps against
+110.7 ps), because a new net then takes the free M4 track beside it instead of pushing it aside,
+and it would need a new sign-off of a released revision. We leave the revision as shipped and
+keep the step for the next ECO.
