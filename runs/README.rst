@@ -44,6 +44,7 @@ eco closing          sign-off       +102.5     0        +9.8        3          0
 grade 1 GHz start    ECO database   -22.4      -230.0   +10.0       not run    n/a   9,224
 grade 1 GHz          swap           +25.0      0        +10.0       not run    n/a   9,224
 grade 1 GHz          sign-off       +31.8      0        +9.8        not run    0     9,087
+release 1.1 clean    sign-off       +31.8      0        +9.8        not run    0     9,087
 ==================== ============== ========== ======== =========== ========== ===== ==============
 
 The area of the sign-off rows is the sign-off's cell area, without taps. The ECO rows give the
@@ -78,4 +79,7 @@ final_p4.png is the layout picture of the closing layout (run 5), and congestion
 congestion map (closing_p4.rst, Pictures). place_p8.png shows the first placement.
 
 The row "signoff clean" is the sign-off's own figures from ``make signoff`` on a fresh
-clone of 00f45e4 (signoff_p4.rst, Clean checkout); it rebuilt the layout of run 5.
+clone of 00f45e4 (signoff_p4.rst, Clean checkout); it rebuilt the layout of run 5. The row
+"release 1.1 clean" is the speed grade's sign-off in ``make signoff`` on a fresh clone of
+59d2a8d (grade_p4.rst, Clean checkout), which also rebuilt the base and the ECO revision to the
+figures of their closing rows.

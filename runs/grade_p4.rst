@@ -86,10 +86,9 @@ run was then repeated on the same layout with ``--record``::
 
     SIGNOFF PASS asity_pdec_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
- The frozen
-check found no change of logic, ports, pins, pin order, outline or clock tree against the ECO
-revision's final DEF, counted 217 cells resized (our swaps) and none added, removed or moved,
-and counted 0 nets rerouted.
+The frozen check found no change of logic, ports, pins, pin order, outline or clock tree
+against the ECO revision's final DEF, counted 217 cells resized (our swaps) and none added,
+removed or moved, and counted 0 nets rerouted.
 
 =========================================== ================= =================
 figure (sign-off)                           asity_pdec_eco    asity_pdec_1g
@@ -111,6 +110,25 @@ The worst setup path at SS is the same kind as before the swaps, from
 ``u_sc_engine.u_pointer_table.select[26]`` to ``u_sc_engine.u_path[3].wreg[53]``. The worst
 hold path at FF is the ECO revision's, from ``u_rate_recovery.b_data[4]`` to a scan input, and
 is unchanged, since no delay cell or flop was swapped.
+
+Own checks
+~~~~~~~~~~
+
+On the same layout, before the whole sign-off:
+
+- ``make grade-equivalence`` proved the grade's netlist equal to the ECO revision's, register
+  by register with scan live, and to the RTL (both exit 0, EQUIVALENT).
+- ``make grade-check-scan-shift`` flushed all 16 chains (``SCAN PASS: 16 chains flushed``), and
+  ``make grade-four-state`` found no unknown control output (220 clk_dec and 24 clk_reg edges).
+- ``make grade-check-clock-slew`` read every clock-tree pin at SS and FF in both modes: worst
+  85.83 ps at SS (clkbuf_0_clk_reg/A) and 58.34 ps at FF, none over 90 ps, the ECO revision's
+  figures, since no clock cell was touched.
+- ``make grade-check-vt``: ``PASS vt: 217 SLVT of 71207 cells, 0.3% (at most 28%)``, and
+  ``make grade-check-hold-share``: 7.17%, the ECO revision's.
+- ``make grade-changes`` against the ECO revision's DEF: 217 other Vt in place, none added,
+  removed, moved or resized.
+- ``make grade-check-handoff`` built the grade's views and read them back, 29 passed. The SS
+  view gives clk_dec a minimum period of 975.0 ps, against 1,022.2 ps for the base.
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -136,6 +154,17 @@ The SRAM figures are the specification's scaled by 1000/900, and the logic's pow
 clock, so the workload's energy is almost the same. The 217 SLVT cells add 0.015 mW of leakage.
 The worst point of both rails stays at the clock buffer ``clkbuf_macro_5``. The ECO revision's
 figures are from its sign-off in the clean checkout of 269c06f.
+
+Clean checkout
+~~~~~~~~~~~~~~
+
+``make signoff`` on a fresh clone of 59d2a8d, with an empty build folder and an empty HOME,
+rebuilt the base, the ECO revision and the speed grade in 51 minutes on 8 threads. The grade's
+stage gave the same swaps and figures as above, every own check of the grade passed, and::
+
+    SIGNOFF PASS asity_pdec_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The 30th item is the record check, which compared the run's figures with runs/signoff.csv.
 
 Rerouting in the ECO
 --------------------
