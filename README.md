@@ -4,12 +4,14 @@ Asity-PDEC is the modem's NR downlink-control polar decoder: a CRC-aided success
 list decoder of list size 8 with flip retrials, for code lengths up to 512 and payloads up to
 164 bits with CRC. It takes rate-matched 6-bit LLRs from the demapper on its west edge and
 sends a status word and the payload to the DCI parser on its east edge at a latency fixed by the
-candidate's parameters. It is built flat in ASAP7 at 900 MHz with 20 SRAM macros, at P = 4
-f/g units per path.
+candidate's parameters. It is built flat in ASAP7 at 900 MHz, and at 1 GHz as a speed grade,
+with 20 SRAM macros, at P = 4 f/g units per path.
 
-Two revisions ship in the same outline with the same pins. The base revision `asity_pdec` is
+Three revisions ship in the same outline with the same pins. The base revision `asity_pdec` is
 the first tapeout. The ECO revision `asity_pdec_eco` is a scripted ECO on the base's routed
-database for the next stepping's hold and transition rules.
+database for the next stepping's hold and transition rules. The speed grade `asity_pdec_1g` is
+the ECO revision at a 1 GHz decoder clock, made by a script that swaps LVT cells on its slowest
+paths for their SLVT twins in place, so it drops into the same place on the chip.
 
 ![routed layout of the base, cells coloured by unit](runs/final_p4.png)
 
@@ -18,44 +20,54 @@ of the plan is doc/design_review.rst, the test plan is doc/verification.rst and 
 chip integration are doc/integration.rst. The RTL is frozen at commit 6b408d6 (doc/plan.rst,
 RTL freeze).
 
-**Release 1.0.** This is release 1.0 of both revisions, and both are signed off. Its figures
-come from commit 269c06f: `make signoff` on a fresh clone of it, with an empty build folder,
-rebuilt the base to GDS and the ECO revision from it, passed every own check of both, and gave
-`SIGNOFF PASS asity_pdec` (29 passed) and `SIGNOFF PASS asity_pdec_eco` (30 passed) in about
-38 minutes. `signoff run --release` then passed on each configuration in that clone's build
-(`SIGNOFF PASS asity_pdec: 29 passed`, `SIGNOFF PASS asity_pdec_eco: 30 passed`). Commit
-269c06f is the base revision of the first tapeout (doc/plan.rst, Base revision). Later commits
-change documents and add one own check of the ECO (its SLVT share). `make signoff` on a fresh
-clone of the release commit a83a06d gave the same two verdicts, with every own check of both
-revisions passing, its SLVT check among them.
+**Release 1.1.** This is release 1.1 of all three revisions, and all three are signed off. Its
+figures come from commit 59d2a8d: `make signoff` on a fresh clone of it, with an empty build
+folder and an empty HOME, rebuilt the base to GDS, the ECO revision from the base and the speed
+grade from the ECO revision, passed every own check of all three, and gave `SIGNOFF PASS
+asity_pdec` (29 passed), `SIGNOFF PASS asity_pdec_eco` (30 passed) and `SIGNOFF PASS
+asity_pdec_1g` (30 passed) in 51 minutes. `signoff run --release` then passed on each
+configuration in that clone's build (`SIGNOFF PASS asity_pdec: 29 passed`, `SIGNOFF PASS
+asity_pdec_eco: 30 passed`, `SIGNOFF PASS asity_pdec_1g: 30 passed`). Later commits add
+documents, a variant of the ECO stage that holds untouched wiring (`make eco-held-route`,
+runs/grade_p4.rst) and the ECO revision's hand-off check to its own checks. The base and ECO
+revisions are those of release 1.0, rebuilt to the same figures.
+
+Release 1.0 (commit a83a06d) shipped the base and the ECO revision. Its figures came from the
+clean checkout of commit 269c06f, which is the base revision of the first tapeout (doc/plan.rst,
+Base revision).
 
 ## Targets and results
 
 Figures are the sign-off's and the own checks' from `make signoff` on the clean checkout of
-commit 269c06f. The runs of the working tree at the same flow gave the same figures
-(runs/closing_p4.rst, runs/eco_p4.rst). Figures that rest on the SRAMs' typical-only views are
-estimates.
+commit 59d2a8d, which rebuilt all three revisions. The base and ECO figures equal those of
+release 1.0. The speed grade's column comes from the same run (its records are in
+runs/grade_p4.rst). Figures that rest on the SRAMs' typical-only views are estimates.
 
-| target | limit, base | limit, ECO | asity_pdec | asity_pdec_eco |
-|---|---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty, 1.111 ns | 0 ps | 0 ps | +101.9 ps | +102.5 ps |
-| hold at SS / FF, both modes | 0 ps with 5 ps uncertainty | 0 ps with 10 ps | +27.2 / +14.8 ps | +22.3 / +9.8 ps |
-| data transition, every pin, SS / TT / FF | 180 ps | 120 ps | 160.2 / 104.2 / 75.3 ps | 110.7 / 76.3 / 65.6 ps |
-| clock transition, every clock-tree pin, SS / FF (own check) | 90 ps | 90 ps | 85.8 / 58.3 ps | 85.8 / 58.3 ps |
-| hold buffers, share of cell area (own check) | none | 10% | 7.21% | 7.17% |
-| instances added or moved against the base (own check) | none | under 4% | | 0.89% (627 added, 1 moved, 6 resized in place) |
-| static IR drop per rail at SS, estimate | 3% | 3% | 1.24% VSS, 1.13% VDD | 1.24% VSS, 1.13% VDD |
-| power on the workload at SS, estimate | none | none | 35.0 mW | 35.0 mW |
-| SLVT share (own check) | 28% of cells | 28% | 0% | 0% |
-| starting utilisation | 46% | 46% | 46.0% at the floorplan, 54.3% routed | same outline |
-| die | 27,250 to 27,400 um2 | same | 207.8 x 131.5 um, 27,330 um2 | same |
-| attempt length at N 512, K 164 | 3,400 cycles at P = 4 | same | 3,212 cycles (bench test=workload) | same RTL |
-| cells | about 48,000 | | 51,325 after synthesis, 70,580 routed | 71,207 routed |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | same | 28 / 17 | 28 / 17 |
+| target | limit, base | limit, ECO | limit, 1g | asity_pdec | asity_pdec_eco | asity_pdec_1g |
+|---|---|---|---|---|---|---|
+| clk_dec period | 1.111 ns | 1.111 ns | 1.000 ns | 1.111 ns | 1.111 ns | 1.000 ns |
+| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 0 ps | 0 ps | 0 ps | +101.9 ps | +102.5 ps | +31.8 ps |
+| hold at SS / FF, both modes | 0 ps with 5 ps uncertainty | 0 ps with 10 ps | 0 ps with 10 ps | +27.2 / +14.8 ps | +22.3 / +9.8 ps | +22.3 / +9.8 ps |
+| data transition, every pin, SS / TT / FF | 180 ps | 120 ps | 120 ps | 160.2 / 104.2 / 75.3 ps | 110.7 / 76.3 / 65.6 ps | 110.7 / 76.3 / 65.6 ps |
+| clock transition, every clock-tree pin, SS / FF (own check) | 90 ps | 90 ps | 90 ps | 85.8 / 58.3 ps | 85.8 / 58.3 ps | 85.8 / 58.3 ps |
+| hold buffers, share of cell area (own check) | none | 10% | 10% | 7.21% | 7.17% | 7.17% |
+| cells changed against the start (own check) | none | under 4% added, removed or moved | reported | | 627 added, 1 moved, 6 resized (5 in place), 0.89% | 217 swapped to SLVT in place, none added, removed, moved or resized, 0.00% |
+| nets rerouted against the start (sign-off's frozen check) | not limited | not limited | not limited | | 18,192 | 0 |
+| static IR drop per rail at SS, estimate | 3% | 3% | 3% | 1.24% VSS, 1.13% VDD | 1.24% VSS, 1.13% VDD | 1.37% VSS, 1.25% VDD |
+| power on the workload at SS, estimate | none | none | none | 35.0 mW | 35.0 mW | 38.9 mW |
+| SLVT share (own check) | 28% of cells | 28% | 28% | 0% | 0% | 0.30% (217 of 71,207) |
+| starting utilisation | 46% | 46% | 46% | 46.0% at the floorplan, 54.3% routed | same outline | same outline |
+| die | 27,250 to 27,400 um2 | same | same | 207.8 x 131.5 um, 27,330 um2 | same | same |
+| attempt length at N 512, K 164 | 3,400 cycles at P = 4 | same | same | 3,212 cycles (bench test=workload) | same RTL | same RTL |
+| cells | about 48,000 | | | 51,325 after synthesis, 70,580 routed | 71,207 routed | 71,207 routed |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | same | same | 28 / 17 | 28 / 17 | 28 / 17 |
+
+The speed grade's SRAM power is the specification's scaled by 1000/900 (1.34 and 1.12 mW), as
+its limits state. Its port budgets keep their picoseconds.
 
 ## Closed and open
 
-Closed, in the clean-checkout run of 269c06f and its release runs:
+Closed, in the clean-checkout run of 59d2a8d:
 - specification, reference model (checked against an independent NR encoder chain), full RTL
   and the self-checking testbench: 12 runs pass, coverage passes, mutants 28 of 30 and 17 of
   20 caught,
@@ -65,12 +77,12 @@ Closed, in the clean-checkout run of 269c06f and its release runs:
   electrical, clocks, DRC, LVS, grid, IR drop, power, placement, routing, macros),
 - the ECO revision: the same checks, the frozen check against the base's final DEF, and
   equivalence of its netlist to the base's netlist and to the RTL,
-- the own checks of both revisions: scan shift through every chain and a four-state run on
-  the team's simulator, clock-pin slew, SLVT share, utilisation, hold-buffer share, the ECO's
-  change count, the integration notes' tables against the layout, and the hand-off views of
-  the base read back against its layout (`make check-handoff`). The ECO revision's hand-off
-  check (`REVISION=eco`, 29 passed) and its SLVT check (0 of 71,207 cells) ran in the working
-  tree on the same layout, since neither is part of `make signoff` at 269c06f.
+- the speed grade: the same checks at 1 GHz, the frozen check against the ECO revision's final
+  DEF, and equivalence of its netlist to the ECO revision's netlist and to the RTL,
+- the own checks of all three: scan shift through every chain and a four-state run on the
+  team's simulator, clock-pin slew, SLVT share, hold-buffer share, the change counts, and the
+  hand-off views read back against each layout; for the base also utilisation and the
+  integration notes' tables.
 
 Open: nothing of the targets. The signoff/pending list is empty.
 
@@ -78,7 +90,11 @@ Known weaknesses, listed in the documents: mutants 20, 23, 95 and 100 change no 
 mutant 104 only a cycle that the specification leaves free (doc/verification.rst, Mutant
 check); the sign-off's rtl check rests 5 sorter compare points on random cycles; power and IR
 drop rest on the specification's macro figures; the hand-off Liberty views carry no shift mode
-and no typical corner; no capture or at-speed test mode is constrained.
+and no typical corner, and each revision's SS and FF SPEF files are one extraction copied
+twice, since the kit has one RC model; no capture or at-speed test mode is constrained; the
+ECO revision's route changed the wiring of 16,929 nets that it did not touch, almost all by
+tidying pin stubs, and 118 of them moved (runs/grade_p4.rst, Rerouting in the ECO). A route
+step that holds them is kept for the next ECO, and the shipped revision keeps its own.
 
 The design is one flat level, so flat timing across levels and the split of the IR-drop
 limit between levels do not apply.
@@ -97,11 +113,13 @@ utilisation), runs the early sign-off on the placed DEF and proves the placed ne
 the RTL. It takes about 9 minutes.
 
 `make signoff` rebuilds everything from a clean checkout: the base to GDS, its own checks and
-whole sign-off, then the ECO revision from the base's final database, its own checks and whole
-sign-off (about 65 minutes). `make check-fails` shows each own check failing on its bad input.
-`make handoff` (and `make handoff REVISION=eco`) writes GDS, LEF, Liberty at SS and FF,
-netlist, SPEF and the SDC of both modes under build/handoff/. Builds go to build/, which may be
-a link to a cache folder.
+whole sign-off, then the ECO revision from the base's final database and the speed grade from
+the ECO revision's, each with its own checks and whole sign-off (51 minutes on 8 threads).
+`make check-fails` shows each own check failing on its bad input. `make handoff` (with
+`REVISION=eco` or `REVISION=1g` for the other revisions) writes GDS, LEF, Liberty at SS and
+FF, netlist, SPEF and the SDC of both modes under build/handoff/. The kit has one RC model, so
+the SS and FF SPEF files are one extraction of the layout under two names. Builds go to
+build/, which may be a link to a cache folder.
 
 ## Tools
 
