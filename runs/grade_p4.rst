@@ -166,6 +166,10 @@ stage gave the same swaps and figures as above, every own check of the grade pas
 
 The 30th item is the record check, which compared the run's figures with runs/signoff.csv.
 
+``signoff run --release`` then passed on each configuration in that clone's build, and
+``make signoff`` on a fresh clone of the release commit 410bac0 gave the same three verdicts in
+51 minutes with every own check passing, the ECO revision's hand-off check among them.
+
 Rerouting in the ECO
 --------------------
 

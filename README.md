@@ -30,7 +30,9 @@ configuration in that clone's build (`SIGNOFF PASS asity_pdec: 29 passed`, `SIGN
 asity_pdec_eco: 30 passed`, `SIGNOFF PASS asity_pdec_1g: 30 passed`). Later commits add
 documents, a variant of the ECO stage that holds untouched wiring (`make eco-held-route`,
 runs/grade_p4.rst) and the ECO revision's hand-off check to its own checks. The base and ECO
-revisions are those of release 1.0, rebuilt to the same figures.
+revisions are those of release 1.0, rebuilt to the same figures. `make signoff` on a fresh
+clone of the release commit 410bac0 gave the same three verdicts in 51 minutes, with every own
+check of all three revisions passing, the ECO revision's hand-off check among them (29 passed).
 
 Release 1.0 (commit a83a06d) shipped the base and the ECO revision. Its figures came from the
 clean checkout of commit 269c06f, which is the base revision of the first tapeout (doc/plan.rst,
@@ -81,8 +83,8 @@ Closed, in the clean-checkout run of 59d2a8d:
   DEF, and equivalence of its netlist to the ECO revision's netlist and to the RTL,
 - the own checks of all three: scan shift through every chain and a four-state run on the
   team's simulator, clock-pin slew, SLVT share, hold-buffer share, the change counts, and the
-  hand-off views read back against each layout; for the base also utilisation and the
-  integration notes' tables.
+  hand-off views read back against the layout (for the ECO revision in the clean run of the
+  release commit 410bac0); for the base also utilisation and the integration notes' tables.
 
 Open: nothing of the targets. The signoff/pending list is empty.
 
