@@ -676,3 +676,129 @@ each 64x64 bank and 1.12 mW for each 256x32 memory), and the workload runs the d
 1.25% on VDD and 1.37% on VSS, both at ``clkbuf_macro_5`` (runs/grade_p4.rst). These are
 estimates, as the SRAM figures are. The grid was derived from 55.7 mA a rail (Power grid). The
 grade draws about 62 mA, and its drop stays under half the limit.
+
+Compact derivative
+------------------
+
+The compact derivative ``asity_pdec_compact`` is a new layout of the frozen RTL, from the same
+synthesized netlist, for a chip that gives the decoder at most 85% of the released outline. It
+keeps the ports on the same edges in the same order, so that only the pin places move, and it
+is built to the ECO revision's rules from the start: 10 ps of hold uncertainty in both modes,
+120 ps of data transition and 90 ps on the clock trees. The released revisions keep their
+scripts, constraints and results. The derivative has its own floorplan, power grid and clock
+files in compact/ and its own build folder.
+
+Outline
+~~~~~~~
+
+The goal is 23,250 um2 for the die, 85% of 27,330 um2. We keep the data flow from west to east
+and the ratio of about 1.6 to 1, and we size the die a little under the goal so that rounding
+to whole sites and rows cannot push it over.
+
+============================ ================= =================
+figure                       base              derivative
+============================ ================= =================
+die                          207.8 x 131.5 um  192.5 x 120.2 um
+die area                     27,330 um2        23,124 um2
+core-to-die margin           2.16 um (8 rows)  1.08 um (4 rows)
+core                         203.5 x 127.2 um  190.3 x 118.0 um
+core area                    25,882 um2        22,453 um2
+utilisation at the start     46.0%             53.0%
+utilisation routed (aim)     54.3%             at most 63%
+============================ ================= =================
+
+The margin holds only the pins' via stacks and the ends of the rails, since the supply straps
+run to the die edge over it, so four rows serve. Half of the margin's 1,350 um2 goes back to
+the core. The routed aim assumes the base's routed cells (about 9,140 um2 with taps) and
+4,916 um2 of macros. Every hold buffer that the clock plan saves lowers it further.
+
+Macros and bands
+~~~~~~~~~~~~~~~~
+
+The macro rows are the base's. Each path's two banks face one 15 um pin channel, a path unit is
+31.7 um wide, and four units with a 6 um clock gap take 133.1 um along the north and south core
+edges. The narrower core leaves side bands of 28.6 um (base 35.1 um). The input banks stand in
+a column of 72 um against the west edge and the traceback and gap memories in a column of
+100 um against the east edge, each with a 16 um channel at mid-height for its port, so both
+columns fit the 118 um core with room above and below. The middle band between the bank rows
+is 62 um high (base 71.2 um), 58 um inside the 2 um halos.
+
+The band holds the f/g units at the channel mouths, the crossbar, the sorter, CRC and
+pointers. The crossbar broadcasts every path's 128-bit source to the muxes of every path, so
+a vertical cut through the middle of the band is crossed by about 1,024 wires. Inside the
+halos the band has 1,208 M4 tracks and about 770 M6 tracks between the straps, so the
+broadcast needs about half of the horizontal tracks above M2, against 45% in the base. The
+band keeps a density cap during global placement, so that repair buffers find room where
+these wires run.
+
+Pins
+~~~~
+
+Each port keeps its edge and its place in the order along that edge. The floorplan reads the
+order from the base's placed pins and spreads the pins over regions of the smaller edges:
+
+=================== ====== ============================= ==================
+ports               edge   region                        layers
+=================== ====== ============================= ==================
+``llr_*`` (91)      west   14 um at mid-height            M4, M6
+``res_*`` (34)      east   14 um at mid-height            M4, M6
+``reg_*``, ``scan_*``,
+``rst_*`` (111)     north  over the west band, 24.6 um    M5, M7
+``clk_*`` (2)       north  over the clock gap             M5, M7
+=================== ====== ============================= ==================
+
+The north region gives 512 M5 and 384 M7 tracks for 111 pins, and the west region 291 M4 and
+218 M6 tracks for 91 pins.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The supply current is the base's, 55.7 mA a rail at SS, because the logic and the macros are
+the same. The bank rows are unchanged in length and density, so the M5, M6 and M7 straps keep
+the base's widths and pitches. The logic between them is denser by the area ratio, about 1.2
+times the base's current per um2, which the M1 and M2 rails and M5 straps carry over the same
+short distances as before.
+
+The smaller die takes fewer bumps. On the chip's 50 um grid with 16 um pads that must lie
+inside the die, the rows move to y = 11, 61 and 111 um, 4 to 6 um from the centre lines of the
+bank rows, and each rail gets four bumps a row instead of five (VSS) or four (VDD):
+
+====== ==================================== ==================
+rail   x (um), near                         y (um)
+====== ==================================== ==================
+VSS    8, 50, 100, 150                      11, 61, 111
+VDD    25, 75, 125, 175                     11, 61, 111
+====== ==================================== ==================
+
+The exact x of each bump is the M9 strap of its rail nearest that place. With 12 bumps each
+rail carries 4.6 mA a bump (base 3.7 mA on VSS). We expect the worst drop to rise with it from
+1.24% to about 1.6%, under the aim of 2% and the limit of 3%.
+
+Clock plan and hold
+~~~~~~~~~~~~~~~~~~~
+
+The base carries 9,525 hold buffers (651.5 um2, 7.21% of the cell area), 60% of them on the
+write data of the SRAMs and 30% on the scan inputs of neighbouring flops. Both follow from the
+clock plan rather than from the logic:
+
+- The SRAMs' clock pins get their own buffers at the depth of the flops around them, so each
+  write-data pin sees the macro's hold requirement against a short path from its write
+  register. Clocking the macros earlier than their write registers by a fixed offset moves
+  that requirement into the write paths' setup, which has most of a period to spare, and
+  gives the read paths the same offset.
+- The scan chains are stitched by place before the tree exists, so neighbouring flops often
+  hang on different leaf buffers, or on different sides of the clock gate. Stitching them
+  again by leaf once the tree is built keeps most shift paths inside one leaf.
+
+The offset and the order are derived from the base's hold-critical paths, sorted by start
+and end unit and by cause, and recorded with the derivative's runs. Hold repair keeps the
+base's margins on top of the 10 ps uncertainty.
+
+Proof and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The derivative's final netlist is proved equal to the RTL as the base's is. Its sign-off
+configuration includes the locked limits of the derivative, with a frozen table against the
+base's final DEF that keeps the ports and their order. The scan shift, the four-state run,
+the clock slew, the SLVT share, the hold-buffer share, the utilisation at the start and
+routed, and the hand-off check run on it as on the other revisions.
