@@ -1,0 +1,74 @@
+kind = "block"
+kit = "asap7"
+cells = 96000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+
+[power]
+macro_mw.fakeregfile_64x64 = 1.2
+macro_mw.fakeram7_256x32 = 1.0
+
+# The rules of the current stepping: 120 ps data transition, 10 ps hold uncertainty.
+[timing]
+max_slew_ns = 0.12
+
+# CLOCKS
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = ["clk_dec"]
+modes = ["func"]
+period_ns = 1.111
+
+[[timing.clock]]
+name = ["clk_reg"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.3]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.3]
+
+# PORTS
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["llr_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# THROUGHPUT
+[[goal]]
+figure = "attempt_cycles_over_budget"
+value = "bench_attempt_cycles - 3000 - 100 * (8 - bench_parallelism)"
+max = 0
+
+# OUTLINE
+# The compact derivative: at most 85% of the released outline's 27,330 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 23250
