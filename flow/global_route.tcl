@@ -45,7 +45,12 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/g
 # hold there, and nowhere in the functional mode. They are repaired last, in the shift mode, which replaces the
 # functional constraints of this session. The delay added there only helps the functional mode's hold.
 set_mode shift
-read_sdc constraints/shift.sdc
+# A derivative may pass its own copy of the shift constraints.
+if {[info exists ::env(SHIFT_SDC)]} {
+    read_sdc $::env(SHIFT_SDC)
+} else {
+    read_sdc constraints/shift.sdc
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -min > $::env(REPORTS_DIR)/groute_shift_hold.rpt

@@ -120,8 +120,13 @@ def setting(text, pattern, name):
 def check_settings(check, args):
     floorplan = open(args.floorplan).read()
     place = open(args.place).read()
-    stop = float(setting(floorplan, r"abs\(\$utilisation - ([\d.]+)\)", "utilisation stop"))
-    check.expect("setting utilisation stop at %.0f%%" % (UTILISATION * 100), math.isclose(stop, UTILISATION))
+    if args.utilisation_max is None:
+        stop = float(setting(floorplan, r"abs\(\$utilisation - ([\d.]+)\)", "utilisation stop"))
+        check.expect("setting utilisation stop at %.0f%%" % (UTILISATION * 100), math.isclose(stop, UTILISATION))
+    else:
+        stop = float(setting(floorplan, r"\$utilisation > ([\d.]+)", "utilisation cap"))
+        check.expect("setting starting utilisation at most %.0f%%" % (args.utilisation_max * 100),
+                     stop <= args.utilisation_max, "%.0f%%" % (stop * 100))
     halo = float(setting(floorplan, r"^set macro_halo\s+([\d.]+)", "macro_halo"))
     check.expect("setting macro halo", halo >= MACRO_HALO_UM, "%.1f um" % halo)
     check.expect("setting halo used for rows", "-halo_width_x $macro_halo" in floorplan and "-halo_width_y $macro_halo" in floorplan)
@@ -133,7 +138,7 @@ def check_settings(check, args):
     check.expect("setting signal layers up to M%d" % TOP_SIGNAL_LAYER, top <= TOP_SIGNAL_LAYER, layers)
 
 
-def check_layout(check, layout, sizes):
+def check_layout(check, layout, sizes, args):
     die = layout["die"]
     rows = layout["rows"]
     check.expect("rows present", bool(rows))
@@ -142,11 +147,22 @@ def check_layout(check, layout, sizes):
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
     aspect = core_width / core_height
-    check.expect("core aspect %.1f" % ASPECT, abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "%.2f" % aspect)
-    check.expect("core %.3f x %.3f um" % CORE_UM, all(abs(a - b) < 1e-3 for a, b in zip((core_width, core_height), CORE_UM)),
-                 "%.3f x %.3f" % (core_width, core_height))
-    check.expect("die %.3f x %.3f um" % DIE_UM, all(abs(a - b) < 1e-3 for a, b in zip((die[2] - die[0], die[3] - die[1]), DIE_UM)),
-                 "%.3f x %.3f" % (die[2] - die[0], die[3] - die[1]))
+    if args.die_area_max is None:
+        check.expect("core aspect %.1f" % ASPECT, abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "%.2f" % aspect)
+        check.expect("core %.3f x %.3f um" % CORE_UM,
+                     all(abs(a - b) < 1e-3 for a, b in zip((core_width, core_height), CORE_UM)),
+                     "%.3f x %.3f" % (core_width, core_height))
+        check.expect("die %.3f x %.3f um" % DIE_UM,
+                     all(abs(a - b) < 1e-3 for a, b in zip((die[2] - die[0], die[3] - die[1]), DIE_UM)),
+                     "%.3f x %.3f" % (die[2] - die[0], die[3] - die[1]))
+    else:
+        die_width = die[2] - die[0]
+        die_height = die[3] - die[1]
+        check.expect("die area at most %.0f um2" % args.die_area_max, die_width * die_height <= args.die_area_max,
+                     "%.1f um2" % (die_width * die_height))
+        low, high = args.aspect
+        check.expect("die width over height %.2f to %.2f" % (low, high), low <= die_width / die_height <= high,
+                     "%.3f" % (die_width / die_height))
 
     missing = sorted({c["master"] for c in layout["components"] if c["master"] not in sizes})
     check.expect("every master has a LEF size", not missing, " ".join(missing[:5]))
@@ -258,6 +274,45 @@ def check_layout(check, layout, sizes):
     check.expect("signal wires on M1 to M%d" % TOP_SIGNAL_LAYER, not routed_high, ", ".join(routed_high[:3]))
 
 
+def pin_edges(layout):
+    """Each signal pin's edge and place along it, in um."""
+    die = layout["die"]
+    near = 1.0
+    edges = {}
+    for name, pin in layout["pins"].items():
+        if pin["special"] or pin["x"] is None:
+            continue
+        if pin["x"] <= die[0] + near:
+            edges[name] = ("west", pin["y"])
+        elif pin["x"] >= die[2] - near:
+            edges[name] = ("east", pin["y"])
+        elif pin["y"] >= die[3] - near:
+            edges[name] = ("north", pin["x"])
+        elif pin["y"] <= die[1] + near:
+            edges[name] = ("south", pin["x"])
+        else:
+            edges[name] = ("inside", pin["x"])
+    return edges
+
+
+def check_reference_pins(check, layout, reference):
+    ours = pin_edges(layout)
+    theirs = pin_edges(reference)
+    wrong = []
+    for edge in ("west", "east", "north", "south", "inside"):
+        order = [n for n, _ in sorted(((n, p) for n, p in ours.items() if p[0] == edge), key=lambda item: (item[1][1], item[0]))]
+        wanted = [n for n, _ in sorted(((n, p) for n, p in theirs.items() if p[0] == edge), key=lambda item: (item[1][1], item[0]))]
+        if order != wanted:
+            first = next((i for i, (a, b) in enumerate(zip(order, wanted)) if a != b), min(len(order), len(wanted)))
+            wrong.append("%s edge: %d pins against %d, first difference at place %d (%s, reference %s)"
+                         % (edge, len(order), len(wanted), first, order[first] if first < len(order) else "none",
+                            wanted[first] if first < len(wanted) else "none"))
+    check.expect("ports on the reference's edges in its order", not wrong, "; ".join(wrong[:2]))
+    layers = [n for n in theirs if n in ours and layout["pins"][n]["layer"] != reference["pins"][n]["layer"]]
+    check.expect("ports on the reference's layers", not layers,
+                 "%d differ, first %s" % (len(layers), layers[:1]))
+
+
 def sizes_row_height(layout):
     ys = sorted({r[1] for r in layout["rows"]})
     steps = [b - a for a, b in zip(ys, ys[1:]) if b > a]
@@ -345,9 +400,17 @@ def main():
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--place", required=True)
+    parser.add_argument("--die-area-max", type=float, metavar="UM2",
+                        help="hold the die to this area and --aspect instead of the base's fixed outline")
+    parser.add_argument("--aspect", default="1.55-1.65", metavar="LOW-HIGH",
+                        help="die width over height, with --die-area-max")
+    parser.add_argument("--utilisation-max", type=float, metavar="FRACTION",
+                        help="the floorplan's cap on the starting utilisation, instead of the base's fixed 46%%")
+    parser.add_argument("--reference-def", help="ports must keep the edges, order and layers of this DEF")
     parser.add_argument("--patch", help="sed script applied to the DEF before the check")
     parser.add_argument("--expect-failure", metavar="CHECK", help="pass only if this check fails")
     args = parser.parse_args()
+    args.aspect = tuple(float(value) for value in args.aspect.split("-"))
 
     text = open(args.def_file).read()
     if args.patch:
@@ -357,7 +420,9 @@ def main():
     try:
         check_settings(check, args)
         layout = read_def(text)
-        check_layout(check, layout, read_lef_sizes(args.lef_dir))
+        check_layout(check, layout, read_lef_sizes(args.lef_dir), args)
+        if args.reference_def:
+            check_reference_pins(check, layout, read_def(open(args.reference_def).read()))
         check_scan(check, layout)
     except (SystemExit, Exception) as error:
         print("FAIL the check could not run: %s" % error)
