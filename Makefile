@@ -35,6 +35,7 @@ include tools/flow.mk
 include verify.mk
 include eco/eco.mk
 include grade/grade.mk
+include compact/compact.mk
 
 # CONTENT STAMPS
 # A stage runs again only when the content of its inputs or its settings change: each stamp holds their

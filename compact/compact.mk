@@ -1,0 +1,110 @@
+# COMPACT DERIVATIVE
+# asity_pdec_compact is a new layout of the base's synthesized netlist in a smaller outline, built to the ECO
+# revision's rules from the start. Its constraints are the base's with the patches in eco/ applied to copies in
+# its own build folder. COMPACT_DIR may name another folder, so that two outlines can run side by side.
+COMPACT_DIR ?= build/flow/compact
+COMPACT_RESULTS = $(COMPACT_DIR)/results
+COMPACT_REPORTS = $(COMPACT_DIR)/reports
+COMPACT_LOGS = $(COMPACT_DIR)/logs
+COMPACT_FUNC_SDC = $(COMPACT_DIR)/func.sdc
+COMPACT_SHIFT_SDC = $(COMPACT_DIR)/shift.sdc
+
+# SETTINGS
+# The die takes at most 85% of the released outline's 27,330 um2, which is 19.5 um2 under the specification's
+# goal of 23,250 um2, at this width over height.
+COMPACT_DIE_AREA_UM2 := 23230
+COMPACT_ASPECT ?= 1.60
+COMPACT_PLACE_DENSITY ?= 0.65
+COMPACT_MIDDLE_DENSITY ?= 60
+COMPACT_CTS_TCL ?= compact/cts.tcl
+COMPACT_SETTINGS = area=$(COMPACT_DIE_AREA_UM2) aspect=$(COMPACT_ASPECT) middle=$(COMPACT_MIDDLE_DENSITY)
+
+include tools/compact.mk
+
+.PHONY: compact compact-floorplan compact-pdn compact-place compact-cts compact-groute compact-route compact-final \
+        compact-gds compact-picture compact-congestion-picture compact-check-floorplan compact-check-floorplan-fails
+
+# CONSTRAINTS
+# A copy is rewritten only when its content changes, so that a patch applied again starts nothing.
+$(COMPACT_DIR)/%.sdc: constraints/%.sdc eco/%.sdc.patch FORCE
+	@mkdir -p $(@D)
+	@patch -s -o - constraints/$*.sdc eco/$*.sdc.patch > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# CONTENT STAMPS
+# The pins keep the edges and order of the base's floorplan, which is read as the floorplan's reference.
+$(COMPACT_DIR)/floorplan.stamp: $(RESULTS)/synth.v $(RESULTS)/floorplan.odb $(COMPACT_FUNC_SDC) FORCE
+	$(call content_stamp,$(RESULTS)/synth.v $(RESULTS)/floorplan.def flow/setup.tcl compact/floorplan.tcl \
+	    $(COMPACT_FUNC_SDC) views/fakeregfile_64x64.lib,$(COMPACT_SETTINGS))
+$(COMPACT_DIR)/pdn.stamp: $(COMPACT_RESULTS)/floorplan.odb FORCE
+	$(call content_stamp,$(COMPACT_RESULTS)/floorplan.def flow/setup.tcl compact/pdn.tcl views/fakeregfile_64x64.lib,)
+$(COMPACT_DIR)/place.stamp: $(COMPACT_RESULTS)/pdn.odb FORCE
+	$(call content_stamp,$(COMPACT_RESULTS)/pdn.def flow/setup.tcl flow/scan.tcl flow/place.tcl $(COMPACT_FUNC_SDC) \
+	    views/fakeregfile_64x64.lib,density=$(COMPACT_PLACE_DENSITY))
+$(COMPACT_DIR)/cts.stamp: $(COMPACT_RESULTS)/place.odb $(COMPACT_SHIFT_SDC) FORCE
+	$(call content_stamp,$(COMPACT_RESULTS)/place.def flow/setup.tcl $(COMPACT_CTS_TCL) $(COMPACT_FUNC_SDC) \
+	    $(COMPACT_SHIFT_SDC) views/fakeregfile_64x64.lib,script=$(COMPACT_CTS_TCL))
+$(COMPACT_DIR)/groute.stamp: $(COMPACT_RESULTS)/cts.odb FORCE
+	$(call content_stamp,$(COMPACT_RESULTS)/cts.def flow/setup.tcl flow/global_route.tcl flow/scan_enable.tcl \
+	    $(COMPACT_FUNC_SDC) $(COMPACT_SHIFT_SDC) views/fakeregfile_64x64.lib,)
+$(COMPACT_DIR)/route.stamp: $(COMPACT_RESULTS)/groute.odb FORCE
+	$(call content_stamp,$(COMPACT_RESULTS)/groute.def flow/setup.tcl flow/route.tcl,)
+$(COMPACT_DIR)/final.stamp: $(COMPACT_RESULTS)/route.odb FORCE
+	$(call content_stamp,$(COMPACT_RESULTS)/route.def flow/setup.tcl flow/final.tcl $(COMPACT_FUNC_SDC) \
+	    views/fakeregfile_64x64.lib,)
+$(COMPACT_DIR)/gds.stamp: $(COMPACT_RESULTS)/final.odb FORCE
+	$(call content_stamp,$(COMPACT_RESULTS)/final.def scripts/merge_gds.py,$(GDS_FILES))
+
+# STAGES
+compact-floorplan: $(COMPACT_RESULTS)/floorplan.odb
+compact-pdn: $(COMPACT_RESULTS)/pdn.odb
+compact-place: $(COMPACT_RESULTS)/place.odb
+compact-cts: $(COMPACT_RESULTS)/cts.odb
+compact-groute: $(COMPACT_RESULTS)/groute.odb
+compact-route: $(COMPACT_RESULTS)/route.odb
+compact-final: $(COMPACT_RESULTS)/final.odb
+compact-gds: $(COMPACT_RESULTS)/asity_pdec_compact.gds
+compact: compact-gds
+
+# GDS
+$(COMPACT_RESULTS)/asity_pdec_compact.gds: $(COMPACT_DIR)/gds.stamp
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(COMPACT_RESULTS)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_FILES)) --allow-empty 'fake*' --out $@
+
+# FLOORPLAN CHECK
+# The placement is held to the outline's goal and aspect, and every port to the edge, order and layer that it has
+# in the base's final layout. The failing case swaps two LLR pins on the west edge.
+COMPACT_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef-dir $(PLATFORM_DIR)/lef --floorplan compact/floorplan.tcl \
+    --place flow/place.tcl --die-area-max $(COMPACT_DIE_AREA_UM2) --aspect 1.55-1.65 --utilisation-max 0.55 \
+    --reference-def $(RESULTS)/final.def
+compact-check-floorplan: $(COMPACT_RESULTS)/place.odb $(RESULTS)/final.odb
+	$(COMPACT_FLOORPLAN_CHECK) --def $(COMPACT_RESULTS)/place.def
+
+compact-check-floorplan-fails: $(COMPACT_RESULTS)/place.odb $(RESULTS)/final.odb
+	$(COMPACT_FLOORPLAN_CHECK) --def $(COMPACT_RESULTS)/place.def --patch tests/cases/compact_pins_swapped.sed \
+	    --expect-failure "ports on the reference's edges in its order"
+
+# PICTURES
+# The same scripts as the base's pictures, drawn from the compact's DEF files.
+COMPACT_PICTURE_DIR = $(COMPACT_DIR)/checks/pictures
+compact-picture: $(COMPACT_RESULTS)/final.odb
+	@mkdir -p $(COMPACT_PICTURE_DIR)
+	rm -f runs/final_compact.png
+	$(PICTURE_ENV) DEF=$(COMPACT_RESULTS)/final.def IMAGE=runs/final_compact.png openroad -no_splash -threads $(THREADS) \
+	    -exit scripts/layout_picture.tcl > $(COMPACT_PICTURE_DIR)/layout.log 2>&1 \
+	    || { tail -20 $(COMPACT_PICTURE_DIR)/layout.log; exit 1; }
+	@grep '^PICTURE' $(COMPACT_PICTURE_DIR)/layout.log
+	convert runs/final_compact.png -resize 900x -colors 48 +dither runs/final_compact.png
+	@test -s runs/final_compact.png
+
+compact-congestion-picture: $(COMPACT_RESULTS)/groute.odb
+	@mkdir -p $(COMPACT_PICTURE_DIR)
+	rm -f runs/congestion_compact.png
+	$(PICTURE_ENV) DEF=$(COMPACT_RESULTS)/groute.def IMAGE=runs/congestion_compact.png \
+	    HEATMAP=$(COMPACT_PICTURE_DIR)/congestion.csv openroad -no_splash -threads $(THREADS) \
+	    -exit scripts/congestion_picture.tcl > $(COMPACT_PICTURE_DIR)/congestion.log 2>&1 \
+	    || { tail -20 $(COMPACT_PICTURE_DIR)/congestion.log; exit 1; }
+	@grep -A12 'GRT-0096' $(COMPACT_PICTURE_DIR)/congestion.log
+	@grep '^CONGESTION' $(COMPACT_PICTURE_DIR)/congestion.log
+	convert runs/congestion_compact.png -resize 900x -colors 64 runs/congestion_compact.png
+	@test -s runs/congestion_compact.png
