@@ -191,8 +191,15 @@ VIEW_RESULTS := $(FLOW_DIR)/grade/results
 VIEW_FUNC_SDC := $(FLOW_DIR)/grade/func.sdc
 VIEW_SHIFT_SDC := $(FLOW_DIR)/grade/shift.sdc
 VIEW_SLVT := SLVT_VIEWS=1
+else ifeq ($(REVISION),compact)
+COMPACT_DIR ?= build/flow/compact
+COMPACT_RESULTS ?= $(COMPACT_DIR)/results
+VIEW_NAME := asity_pdec_compact
+VIEW_RESULTS := $(COMPACT_RESULTS)
+VIEW_FUNC_SDC := $(COMPACT_DIR)/func.sdc
+VIEW_SHIFT_SDC := $(COMPACT_DIR)/shift.sdc
 else
-$(error REVISION must be base, eco or 1g)
+$(error REVISION must be base, eco, 1g or compact)
 endif
 HANDOFF_DIR = build/handoff/$(REVISION)
 HANDOFF_WORK = build/handoff/$(REVISION)_work
