@@ -239,9 +239,10 @@ signoff: gds
 	signoff run signoff/asity_pdec.toml || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	exit $$status
 
-check-fails: $(OWN_CHECKS_FAIL) eco-checks-fails grade-checks-fails
+check-fails: $(OWN_CHECKS_FAIL) eco-checks-fails grade-checks-fails compact-checks-fails
 
 # WORST PATHS
 # The five worst setup and hold paths of each mode at each corner, one corner a session, on the final SPEF.
@@ -292,3 +293,5 @@ ci: ci-function ci-flow
 ci-function: model-check generated-check check-views signoff-function
 
 ci-flow: place check-floorplan check-floorplan-fails check-outline-fails early equivalence
+
+include compact/checks.mk

@@ -96,10 +96,10 @@ def check_utilisation(args):
     start = (area(synthesized, False) + area(synthesized, True)) / core
 
     failures = []
-    if abs(start - STARTING_UTILISATION) > STARTING_TOLERANCE:
-        failures.append(f"starting {start * 100:.1f}% is not {STARTING_UTILISATION * 100:.0f}%")
-    if final > FINAL_UTILISATION_MAX:
-        failures.append(f"final {final * 100:.1f}% over {FINAL_UTILISATION_MAX * 100:.0f}%")
+    if abs(start - args.start) > args.start_tolerance:
+        failures.append(f"starting {start * 100:.1f}% is not {args.start * 100:g}%")
+    if final > args.final_max:
+        failures.append(f"final {final * 100:.1f}% over {args.final_max * 100:g}%")
     verdict = "FAIL" if failures else "PASS"
     print(f"{verdict} utilisation: core {core:.0f} um2, start {start * 100:.1f}% "
           f"(netlist {area(synthesized, False):.0f} um2 and macros {macros:.0f} um2), "
@@ -108,12 +108,20 @@ def check_utilisation(args):
     return 1 if failures else 0
 
 
+def percent(text):
+    return float(text) / 100
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("check", choices=["vt", "utilisation"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--synth")
     parser.add_argument("--lef", action="append", default=[])
+    # Another outline brings its own starting figure and its own bound on the routed layout, in percent.
+    parser.add_argument("--start", type=percent, default=STARTING_UTILISATION, metavar="PCT")
+    parser.add_argument("--start-tolerance", type=percent, default=STARTING_TOLERANCE, metavar="PCT")
+    parser.add_argument("--final-max", type=percent, default=FINAL_UTILISATION_MAX, metavar="PCT")
     args = parser.parse_args()
     if args.check == "vt":
         return check_vt(args)

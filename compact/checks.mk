@@ -1,0 +1,86 @@
+# COMPACT DERIVATIVE CHECKS
+# The checks read the compact's final results and its patched constraints, so COMPACT_DIR may name another build.
+COMPACT_DIR ?= build/flow/compact
+COMPACT_RESULTS ?= $(COMPACT_DIR)/results
+COMPACT_SDC = $(COMPACT_DIR)/func.sdc $(COMPACT_DIR)/shift.sdc
+COMPACT_CHECK_DIR = $(COMPACT_DIR)/checks
+
+include tools/compact_checks.mk
+
+COMPACT_CHECKS := compact-check-floorplan compact-equivalence compact-check-scan-shift compact-four-state compact-check-clock-slew \
+    compact-check-vt compact-check-hold-share compact-check-utilisation compact-check-handoff
+COMPACT_CHECKS_FAIL := compact-check-floorplan-fails compact-equivalence-fails compact-check-scan-shift-fails compact-four-state-fails \
+    compact-check-clock-slew-fails compact-check-vt-fails compact-check-hold-share-fails \
+    compact-check-utilisation-fails compact-check-handoff-fails
+.PHONY: $(COMPACT_CHECKS) $(COMPACT_CHECKS_FAIL) compact-checks compact-checks-fails compact-signoff
+
+# VT SHARE
+compact-check-vt: $(COMPACT_RESULTS)/final.odb
+	python3 scripts/check_cells.py vt --def $(COMPACT_RESULTS)/final.def
+
+compact-check-vt-fails: $(COMPACT_RESULTS)/final.odb
+	@mkdir -p $(COMPACT_CHECK_DIR)
+	sed -f tests/cases/vt_all_slvt.sed $(COMPACT_RESULTS)/final.def > $(COMPACT_CHECK_DIR)/all_slvt.def
+	! python3 scripts/check_cells.py vt --def $(COMPACT_CHECK_DIR)/all_slvt.def
+
+# HOLD-BUFFER SHARE
+compact-check-hold-share: $(COMPACT_RESULTS)/final.odb
+	python3 scripts/cell_breakdown.py hold-share --def $(COMPACT_RESULTS)/final.def $(addprefix --lef ,$(CELL_LEFS)) \
+	    --limit $(HOLD_SHARE_LIMIT)
+
+compact-check-hold-share-fails: $(COMPACT_RESULTS)/final.odb
+	@mkdir -p $(COMPACT_CHECK_DIR)
+	sed -f tests/cases/hold_share_renamed_buffers.sed $(COMPACT_RESULTS)/final.def > $(COMPACT_CHECK_DIR)/renamed_buffers.def
+	@if python3 scripts/cell_breakdown.py hold-share --def $(COMPACT_CHECK_DIR)/renamed_buffers.def \
+	    $(addprefix --lef ,$(CELL_LEFS)) --limit $(HOLD_SHARE_LIMIT) > $(COMPACT_CHECK_DIR)/renamed_buffers.log 2>&1; then \
+	    echo "the hold share check passed a layout of renamed repair buffers"; exit 1; fi
+	@grep '^FAIL hold-share' $(COMPACT_CHECK_DIR)/renamed_buffers.log
+
+# UTILISATION
+# The base's netlist (6,994 um2) and the macros (4,916 um2) fill 52.8% of the compact's core of 190.728 x
+# 118.260 um. The routed layout keeps the base's bound.
+COMPACT_START_PCT := 52.8
+COMPACT_FINAL_MAX_PCT := 65
+COMPACT_UTILISATION = python3 scripts/check_cells.py utilisation --synth $(RESULTS)/synth.v $(addprefix --lef ,$(CELL_LEFS)) \
+    --start $(COMPACT_START_PCT) --final-max $(COMPACT_FINAL_MAX_PCT)
+compact-check-utilisation: $(COMPACT_RESULTS)/final.odb
+	$(COMPACT_UTILISATION) --def $(COMPACT_RESULTS)/final.def
+
+compact-check-utilisation-fails: $(COMPACT_RESULTS)/final.odb
+	@mkdir -p $(COMPACT_CHECK_DIR)
+	sed -f tests/cases/utilisation_lost_rows.sed $(COMPACT_RESULTS)/final.def > $(COMPACT_CHECK_DIR)/lost_rows.def
+	! $(COMPACT_UTILISATION) --def $(COMPACT_CHECK_DIR)/lost_rows.def
+
+# HAND-OFF
+# The views are written and read back as for the other revisions. The base's pin case names the base's die
+# width, so the compact's own case moves the pin to a place that no outline has on its edge.
+compact-check-handoff:
+	$(MAKE) --no-print-directory check-handoff REVISION=compact
+
+compact-check-handoff-fails:
+	$(MAKE) --no-print-directory compact-handoff-cases REVISION=compact
+
+ifeq ($(REVISION),compact)
+.PHONY: compact-handoff-cases
+compact-handoff-cases: handoff
+	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/pin_moved --patch tests/cases/compact_handoff_pin_moved.sed \
+	    --patch-view .lef --expect-failure "LEF pin edges equal the DEF's"
+	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/hold_lowered --patch tests/cases/handoff_hold_lowered.sed \
+	    --patch-view _ss.lib --expect-failure "ss hold arcs agree with flat timing"
+endif
+
+# ALL CHECKS
+# Every check runs even when an earlier one fails, and the target fails at the end.
+compact-checks:
+	@status=0; \
+	for check in $(COMPACT_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
+	exit $$status
+
+compact-checks-fails: $(COMPACT_CHECKS_FAIL)
+
+# SIGN-OFF
+compact-signoff: compact-gds $(RAM_LIB)
+	@status=0; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
+	signoff run signoff/asity_pdec_compact.toml -D compact=$(COMPACT_DIR) || status=1; \
+	exit $$status
