@@ -36,6 +36,7 @@ include verify.mk
 include eco/eco.mk
 include grade/grade.mk
 include compact/compact.mk
+include compact/hold.mk
 
 # CONTENT STAMPS
 # A stage runs again only when the content of its inputs or its settings change: each stamp holds their

@@ -17,6 +17,9 @@ COMPACT_ASPECT ?= 1.60
 COMPACT_PLACE_DENSITY ?= 0.65
 COMPACT_MIDDLE_DENSITY ?= 60
 COMPACT_CTS_TCL ?= compact/cts.tcl
+# The clock stage leads the SRAMs ahead of their write registers, so global route keeps 10 ps of hold in hand
+# and not the base's 20 ps, which here padded only scan links that meet hold by 10 to 20 ps (runs/hold_p4.rst).
+COMPACT_HOLD_MARGIN_PS := 10
 COMPACT_SETTINGS = area=$(COMPACT_DIE_AREA_UM2) aspect=$(COMPACT_ASPECT) middle=$(COMPACT_MIDDLE_DENSITY)
 
 include tools/compact.mk
@@ -42,11 +45,11 @@ $(COMPACT_DIR)/place.stamp: $(COMPACT_RESULTS)/pdn.odb FORCE
 	$(call content_stamp,$(COMPACT_RESULTS)/pdn.def flow/setup.tcl flow/scan.tcl flow/place.tcl $(COMPACT_FUNC_SDC) \
 	    views/fakeregfile_64x64.lib,density=$(COMPACT_PLACE_DENSITY))
 $(COMPACT_DIR)/cts.stamp: $(COMPACT_RESULTS)/place.odb $(COMPACT_SHIFT_SDC) FORCE
-	$(call content_stamp,$(COMPACT_RESULTS)/place.def flow/setup.tcl $(COMPACT_CTS_TCL) $(COMPACT_FUNC_SDC) \
+	$(call content_stamp,$(COMPACT_RESULTS)/place.def flow/setup.tcl flow/scan.tcl $(COMPACT_CTS_TCL) $(COMPACT_FUNC_SDC) \
 	    $(COMPACT_SHIFT_SDC) views/fakeregfile_64x64.lib,script=$(COMPACT_CTS_TCL))
 $(COMPACT_DIR)/groute.stamp: $(COMPACT_RESULTS)/cts.odb FORCE
 	$(call content_stamp,$(COMPACT_RESULTS)/cts.def flow/setup.tcl flow/global_route.tcl flow/scan_enable.tcl \
-	    $(COMPACT_FUNC_SDC) $(COMPACT_SHIFT_SDC) views/fakeregfile_64x64.lib,)
+	    $(COMPACT_FUNC_SDC) $(COMPACT_SHIFT_SDC) views/fakeregfile_64x64.lib,hold_margin=$(COMPACT_HOLD_MARGIN_PS))
 $(COMPACT_DIR)/route.stamp: $(COMPACT_RESULTS)/groute.odb FORCE
 	$(call content_stamp,$(COMPACT_RESULTS)/groute.def flow/setup.tcl flow/route.tcl,)
 $(COMPACT_DIR)/final.stamp: $(COMPACT_RESULTS)/route.odb FORCE

@@ -20,8 +20,10 @@ report_worst_slack -min >> $::env(REPORTS_DIR)/groute_slack_before.rpt
 repair_design -case_ports
 repair_timing -setup
 # The SRAM data pins lost up to 17 ps of hold at the fast corner between global routes and extraction, so
-# hold keeps 20 ps in hand here.
-repair_hold_delay_cells -hold_margin 20
+# hold keeps 20 ps in hand here. A layout that clocks its SRAMs ahead of their write registers passes a smaller
+# margin of its own.
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN_PS)] ? $::env(HOLD_MARGIN_PS) : 20}]
+repair_hold_delay_cells -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -start_incremental
@@ -54,7 +56,7 @@ if {[info exists ::env(SHIFT_SDC)]} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -min > $::env(REPORTS_DIR)/groute_shift_hold.rpt
-repair_hold_delay_cells -hold_margin 20
+repair_hold_delay_cells -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -start_incremental
