@@ -81,39 +81,40 @@ reason = "the widest register field is the 12-bit threshold, so no register read
 
 # POWER
 # The chip's bumps stand 50 um apart for each rail, in rows at 10.21, 60.21 and 110.21 um. Along a row VSS and
-# VDD alternate 25 um apart, with VSS in four columns from 9.025 um and VDD in four from 34.025 um. A bump's
-# 16 um pad lands on the M9 strap of its rail under its centre, so each bump is a row of points along 16 um of
-# that strap. Power and drop are taken at SS, the timing corner, whose supply is the lowest.
+# VDD alternate 25 um apart, with VSS in four columns from 8.944 um and VDD in four from 33.944 um, as in the
+# specification's Compact derivative section. A bump's 16 um pad lands on the M9 strap of its rail under its
+# centre, so each bump is a row of points along 16 um of that strap. Power and drop are taken at SS, the timing
+# corner, whose supply is the lowest.
 [power]
 workload = "test=workload"
 corner = "SS"
 sources.VDD = [
-    ["M9", 34.025, 2.21], ["M9", 34.025, 3.81], ["M9", 34.025, 5.41], ["M9", 34.025, 7.01], ["M9", 34.025, 8.61], ["M9", 34.025, 10.21], ["M9", 34.025, 11.81], ["M9", 34.025, 13.41], ["M9", 34.025, 15.01], ["M9", 34.025, 16.61], ["M9", 34.025, 18.21],
-    ["M9", 84.025, 2.21], ["M9", 84.025, 3.81], ["M9", 84.025, 5.41], ["M9", 84.025, 7.01], ["M9", 84.025, 8.61], ["M9", 84.025, 10.21], ["M9", 84.025, 11.81], ["M9", 84.025, 13.41], ["M9", 84.025, 15.01], ["M9", 84.025, 16.61], ["M9", 84.025, 18.21],
-    ["M9", 134.025, 2.21], ["M9", 134.025, 3.81], ["M9", 134.025, 5.41], ["M9", 134.025, 7.01], ["M9", 134.025, 8.61], ["M9", 134.025, 10.21], ["M9", 134.025, 11.81], ["M9", 134.025, 13.41], ["M9", 134.025, 15.01], ["M9", 134.025, 16.61], ["M9", 134.025, 18.21],
-    ["M9", 184.025, 2.21], ["M9", 184.025, 3.81], ["M9", 184.025, 5.41], ["M9", 184.025, 7.01], ["M9", 184.025, 8.61], ["M9", 184.025, 10.21], ["M9", 184.025, 11.81], ["M9", 184.025, 13.41], ["M9", 184.025, 15.01], ["M9", 184.025, 16.61], ["M9", 184.025, 18.21],
-    ["M9", 34.025, 52.21], ["M9", 34.025, 53.81], ["M9", 34.025, 55.41], ["M9", 34.025, 57.01], ["M9", 34.025, 58.61], ["M9", 34.025, 60.21], ["M9", 34.025, 61.81], ["M9", 34.025, 63.41], ["M9", 34.025, 65.01], ["M9", 34.025, 66.61], ["M9", 34.025, 68.21],
-    ["M9", 84.025, 52.21], ["M9", 84.025, 53.81], ["M9", 84.025, 55.41], ["M9", 84.025, 57.01], ["M9", 84.025, 58.61], ["M9", 84.025, 60.21], ["M9", 84.025, 61.81], ["M9", 84.025, 63.41], ["M9", 84.025, 65.01], ["M9", 84.025, 66.61], ["M9", 84.025, 68.21],
-    ["M9", 134.025, 52.21], ["M9", 134.025, 53.81], ["M9", 134.025, 55.41], ["M9", 134.025, 57.01], ["M9", 134.025, 58.61], ["M9", 134.025, 60.21], ["M9", 134.025, 61.81], ["M9", 134.025, 63.41], ["M9", 134.025, 65.01], ["M9", 134.025, 66.61], ["M9", 134.025, 68.21],
-    ["M9", 184.025, 52.21], ["M9", 184.025, 53.81], ["M9", 184.025, 55.41], ["M9", 184.025, 57.01], ["M9", 184.025, 58.61], ["M9", 184.025, 60.21], ["M9", 184.025, 61.81], ["M9", 184.025, 63.41], ["M9", 184.025, 65.01], ["M9", 184.025, 66.61], ["M9", 184.025, 68.21],
-    ["M9", 34.025, 102.21], ["M9", 34.025, 103.81], ["M9", 34.025, 105.41], ["M9", 34.025, 107.01], ["M9", 34.025, 108.61], ["M9", 34.025, 110.21], ["M9", 34.025, 111.81], ["M9", 34.025, 113.41], ["M9", 34.025, 115.01], ["M9", 34.025, 116.61], ["M9", 34.025, 118.21],
-    ["M9", 84.025, 102.21], ["M9", 84.025, 103.81], ["M9", 84.025, 105.41], ["M9", 84.025, 107.01], ["M9", 84.025, 108.61], ["M9", 84.025, 110.21], ["M9", 84.025, 111.81], ["M9", 84.025, 113.41], ["M9", 84.025, 115.01], ["M9", 84.025, 116.61], ["M9", 84.025, 118.21],
-    ["M9", 134.025, 102.21], ["M9", 134.025, 103.81], ["M9", 134.025, 105.41], ["M9", 134.025, 107.01], ["M9", 134.025, 108.61], ["M9", 134.025, 110.21], ["M9", 134.025, 111.81], ["M9", 134.025, 113.41], ["M9", 134.025, 115.01], ["M9", 134.025, 116.61], ["M9", 134.025, 118.21],
-    ["M9", 184.025, 102.21], ["M9", 184.025, 103.81], ["M9", 184.025, 105.41], ["M9", 184.025, 107.01], ["M9", 184.025, 108.61], ["M9", 184.025, 110.21], ["M9", 184.025, 111.81], ["M9", 184.025, 113.41], ["M9", 184.025, 115.01], ["M9", 184.025, 116.61], ["M9", 184.025, 118.21],
+    ["M9", 33.944, 2.21], ["M9", 33.944, 3.81], ["M9", 33.944, 5.41], ["M9", 33.944, 7.01], ["M9", 33.944, 8.61], ["M9", 33.944, 10.21], ["M9", 33.944, 11.81], ["M9", 33.944, 13.41], ["M9", 33.944, 15.01], ["M9", 33.944, 16.61], ["M9", 33.944, 18.21],
+    ["M9", 83.944, 2.21], ["M9", 83.944, 3.81], ["M9", 83.944, 5.41], ["M9", 83.944, 7.01], ["M9", 83.944, 8.61], ["M9", 83.944, 10.21], ["M9", 83.944, 11.81], ["M9", 83.944, 13.41], ["M9", 83.944, 15.01], ["M9", 83.944, 16.61], ["M9", 83.944, 18.21],
+    ["M9", 133.944, 2.21], ["M9", 133.944, 3.81], ["M9", 133.944, 5.41], ["M9", 133.944, 7.01], ["M9", 133.944, 8.61], ["M9", 133.944, 10.21], ["M9", 133.944, 11.81], ["M9", 133.944, 13.41], ["M9", 133.944, 15.01], ["M9", 133.944, 16.61], ["M9", 133.944, 18.21],
+    ["M9", 183.944, 2.21], ["M9", 183.944, 3.81], ["M9", 183.944, 5.41], ["M9", 183.944, 7.01], ["M9", 183.944, 8.61], ["M9", 183.944, 10.21], ["M9", 183.944, 11.81], ["M9", 183.944, 13.41], ["M9", 183.944, 15.01], ["M9", 183.944, 16.61], ["M9", 183.944, 18.21],
+    ["M9", 33.944, 52.21], ["M9", 33.944, 53.81], ["M9", 33.944, 55.41], ["M9", 33.944, 57.01], ["M9", 33.944, 58.61], ["M9", 33.944, 60.21], ["M9", 33.944, 61.81], ["M9", 33.944, 63.41], ["M9", 33.944, 65.01], ["M9", 33.944, 66.61], ["M9", 33.944, 68.21],
+    ["M9", 83.944, 52.21], ["M9", 83.944, 53.81], ["M9", 83.944, 55.41], ["M9", 83.944, 57.01], ["M9", 83.944, 58.61], ["M9", 83.944, 60.21], ["M9", 83.944, 61.81], ["M9", 83.944, 63.41], ["M9", 83.944, 65.01], ["M9", 83.944, 66.61], ["M9", 83.944, 68.21],
+    ["M9", 133.944, 52.21], ["M9", 133.944, 53.81], ["M9", 133.944, 55.41], ["M9", 133.944, 57.01], ["M9", 133.944, 58.61], ["M9", 133.944, 60.21], ["M9", 133.944, 61.81], ["M9", 133.944, 63.41], ["M9", 133.944, 65.01], ["M9", 133.944, 66.61], ["M9", 133.944, 68.21],
+    ["M9", 183.944, 52.21], ["M9", 183.944, 53.81], ["M9", 183.944, 55.41], ["M9", 183.944, 57.01], ["M9", 183.944, 58.61], ["M9", 183.944, 60.21], ["M9", 183.944, 61.81], ["M9", 183.944, 63.41], ["M9", 183.944, 65.01], ["M9", 183.944, 66.61], ["M9", 183.944, 68.21],
+    ["M9", 33.944, 102.21], ["M9", 33.944, 103.81], ["M9", 33.944, 105.41], ["M9", 33.944, 107.01], ["M9", 33.944, 108.61], ["M9", 33.944, 110.21], ["M9", 33.944, 111.81], ["M9", 33.944, 113.41], ["M9", 33.944, 115.01], ["M9", 33.944, 116.61], ["M9", 33.944, 118.21],
+    ["M9", 83.944, 102.21], ["M9", 83.944, 103.81], ["M9", 83.944, 105.41], ["M9", 83.944, 107.01], ["M9", 83.944, 108.61], ["M9", 83.944, 110.21], ["M9", 83.944, 111.81], ["M9", 83.944, 113.41], ["M9", 83.944, 115.01], ["M9", 83.944, 116.61], ["M9", 83.944, 118.21],
+    ["M9", 133.944, 102.21], ["M9", 133.944, 103.81], ["M9", 133.944, 105.41], ["M9", 133.944, 107.01], ["M9", 133.944, 108.61], ["M9", 133.944, 110.21], ["M9", 133.944, 111.81], ["M9", 133.944, 113.41], ["M9", 133.944, 115.01], ["M9", 133.944, 116.61], ["M9", 133.944, 118.21],
+    ["M9", 183.944, 102.21], ["M9", 183.944, 103.81], ["M9", 183.944, 105.41], ["M9", 183.944, 107.01], ["M9", 183.944, 108.61], ["M9", 183.944, 110.21], ["M9", 183.944, 111.81], ["M9", 183.944, 113.41], ["M9", 183.944, 115.01], ["M9", 183.944, 116.61], ["M9", 183.944, 118.21],
 ]
 sources.VSS = [
-    ["M9", 9.025, 2.21], ["M9", 9.025, 3.81], ["M9", 9.025, 5.41], ["M9", 9.025, 7.01], ["M9", 9.025, 8.61], ["M9", 9.025, 10.21], ["M9", 9.025, 11.81], ["M9", 9.025, 13.41], ["M9", 9.025, 15.01], ["M9", 9.025, 16.61], ["M9", 9.025, 18.21],
-    ["M9", 59.025, 2.21], ["M9", 59.025, 3.81], ["M9", 59.025, 5.41], ["M9", 59.025, 7.01], ["M9", 59.025, 8.61], ["M9", 59.025, 10.21], ["M9", 59.025, 11.81], ["M9", 59.025, 13.41], ["M9", 59.025, 15.01], ["M9", 59.025, 16.61], ["M9", 59.025, 18.21],
-    ["M9", 109.025, 2.21], ["M9", 109.025, 3.81], ["M9", 109.025, 5.41], ["M9", 109.025, 7.01], ["M9", 109.025, 8.61], ["M9", 109.025, 10.21], ["M9", 109.025, 11.81], ["M9", 109.025, 13.41], ["M9", 109.025, 15.01], ["M9", 109.025, 16.61], ["M9", 109.025, 18.21],
-    ["M9", 159.025, 2.21], ["M9", 159.025, 3.81], ["M9", 159.025, 5.41], ["M9", 159.025, 7.01], ["M9", 159.025, 8.61], ["M9", 159.025, 10.21], ["M9", 159.025, 11.81], ["M9", 159.025, 13.41], ["M9", 159.025, 15.01], ["M9", 159.025, 16.61], ["M9", 159.025, 18.21],
-    ["M9", 9.025, 52.21], ["M9", 9.025, 53.81], ["M9", 9.025, 55.41], ["M9", 9.025, 57.01], ["M9", 9.025, 58.61], ["M9", 9.025, 60.21], ["M9", 9.025, 61.81], ["M9", 9.025, 63.41], ["M9", 9.025, 65.01], ["M9", 9.025, 66.61], ["M9", 9.025, 68.21],
-    ["M9", 59.025, 52.21], ["M9", 59.025, 53.81], ["M9", 59.025, 55.41], ["M9", 59.025, 57.01], ["M9", 59.025, 58.61], ["M9", 59.025, 60.21], ["M9", 59.025, 61.81], ["M9", 59.025, 63.41], ["M9", 59.025, 65.01], ["M9", 59.025, 66.61], ["M9", 59.025, 68.21],
-    ["M9", 109.025, 52.21], ["M9", 109.025, 53.81], ["M9", 109.025, 55.41], ["M9", 109.025, 57.01], ["M9", 109.025, 58.61], ["M9", 109.025, 60.21], ["M9", 109.025, 61.81], ["M9", 109.025, 63.41], ["M9", 109.025, 65.01], ["M9", 109.025, 66.61], ["M9", 109.025, 68.21],
-    ["M9", 159.025, 52.21], ["M9", 159.025, 53.81], ["M9", 159.025, 55.41], ["M9", 159.025, 57.01], ["M9", 159.025, 58.61], ["M9", 159.025, 60.21], ["M9", 159.025, 61.81], ["M9", 159.025, 63.41], ["M9", 159.025, 65.01], ["M9", 159.025, 66.61], ["M9", 159.025, 68.21],
-    ["M9", 9.025, 102.21], ["M9", 9.025, 103.81], ["M9", 9.025, 105.41], ["M9", 9.025, 107.01], ["M9", 9.025, 108.61], ["M9", 9.025, 110.21], ["M9", 9.025, 111.81], ["M9", 9.025, 113.41], ["M9", 9.025, 115.01], ["M9", 9.025, 116.61], ["M9", 9.025, 118.21],
-    ["M9", 59.025, 102.21], ["M9", 59.025, 103.81], ["M9", 59.025, 105.41], ["M9", 59.025, 107.01], ["M9", 59.025, 108.61], ["M9", 59.025, 110.21], ["M9", 59.025, 111.81], ["M9", 59.025, 113.41], ["M9", 59.025, 115.01], ["M9", 59.025, 116.61], ["M9", 59.025, 118.21],
-    ["M9", 109.025, 102.21], ["M9", 109.025, 103.81], ["M9", 109.025, 105.41], ["M9", 109.025, 107.01], ["M9", 109.025, 108.61], ["M9", 109.025, 110.21], ["M9", 109.025, 111.81], ["M9", 109.025, 113.41], ["M9", 109.025, 115.01], ["M9", 109.025, 116.61], ["M9", 109.025, 118.21],
-    ["M9", 159.025, 102.21], ["M9", 159.025, 103.81], ["M9", 159.025, 105.41], ["M9", 159.025, 107.01], ["M9", 159.025, 108.61], ["M9", 159.025, 110.21], ["M9", 159.025, 111.81], ["M9", 159.025, 113.41], ["M9", 159.025, 115.01], ["M9", 159.025, 116.61], ["M9", 159.025, 118.21],
+    ["M9", 8.944, 2.21], ["M9", 8.944, 3.81], ["M9", 8.944, 5.41], ["M9", 8.944, 7.01], ["M9", 8.944, 8.61], ["M9", 8.944, 10.21], ["M9", 8.944, 11.81], ["M9", 8.944, 13.41], ["M9", 8.944, 15.01], ["M9", 8.944, 16.61], ["M9", 8.944, 18.21],
+    ["M9", 58.944, 2.21], ["M9", 58.944, 3.81], ["M9", 58.944, 5.41], ["M9", 58.944, 7.01], ["M9", 58.944, 8.61], ["M9", 58.944, 10.21], ["M9", 58.944, 11.81], ["M9", 58.944, 13.41], ["M9", 58.944, 15.01], ["M9", 58.944, 16.61], ["M9", 58.944, 18.21],
+    ["M9", 108.944, 2.21], ["M9", 108.944, 3.81], ["M9", 108.944, 5.41], ["M9", 108.944, 7.01], ["M9", 108.944, 8.61], ["M9", 108.944, 10.21], ["M9", 108.944, 11.81], ["M9", 108.944, 13.41], ["M9", 108.944, 15.01], ["M9", 108.944, 16.61], ["M9", 108.944, 18.21],
+    ["M9", 158.944, 2.21], ["M9", 158.944, 3.81], ["M9", 158.944, 5.41], ["M9", 158.944, 7.01], ["M9", 158.944, 8.61], ["M9", 158.944, 10.21], ["M9", 158.944, 11.81], ["M9", 158.944, 13.41], ["M9", 158.944, 15.01], ["M9", 158.944, 16.61], ["M9", 158.944, 18.21],
+    ["M9", 8.944, 52.21], ["M9", 8.944, 53.81], ["M9", 8.944, 55.41], ["M9", 8.944, 57.01], ["M9", 8.944, 58.61], ["M9", 8.944, 60.21], ["M9", 8.944, 61.81], ["M9", 8.944, 63.41], ["M9", 8.944, 65.01], ["M9", 8.944, 66.61], ["M9", 8.944, 68.21],
+    ["M9", 58.944, 52.21], ["M9", 58.944, 53.81], ["M9", 58.944, 55.41], ["M9", 58.944, 57.01], ["M9", 58.944, 58.61], ["M9", 58.944, 60.21], ["M9", 58.944, 61.81], ["M9", 58.944, 63.41], ["M9", 58.944, 65.01], ["M9", 58.944, 66.61], ["M9", 58.944, 68.21],
+    ["M9", 108.944, 52.21], ["M9", 108.944, 53.81], ["M9", 108.944, 55.41], ["M9", 108.944, 57.01], ["M9", 108.944, 58.61], ["M9", 108.944, 60.21], ["M9", 108.944, 61.81], ["M9", 108.944, 63.41], ["M9", 108.944, 65.01], ["M9", 108.944, 66.61], ["M9", 108.944, 68.21],
+    ["M9", 158.944, 52.21], ["M9", 158.944, 53.81], ["M9", 158.944, 55.41], ["M9", 158.944, 57.01], ["M9", 158.944, 58.61], ["M9", 158.944, 60.21], ["M9", 158.944, 61.81], ["M9", 158.944, 63.41], ["M9", 158.944, 65.01], ["M9", 158.944, 66.61], ["M9", 158.944, 68.21],
+    ["M9", 8.944, 102.21], ["M9", 8.944, 103.81], ["M9", 8.944, 105.41], ["M9", 8.944, 107.01], ["M9", 8.944, 108.61], ["M9", 8.944, 110.21], ["M9", 8.944, 111.81], ["M9", 8.944, 113.41], ["M9", 8.944, 115.01], ["M9", 8.944, 116.61], ["M9", 8.944, 118.21],
+    ["M9", 58.944, 102.21], ["M9", 58.944, 103.81], ["M9", 58.944, 105.41], ["M9", 58.944, 107.01], ["M9", 58.944, 108.61], ["M9", 58.944, 110.21], ["M9", 58.944, 111.81], ["M9", 58.944, 113.41], ["M9", 58.944, 115.01], ["M9", 58.944, 116.61], ["M9", 58.944, 118.21],
+    ["M9", 108.944, 102.21], ["M9", 108.944, 103.81], ["M9", 108.944, 105.41], ["M9", 108.944, 107.01], ["M9", 108.944, 108.61], ["M9", 108.944, 110.21], ["M9", 108.944, 111.81], ["M9", 108.944, 113.41], ["M9", 108.944, 115.01], ["M9", 108.944, 116.61], ["M9", 108.944, 118.21],
+    ["M9", 158.944, 102.21], ["M9", 158.944, 103.81], ["M9", 158.944, 105.41], ["M9", 158.944, 107.01], ["M9", 158.944, 108.61], ["M9", 158.944, 110.21], ["M9", 158.944, 111.81], ["M9", 158.944, 113.41], ["M9", 158.944, 115.01], ["M9", 158.944, 116.61], ["M9", 158.944, 118.21],
 ]
 
 # CROSSINGS
