@@ -293,6 +293,7 @@ ci: ci-function ci-flow
 
 ci-function: model-check generated-check check-views signoff-function
 
-ci-flow: place check-floorplan check-floorplan-fails check-outline-fails early equivalence
+ci-flow: place check-floorplan check-floorplan-fails check-outline-fails early equivalence compact-place \
+    compact-check-floorplan compact-check-floorplan-fails compact-early
 
 include compact/checks.mk

@@ -25,7 +25,8 @@ COMPACT_SETTINGS = area=$(COMPACT_DIE_AREA_UM2) aspect=$(COMPACT_ASPECT) middle=
 include tools/compact.mk
 
 .PHONY: compact compact-floorplan compact-pdn compact-place compact-cts compact-groute compact-route compact-final \
-        compact-gds compact-picture compact-congestion-picture compact-check-floorplan compact-check-floorplan-fails
+        compact-gds compact-picture compact-congestion-picture compact-check-floorplan compact-check-floorplan-fails \
+        compact-early
 
 # CONSTRAINTS
 # A copy is rewritten only when its content changes, so that a patch applied again starts nothing.
@@ -76,16 +77,21 @@ $(COMPACT_RESULTS)/asity_pdec_compact.gds: $(COMPACT_DIR)/gds.stamp
 
 # FLOORPLAN CHECK
 # The placement is held to the outline's goal and aspect, and every port to the edge, order and layer that it has
-# in the base's final layout. The failing case swaps two LLR pins on the west edge.
+# in the base's floorplan, whose pins no later stage moves. The failing case swaps two LLR pins on the west edge.
 COMPACT_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef-dir $(PLATFORM_DIR)/lef --floorplan compact/floorplan.tcl \
     --place flow/place.tcl --die-area-max $(COMPACT_DIE_AREA_UM2) --aspect 1.55-1.65 --utilisation-max 0.55 \
-    --reference-def $(RESULTS)/final.def
-compact-check-floorplan: $(COMPACT_RESULTS)/place.odb $(RESULTS)/final.odb
+    --reference-def $(RESULTS)/floorplan.def
+compact-check-floorplan: $(COMPACT_RESULTS)/place.odb $(RESULTS)/floorplan.odb
 	$(COMPACT_FLOORPLAN_CHECK) --def $(COMPACT_RESULTS)/place.def
 
-compact-check-floorplan-fails: $(COMPACT_RESULTS)/place.odb $(RESULTS)/final.odb
+compact-check-floorplan-fails: $(COMPACT_RESULTS)/place.odb $(RESULTS)/floorplan.odb
 	$(COMPACT_FLOORPLAN_CHECK) --def $(COMPACT_RESULTS)/place.def --patch tests/cases/compact_pins_swapped.sed \
 	    --expect-failure "ports on the reference's edges in its order"
+
+# EARLY SIGN-OFF
+# The constraints and taps of the compact's placement, in a folder of its own beside a whole run's.
+compact-early: $(COMPACT_RESULTS)/place.odb $(RAM_LIB)
+	signoff run signoff/asity_pdec_compact.toml --early $(COMPACT_RESULTS)/place.def --out $(COMPACT_DIR)/early
 
 # PICTURES
 # The same scripts as the base's pictures, drawn from the compact's DEF files.
