@@ -170,3 +170,82 @@ The review recomputed the attempt lengths and found them as stated. Its faults f
      - medium
      - The gate is forced on while the decoder reset is asserted.
      - four-state simulation after reset; gate-level runs from random start states
+
+The compact derivative changes the outline, the macro places, the channels, the pin spread,
+the power grid and the clock plan, so its floorplan plan (the specification's Compact
+derivative section) was reviewed in the same way, by one reviewer who had only the
+requirements and the specification, with the kit's views and the base's layout files as
+data. Its faults follow, with the fix taken into the specification and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The crossbar budget counted 1,208 M4 tracks in the middle band and only the broadcast.
+       The rails' via stacks under the M5 straps take one M4 track in three, and the base's
+       routed band is crossed by 916 M4 and 569 M6 wires at x = 86 um, so the same crossings
+       would take 71% of the derivative's M4 tracks and 69% of its M6 tracks.
+     - high
+     - The band is judged by global routes of the real outline, not by a track budget.
+     - global route of the kept outline: overflow 2 on the last pass and 0 in the final
+       report, router DRC 0 (runs/compact_p4.rst)
+   * - C2
+     - The base's cells with taps (9,178 um2) fill 60% of the derivative's rows. Placed as in the
+       base, the side bands would reach about 80%, so a low density cap in the middle band
+       cannot hold with side bands this narrow.
+     - high
+     - Placement density 0.65 with the base's 60% cap on the middle band, and the band
+       densities recorded at every outline.
+     - band densities at global route in runs/compact_p4.rst; routed utilisation check
+   * - C3
+     - The bump table put VSS at x 8 and 50 um (42 um apart) and VDD at 25 um, 17 um from VSS,
+       off the 50 um grid and the 25 um rail offset, and a bump at the M9 strap nearest its
+       place can leave the grid. The base's own table has pads at x 6.16 and 200.56 um whose
+       16 um pads overhang its 207.846 um die by 1.84 and 0.71 um.
+     - medium
+     - The derivative's grid is centred on the die, four bumps a rail a row, with M8 and M9
+       straps every 10 um so that a strap of either rail lies under every grid point. The
+       power grid step stops if a pad leaves the die or misses its rail's strap. The released
+       revisions keep their bumps, and the integration notes state the overhang.
+     - power grid step of the derivative (BUMP lines); its sign-off drop at those bumps
+   * - C4
+     - Stitching the chains again by leaf leaves most scan hold buffers in place, because a
+       link inside one leaf keeps about 18 ps of hold at FF and the global route's 20 ps margin
+       pads it anyway (1,568 of the base's 3,338 cells on scan inputs sit on such links).
+     - medium
+     - The derivative's global route keeps 10 ps of hold in hand, since the SRAMs, for which the
+       20 ps was set, are now led.
+     - hold buffers of the kept layout against the base (runs/compact_p4.rst, runs/hold_p4.rst)
+   * - C5
+     - The requirements' starting utilisation of 46% cannot hold at 85% of the area: 11,910 um2
+       of cells and macros at 46% need a core of 25,891 um2, more than the whole die.
+     - medium
+     - The derivative starts at 52.8% and its floorplan stops above 55%. The miss of the
+       requirement's 46% stands in signoff/pending with this reason.
+     - utilisation check of the derivative (start 52.8%)
+   * - C6
+     - The SRAM lead was given without a corner. The macros' views have one typical corner, so
+       the hold check binds at FF. The rclk and wclk pins of a bank share one net, so the read
+       address and enable pay the lead as well.
+     - low
+     - The lead is set at FF (40 ps) and the setup of every SRAM input is read at SS.
+     - clock stage report of the SRAM lead; sign-off slack of the kept layout
+   * - C7
+     - 85% of 27,330 um2 is 23,230.5 um2, not 23,250, and the plan's die (192.5 x 120.2 um)
+       is 23,138.5 um2, not 23,124.
+     - low
+     - The floorplan takes 23,230 um2 and rounds down to whole rows and sites, and its check
+       holds the die to it.
+     - compact floorplan check: die at most 23,230 um2
+   * - C8
+     - The plan said that the supply straps run over the margin to the die edge. They stop at
+       the core edge.
+     - low
+     - Text corrected.
+     - none needed

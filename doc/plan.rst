@@ -691,51 +691,58 @@ files in compact/ and its own build folder.
 Outline
 ~~~~~~~
 
-The goal is 23,250 um2 for the die, 85% of 27,330 um2. We keep the data flow from west to east
-and the ratio of about 1.6 to 1, and we size the die a little under the goal so that rounding
-to whole sites and rows cannot push it over.
+85% of the released 27,330 um2 is 23,230.5 um2, 19.5 um2 under the specification's goal of
+23,250 um2, so the derivative is held to the smaller figure. The floorplan takes that area at
+1.60 and rounds the core down to whole rows and sites.
 
 ============================ ================= =================
 figure                       base              derivative
 ============================ ================= =================
-die                          207.8 x 131.5 um  192.5 x 120.2 um
-die area                     27,330 um2        23,124 um2
+die                          207.846 x 131.490 192.888 x 120.420
+die area (um2)               27,330            23,228
 core-to-die margin           2.16 um (8 rows)  1.08 um (4 rows)
-core                         203.5 x 127.2 um  190.3 x 118.0 um
-core area                    25,882 um2        22,453 um2
-utilisation at the start     46.0%             53.0%
-utilisation routed (aim)     54.3%             at most 63%
+core                         203.526 x 127.170 190.728 x 118.260
+core area (um2)              25,882            22,555
+utilisation at the start     46.0%             52.8%
 ============================ ================= =================
 
-The margin holds only the pins' via stacks and the ends of the rails, since the supply straps
-run to the die edge over it, so four rows serve. Half of the margin's 1,350 um2 goes back to
-the core. The routed aim assumes the base's routed cells (about 9,140 um2 with taps) and
-4,916 um2 of macros. Every hold buffer that the clock plan saves lowers it further.
+The margin holds only the pins and their first vias. The grid has no ring and its straps stop
+at the core edge, so four rows serve. The requirements' starting utilisation of 46% fixed the
+base's outline and cannot hold here, since 11,910 um2 of cells and macros at 46% need a core of
+25,891 um2, more than the whole 85% die. The derivative starts at 52.8%, and its floorplan stops
+above 55%, beyond which the cells grown by placement, the trees and repair (1.3 to 1.4 times the
+netlist) and the macros would pass two thirds of the core.
 
 Macros and bands
 ~~~~~~~~~~~~~~~~
 
 The macro rows are the base's. Each path's two banks face one 15 um pin channel, a path unit is
-31.7 um wide, and four units with a 6 um clock gap take 133.1 um along the north and south core
-edges. The narrower core leaves side bands of 28.6 um (base 35.1 um). The input banks stand in
+31.7 um wide, and four units with a 6 um clock gap take 133.3 um along the north and south core
+edges. The narrower core leaves side bands of 28.7 um (base 35.1 um). The input banks stand in
 a column of 72 um against the west edge and the traceback and gap memories in a column of
 100 um against the east edge, each with a 16 um channel at mid-height for its port, so both
-columns fit the 118 um core with room above and below. The middle band between the bank rows
-is 62 um high (base 71.2 um), 58 um inside the 2 um halos.
+columns fit the 118.3 um core. The middle band between the bank rows is 62.3 um high (base
+71.2 um).
 
 The band holds the f/g units at the channel mouths, the crossbar, the sorter, CRC and
-pointers. The crossbar broadcasts every path's 128-bit source to the muxes of every path, so
-a vertical cut through the middle of the band is crossed by about 1,024 wires. Inside the
-halos the band has 1,208 M4 tracks and about 770 M6 tracks between the straps, so the
-broadcast needs about half of the horizontal tracks above M2, against 45% in the base. The
-band keeps a density cap during global placement, so that repair buffers find room where
-these wires run.
+pointers. The crossbar broadcasts every path's 128-bit source to the muxes of every path. In
+the base's routed layout a vertical cut through the band (at x = 86 um) is crossed by 916 M4
+and 569 M6 wires, 62% of its M4 tracks. A third of the M4 tracks lie beside the rails' via
+stacks under the M5 straps, so the same crossings in the derivative's band would take 71% of
+its M4 tracks and 69% of its M6 tracks, which leaves no room to count on. The band is
+therefore judged by global routes of the real outline and not by a track budget.
+
+The base's cells with taps take 9,178 um2, which would fill 60% of the derivative's rows on
+average. Placed as in the base, the side bands would reach about 80%, so the derivative takes
+a placement density of 0.65 with the base's 60% cap on the middle band and lets the side bands,
+which route easily in the base, take the rest.
 
 Pins
 ~~~~
 
-Each port keeps its edge and its place in the order along that edge. The floorplan reads the
-order from the base's placed pins and spreads the pins over regions of the smaller edges:
+Each port keeps its edge, its place in the order along that edge and its layer. The floorplan
+reads them from the base's floorplan and moves each pin by whole multiples of 0.192 um, where
+the tracks of M4 and M5 (0.048 um) and M6 and M7 (0.064 um) meet again:
 
 =================== ====== ============================= ==================
 ports               edge   region                        layers
@@ -743,62 +750,87 @@ ports               edge   region                        layers
 ``llr_*`` (91)      west   14 um at mid-height            M4, M6
 ``res_*`` (34)      east   14 um at mid-height            M4, M6
 ``reg_*``, ``scan_*``,
-``rst_*`` (111)     north  over the west band, 24.6 um    M5, M7
+``rst_*`` (111)     north  over the west band, 24.7 um    M5, M7
 ``clk_*`` (2)       north  over the clock gap             M5, M7
 =================== ====== ============================= ==================
 
-The north region gives 512 M5 and 384 M7 tracks for 111 pins, and the west region 291 M4 and
-218 M6 tracks for 91 pins.
+At the base's two-track pin pitch the west region has 145 M4 and 109 M6 places for 91 pins and
+the north region 256 M5 and 192 M7 places for 111 pins. The register, scan and reset pins spread
+over 31 um in the base, so their clusters keep their spacing and the gaps between them close.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
 The supply current is the base's, 55.7 mA a rail at SS, because the logic and the macros are
-the same. The bank rows are unchanged in length and density, so the M5, M6 and M7 straps keep
-the base's widths and pitches. The logic between them is denser by the area ratio, about 1.2
-times the base's current per um2, which the M1 and M2 rails and M5 straps carry over the same
-short distances as before.
+the same. The bank rows are unchanged in length and density, so the M1 and M2 rails, the M5,
+M6 and M7 straps and the macro grid keep the base's widths and pitches. The cells between the
+bank rows are denser than in the base, which the rails and M5 straps carry over the same short
+distances as before.
 
-The smaller die takes fewer bumps. On the chip's 50 um grid with 16 um pads that must lie
-inside the die, the rows move to y = 11, 61 and 111 um, 4 to 6 um from the centre lines of the
-bank rows, and each rail gets four bumps a row instead of five (VSS) or four (VDD):
+The chip's bumps stand 50 um apart on each rail, with the rails 25 um apart along a row, and
+each 16 um pad must lie inside the die on an M9 strap of its rail. The derivative's M8 and M9
+straps are 2 um every 10 um for each rail, with the other rail 5 um beside them, so a strap
+of either rail lies under every grid point. Four bumps of each rail fit a row and three rows
+fit the height, and the grid is centred on the die:
 
 ====== ==================================== ==================
-rail   x (um), near                         y (um)
+rail   x (um)                               y (um)
 ====== ==================================== ==================
-VSS    8, 50, 100, 150                      11, 61, 111
-VDD    25, 75, 125, 175                     11, 61, 111
+VSS    8.94, 58.94, 108.94, 158.94          10.21, 60.21, 110.21
+VDD    33.94, 83.94, 133.94, 183.94         10.21, 60.21, 110.21
 ====== ==================================== ==================
 
-The exact x of each bump is the M9 strap of its rail nearest that place. With 12 bumps each
-rail carries 4.6 mA a bump (base 3.7 mA on VSS). We expect the worst drop to rise with it from
-1.24% to about 1.6%, under the aim of 2% and the limit of 3%.
+The power grid step prints this table from the straps that it built, and stops if a bump has
+no strap of its rail within 1 um or its pad leaves the die. With 12 bumps each rail carries
+4.6 mA a bump (base 3.7 mA on VSS). The estimate of the Power grid section then gives 6.4 mV on
+VSS and 6.0 mV on VDD, about 1.3% once scaled by how far the base's layout exceeded its own
+estimate, under the aim of 2% and the limit of 3%.
 
 Clock plan and hold
 ~~~~~~~~~~~~~~~~~~~
 
-The base carries 9,525 hold buffers (651.5 um2, 7.21% of the cell area), 60% of them on the
-write data of the SRAMs and 30% on the scan inputs of neighbouring flops. Both follow from the
-clock plan rather than from the logic:
+The base carries 9,525 hold buffers (651.5 um2, 7.21% of the cell area). Sorted by the ends that
+they pad (runs/hold_p4.rst), 59% pad the write data of the SRAMs and 30% pad scan links, and
+both follow from the clock plan rather than from the logic:
 
-- The SRAMs' clock pins get their own buffers at the depth of the flops around them, so each
-  write-data pin sees the macro's hold requirement against a short path from its write
-  register. Clocking the macros earlier than their write registers by a fixed offset moves
-  that requirement into the write paths' setup, which has most of a period to spare, and
-  gives the read paths the same offset.
-- The scan chains are stitched by place before the tree exists, so neighbouring flops often
-  hang on different leaf buffers, or on different sides of the clock gate. Stitching them
-  again by leaf once the tree is built keeps most shift paths inside one leaf.
+- The SRAM clock pins hang from the input net of the nearest ungated leaf, up to two relays
+  away, so they arrive 43 ps after their write registers on average at SS. The macros' views
+  have one typical corner, so their 50 ps hold check is the same at FF, where the shortest
+  write data take 46 ps. With 10 ps of uncertainty the write data fail even at zero skew, and
+  the macros must be clocked ahead of the flops that write them.
+- A scan link between flops of one leaf keeps about 18 ps of hold at FF, which the 20 ps margin
+  of the global route's repair pads anyway. The 35% of links that cross leaves carry the leaves'
+  skew as well.
 
-The offset and the order are derived from the base's hold-critical paths, sorted by start
-and end unit and by cause, and recorded with the derivative's runs. Hold repair keeps the
-base's margins on top of the 10 ps uncertainty.
+The derivative's clock stage (compact/cts.tcl) keeps the base's tree settings and repair steps
+and changes three things:
+
+- The 38 SRAM clock pins get a branch of their own from a net beside the decoder root, led
+  40 ps at FF ahead of each macro's write registers. The least lead is the check and
+  uncertainty (60 ps) less the shortest write data (46 ps), 14 ps, and the 10 ps margin of the
+  repair comes on top. The write paths pay about twice the lead at SS out of about 130 ps, and
+  the read paths gain it. The rclk and wclk pins of a bank share one net, so the read address
+  and enable pay the lead as the write data do. They keep more than 100 ps of setup at SS.
+- After the tree the chains are stitched again by leaf, 16 chains of 460 or 461 flops with the
+  ``clk_reg`` flops and the lockup latch at the head of one chain and no chain ending on a
+  synchroniser's first stage. Links between leaves fall from about 2,600 to 310.
+- A root buffer that the tree builder placed more than 10 um from its clock pin gets a buffer
+  beside the pin. The decoder root otherwise stood 54 um inside the core, and the port's net
+  reached 140 ps of slew at SS.
+
+With the SRAMs led, the global route keeps 10 ps of hold in hand instead of the base's 20 ps,
+which was set for the SRAM data pins. The remaining hold buffers are then a few hundred, on
+links between leaves, ports and the configuration bundle in the shift mode. The ``clk_reg``
+tree is 166 ps shallower than the decoder's, and holding it back was tried and dropped, since
+it moved about as many buffers as it saved and left a scan input with 12 ps of setup.
 
 Proof and sign-off
 ~~~~~~~~~~~~~~~~~~
 
-The derivative's final netlist is proved equal to the RTL as the base's is. Its sign-off
-configuration includes the locked limits of the derivative, with a frozen table against the
-base's final DEF that keeps the ports and their order. The scan shift, the four-state run,
-the clock slew, the SLVT share, the hold-buffer share, the utilisation at the start and
-routed, and the hand-off check run on it as on the other revisions.
+The derivative's final netlist is proved equal to the RTL as the base's is, and to the
+synthesized netlist with its registers matched freely, since the lockup latch has no partner
+there. Its sign-off configuration includes the locked limits of the derivative, with a frozen
+table against the base's final DEF that keeps the ports and their order. The floorplan check,
+the scan shift, the four-state run, the clock slew, the SLVT share, the hold-buffer share, the
+utilisation at the start (52.8%) and routed (at most 65%) and the hand-off check run on it as on
+the other revisions.
