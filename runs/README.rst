@@ -45,12 +45,21 @@ grade 1 GHz start    ECO database   -22.4      -230.0   +10.0       not run    n
 grade 1 GHz          swap           +25.0      0        +10.0       not run    n/a   9,224
 grade 1 GHz          sign-off       +31.8      0        +9.8        not run    0     9,087
 release 1.1 clean    sign-off       +31.8      0        +9.8        not run    0     9,087
+compact O1           global route   +106.4     0        +20.0       0          n/a   9,770
+compact O1           final          +102.1     0        +10.3       0          0     9,804
+compact probe        global route   +28.5      0        +19.7       0          n/a   9,626
+compact O2           global route   +101.0     0        +20.0       0          n/a   not kept
+compact O3           global route   +90.8      0        +10.3       0          n/a   not kept
+compact O3           final          +92.2      0        +9.9        0          0     9,019
+compact O3           sign-off       +105.7     0        +9.4        0          0     8,892
 ==================== ============== ========== ======== =========== ========== ===== ==============
 
 The area of the sign-off rows is the sign-off's cell area, without taps. The ECO rows give the
 hold slack with the ECO revision's 10 ps of uncertainty, and the speed-grade rows time the
 decoder clock at 1.0 ns. The ECO's overflow is that of its incremental global route before
-the router rerouted the nets around it (3), and the speed grade routes nothing.
+the router rerouted the nets around it (3), and the speed grade routes nothing. The compact
+rows time the derivative under the ECO revision's rules, its overflow is that of the final
+congestion report, and the probe is a smaller outline that was taken to global route only.
 
 Records:
 
@@ -74,9 +83,14 @@ Records:
 - eco_p4.rst: the ECO runs on the a9ca7d2 base and on the closing base
 - grade_p4.rst: the 1 GHz speed grade, its failing paths by class, the swaps, and the
   router's rerouting of untouched nets in the ECO
+- hold_p4.rst: the base's hold-critical paths by unit and cause under the ECO rules, and the
+  compact derivative's clock plan judged on the base's and the compact's placements
+- compact_p4.rst: the compact derivative's outlines O1 to O3, its power grid and bumps, a
+  smaller probe outline that shows what limits it, and its sign-off
 
 final_p4.png is the layout picture of the closing layout (run 5), and congestion_p4.png its
 congestion map (closing_p4.rst, Pictures). place_p8.png shows the first placement.
+final_compact.png and congestion_compact.png show the compact derivative's O3 the same way.
 
 The row "signoff clean" is the sign-off's own figures from ``make signoff`` on a fresh
 clone of 00f45e4 (signoff_p4.rst, Clean checkout); it rebuilt the layout of run 5. The row
