@@ -174,7 +174,11 @@ tools-check:
 # Each revision's views come from its own final database and constraints, into build/handoff/REVISION. The
 # Liberty views are written from the functional constraints without their set_driving_cell lines. The speed
 # grade's layout holds SLVT cells, so its sessions and its check also read the SLVT views.
+# The compact's views name the block asity_pdec_compact, so that a chip can hold it beside a released revision,
+# while its layout and sign-off keep asity_pdec. The timing model's writer names the Liberty cell, and a script
+# renames the other views after the sessions and prefixes the layout's own GDS cells (vias).
 REVISION ?= base
+VIEW_BLOCK := asity_pdec
 ifeq ($(REVISION),base)
 VIEW_NAME := asity_pdec
 VIEW_RESULTS := $(RESULTS)
@@ -195,9 +199,13 @@ else ifeq ($(REVISION),compact)
 COMPACT_DIR ?= build/flow/compact
 COMPACT_RESULTS ?= $(COMPACT_DIR)/results
 VIEW_NAME := asity_pdec_compact
+VIEW_BLOCK := asity_pdec_compact
 VIEW_RESULTS := $(COMPACT_RESULTS)
 VIEW_FUNC_SDC := $(COMPACT_DIR)/func.sdc
 VIEW_SHIFT_SDC := $(COMPACT_DIR)/shift.sdc
+VIEW_RENAME_SCRIPT := scripts/rename_views.py
+VIEW_RENAME = python3 $(VIEW_RENAME_SCRIPT) --views $(HANDOFF_DIR) --name $(VIEW_NAME) --from asity_pdec --to $(VIEW_BLOCK) \
+    $(addprefix --keep-cells-of ,$(GDS_FILES)) --keep 'fake*'
 else
 $(error REVISION must be base, eco, 1g or compact)
 endif
@@ -205,13 +213,13 @@ HANDOFF_DIR = build/handoff/$(REVISION)
 HANDOFF_WORK = build/handoff/$(REVISION)_work
 VIEW_INPUTS := $(addprefix $(VIEW_RESULTS)/,final.odb final.def final.v final.spef $(VIEW_NAME).gds)
 VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) RESULTS_DIR=$(VIEW_RESULTS) HANDOFF_DIR=$(HANDOFF_DIR) \
-           VIEW_NAME=$(VIEW_NAME) $(VIEW_SLVT)
+           VIEW_NAME=$(VIEW_NAME) BLOCK_NAME=$(VIEW_BLOCK) $(VIEW_SLVT)
 define view_session
 	$(VIEW_ENV) $(2) $(LAYOUT) -exit flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }
 endef
 
-handoff: $(VIEW_INPUTS) $(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC) flow/handoff.tcl
+handoff: $(VIEW_INPUTS) $(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC) flow/handoff.tcl $(VIEW_RENAME_SCRIPT)
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	grep -v '^set_driving_cell' $(VIEW_FUNC_SDC) > $(HANDOFF_WORK)/views.sdc
 	$(call view_session,ss,CORNER=ss SDC_FILE=$(HANDOFF_WORK)/views.sdc)
@@ -221,12 +229,13 @@ handoff: $(VIEW_INPUTS) $(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC) flow/handoff.tcl
 	cp $(VIEW_RESULTS)/final.spef $(HANDOFF_DIR)/$(VIEW_NAME)_ss.spef
 	cp $(VIEW_RESULTS)/final.spef $(HANDOFF_DIR)/$(VIEW_NAME)_ff.spef
 	cp $(VIEW_RESULTS)/$(VIEW_NAME).gds $(HANDOFF_DIR)/
+	$(VIEW_RENAME)
 	@ls -l $(HANDOFF_DIR)
 
 # HAND-OFF CHECK
 # The views are read back against the revision's DEF and the flat timing of its netlist and SPEF. The
 # failing cases pull a pin of the abstract off its edge and lower hold arcs of the slow view.
-HANDOFF_CHECK = $(VIEW_SLVT) python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --name $(VIEW_NAME) \
+HANDOFF_CHECK = $(VIEW_SLVT) python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --name $(VIEW_NAME) --block $(VIEW_BLOCK) \
     --def $(VIEW_RESULTS)/final.def --layout '$(LAYOUT) -exit' --platform $(PLATFORM_DIR) --threads $(THREADS)
 check-handoff: handoff
 	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/check
