@@ -2,6 +2,7 @@ set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 set out $::env(HANDOFF_DIR)
 set name $::env(VIEW_NAME)
+set block $::env(BLOCK_NAME)
 set_thread_count $::env(NUM_CORES)
 
 # ONE CORNER
@@ -39,7 +40,7 @@ if {[info exists ::env(MODE)]} {
 # The constraints read here have no set_driving_cell, so that no arc can count the port driver in.
 # The kit's extraction rules have one model, so both corners take the final extraction.
 read_spef $results/final.spef
-write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
+write_timing_model -library_name ${name}_$corner -cell_name $block $out/${name}_$corner.lib
 
 # ABSTRACT AND NETLIST
 if {$corner eq "ss"} {

@@ -68,8 +68,12 @@ def read_def(path):
         pins[name.replace("\\", "")] = {"direction": direction.group(1) if direction else None,
                                         "shapes": sorted(shapes)}
     layers = set(re.findall(r"(?:ROUTED|NEW|SHIELD)\s+(M\d+)", text))
+    components = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not components:
+        raise RuntimeError("the DEF has no COMPONENTS section")
+    masters = set(re.findall(r"^\s*-\s+\S+\s+(\S+)", components.group(1), re.M))
     return {"units": units, "die": (die[2] - die[0], die[3] - die[1]), "design": design, "pins": pins,
-            "layers": layers}
+            "layers": layers, "masters": masters}
 
 
 def place_rect(x1, y1, x2, y2, x, y, orient):
@@ -119,7 +123,8 @@ def read_lef(path, units):
         direction = re.search(r"^\s*DIRECTION\s+(\w+)", block, re.M)
         pins[pin] = {"direction": direction.group(1) if direction else None, "shapes": shapes_of(block)}
     obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.S | re.M)
-    return {"name": name, "size": (scaled(size.group(1)), scaled(size.group(2))), "pins": pins,
+    return {"name": name, "foreign": re.findall(r"^\s*FOREIGN\s+(\S+)", body, re.M),
+            "size": (scaled(size.group(1)), scaled(size.group(2))), "pins": pins,
             "obstructions": shapes_of(obstruction.group(1)) if obstruction else []}
 
 
@@ -138,8 +143,6 @@ def edges(shapes, die):
 
 
 def check_abstract(check, layout, abstract):
-    check.expect("LEF macro named as the design", abstract["name"] == layout["design"],
-                 "%s against %s" % (abstract["name"], layout["design"]))
     check.expect("LEF size equals the die", abstract["size"] == layout["die"],
                  "%s against %s in DEF units" % (abstract["size"], layout["die"]))
     missing = sorted(set(layout["pins"]) - set(abstract["pins"]))
@@ -169,6 +172,55 @@ def check_abstract(check, layout, abstract):
     bare = sorted(layout["layers"] - covered, key=lambda layer: int(layer[1:]))
     check.expect("LEF obstructions on every metal layer that the layout uses", layout["layers"] and not bare,
                  ", ".join(bare) if bare else ", ".join(sorted(layout["layers"], key=lambda layer: int(layer[1:]))))
+
+
+# BLOCK NAME
+# Every view must give the block the same name. Where the views rename the layout's block, the layout's own GDS
+# cells (vias) must carry the new name as a prefix, because a chip's merge keeps one cell of each name.
+def view_names(views, abstract):
+    names = {"LEF MACRO": [abstract["name"]], "LEF FOREIGN": abstract["foreign"]}
+    for corner in CORNERS:
+        with open(views["_%s.lib" % corner]) as handle:
+            names["%s Liberty cell" % corner] = re.findall(r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', handle.read(), re.M)
+    with open(views[".v"]) as handle:
+        names["netlist module"] = re.findall(r"^module\s+([^\s(]+)", handle.read(), re.M)
+    for mode in MODES:
+        with open(views["_%s.sdc" % mode]) as handle:
+            names["%s SDC current_design" % mode] = re.findall(r"^current_design\s+(\S+)", handle.read(), re.M)
+    for corner in CORNERS:
+        with open(views["_%s.spef" % corner]) as handle:
+            header = "".join(line for _, line in zip(range(50), handle))
+        names["%s SPEF *DESIGN" % corner] = re.findall(r'^\*DESIGN\s+"([^"]*)"', header, re.M)
+    return names
+
+
+def gds_cells(path):
+    try:
+        import klayout.db as db
+    except ImportError as error:
+        raise RuntimeError("the GDS cannot be read: %s" % error)
+    layout = db.Layout()
+    layout.read(path)
+    tops = [cell.name for cell in layout.top_cells()]
+    return tops, [cell.name for cell in layout.each_cell() if cell.name not in tops]
+
+
+def check_names(check, names, gds, block, layout):
+    wrong = ["%s %s" % (label, ", ".join(found) or "none") for label, found in names.items() if found != [block]]
+    tops, children = gds
+    if tops != [block]:
+        wrong.append("GDS top cell %s" % (", ".join(tops) or "none"))
+    own = sorted(name for name in children if name not in layout["masters"])
+    renamed = block != layout["design"]
+    if renamed:
+        kept = [name for name in own if not name.startswith(block + "_")]
+        if kept:
+            wrong.append("%d own GDS cells without the prefix %s_, first %s" % (len(kept), block, ", ".join(kept[:3])))
+    detail = "%s in the LEF's MACRO and FOREIGN, both Liberty views, the netlist, both SDC and SPEF files and the GDS" \
+        " top cell" % block
+    if renamed:
+        detail += ", with %d own GDS cells prefixed (layout %s)" % (len(own), layout["design"])
+    check.expect("every view names the block", not wrong, "; ".join(wrong) if wrong else detail)
 
 
 # SESSIONS
@@ -398,6 +450,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--name", required=True, help="file name of the views")
+    parser.add_argument("--block", help="block name of the views, by default the DEF's design")
     parser.add_argument("--def", dest="def_file", required=True, help="the revision's final DEF")
     parser.add_argument("--layout", required=True, help="command line that runs a layout-tool Tcl script")
     parser.add_argument("--platform", required=True)
@@ -427,12 +480,15 @@ def main():
             views[args.patch_view] = patched
 
         layout = read_def(args.def_file)
-        check_abstract(check, layout, read_lef(views[".lef"], layout["units"]))
+        block = args.block or layout["design"]
+        abstract = read_lef(views[".lef"], layout["units"])
+        check_names(check, view_names(views, abstract), gds_cells(views[".gds"]), block, layout)
+        check_abstract(check, layout, abstract)
 
         for mode in MODES:
             for corner in CORNERS:
                 lines = run_session(args, "sdc_%s_%s" % (mode, corner), {
-                    "CORNER": corner, "NETLIST": views[".v"], "TOP": layout["design"],
+                    "CORNER": corner, "NETLIST": views[".v"], "TOP": block,
                     "SDC_FILE": views["_%s.sdc" % mode]})
                 expect_quiet(check, "%s SDC reads on the netlist at %s" % (mode, corner), lines)
 
@@ -445,10 +501,10 @@ def main():
                 handle.write(text)
         wrapper = os.path.join(args.work, "handoff_top.v")
         with open(wrapper, "w") as handle:
-            handle.write(block_wrapper(views[".v"], layout["design"]))
+            handle.write(block_wrapper(views[".v"], block))
         for corner in CORNERS:
             lines = run_session(args, "flat_" + corner, {
-                "CORNER": corner, "NETLIST": views[".v"], "TOP": layout["design"],
+                "CORNER": corner, "NETLIST": views[".v"], "TOP": block,
                 "SPEF": views["_%s.spef" % corner], "SDC_FILE": os.path.join(args.work, "context_flat.sdc"),
                 "PORT_TIMING": "1"})
             check_annotation(check, lines, corner)

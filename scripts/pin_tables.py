@@ -148,8 +148,12 @@ def bit_ranges(bits):
 
 
 # PINS BY EDGE
-def edge_of(shape, die, name):
+def edge_of(shape, die, name, units):
     _, xl, yl, xh, yh = shape
+    beyond = [(edge, overhang) for edge, overhang in (("west", die[0] - xl), ("east", xh - die[2]),
+                                                      ("south", die[1] - yl), ("north", yh - die[3])) if overhang > 0]
+    if beyond:
+        raise DefError("pin %s reaches %s um beyond the die's %s edge" % (name, micron(beyond[0][1], units), beyond[0][0]))
     touched = [edge for edge, hit in (("west", xl == die[0]), ("east", xh == die[2]),
                                       ("south", yl == die[1]), ("north", yh == die[3])) if hit]
     if len(touched) != 1:
@@ -165,7 +169,7 @@ def signal_pins(design):
         if len(pin["shapes"]) != 1:
             raise DefError("signal pin %s has %d shapes, not one" % (pin["name"], len(pin["shapes"])))
         shape = pin["shapes"][0]
-        edge = edge_of(shape, design["die"], pin["name"])
+        edge = edge_of(shape, design["die"], pin["name"], design["units"])
         along = (shape[1] + shape[3]) / 2 if edge in ("north", "south") else (shape[2] + shape[4]) / 2
         found.append({"name": pin["name"], "edge": edge, "layer": shape[0], "along": along, "shape": shape})
     if not found:
@@ -338,7 +342,9 @@ def scan_block(chains):
 
 
 # GENERATED BLOCKS
-# Each block stands between two comment lines in the document, so that it can be found and compared there.
+# Each block stands between two comment lines in the document, so that it can be found and compared there. A
+# revision other than the base names itself in its markers, so that its blocks stand apart from the base's.
+# A block that cannot be generated leaves the others, and the run fails.
 def begin_marker(name):
     return ".. begin pin_tables.py %s" % name
 
@@ -347,19 +353,28 @@ def end_marker(name):
     return ".. end pin_tables.py %s" % name
 
 
-def generate(design, chains, bumps):
-    blocks = {"outline": outline_block(design), "pins": pin_blocks(design), "supply": supply_block(design)}
+def generate(design, chains, bumps, revision):
+    builders = {"outline": lambda: outline_block(design), "pins": lambda: pin_blocks(design),
+                "supply": lambda: supply_block(design)}
     if bumps is not None:
-        blocks["bumps"] = bump_block(bumps)
+        builders["bumps"] = lambda: bump_block(bumps)
     if chains is not None:
-        blocks["scan"] = scan_block(chains)
-    return {name: [begin_marker(name), ""] + lines + ["", end_marker(name)] for name, lines in blocks.items()}
+        builders["scan"] = lambda: scan_block(chains)
+    blocks = {}
+    errors = {}
+    for name, build in builders.items():
+        label = "%s %s" % (revision, name) if revision else name
+        try:
+            blocks[name] = [begin_marker(label), ""] + build() + ["", end_marker(label)]
+        except DefError as error:
+            errors[name] = "PIN TABLES %s block cannot be generated: %s" % (label, error)
+    return blocks, errors
 
 
-def extract(lines, name):
+def extract(lines, label):
     try:
-        start = lines.index(begin_marker(name))
-        end = lines.index(end_marker(name), start)
+        start = lines.index(begin_marker(label))
+        end = lines.index(end_marker(label), start)
     except ValueError:
         return None
     return lines[start:end + 1]
@@ -372,13 +387,15 @@ def main():
     parser.add_argument("--power", metavar="SIGNOFF_TOML")
     parser.add_argument("--check", metavar="DOCUMENT")
     parser.add_argument("--update", metavar="DOCUMENT")
+    parser.add_argument("--revision", help="revision that the blocks' markers name, none for the base")
     args = parser.parse_args()
+    label = {name: "%s %s" % (args.revision, name) if args.revision else name for name in BLOCKS}
 
     try:
         design = read_def(args.def_path)
         chains = read_chains(args.chains) if args.chains else None
         bumps = read_bumps(args.power) if args.power else None
-        blocks = generate(design, chains, bumps)
+        blocks, errors = generate(design, chains, bumps, args.revision)
         document = open(args.check or args.update).read().splitlines() if args.check or args.update else None
     except (DefError, OSError, ValueError, tomllib.TOMLDecodeError) as error:
         print("PIN TABLES cannot be generated: %s" % error)
@@ -387,44 +404,52 @@ def main():
     # Each block replaces its old text in place, so the prose around it stays as written.
     if args.update:
         for name, lines in blocks.items():
-            written = extract(document, name)
+            written = extract(document, label[name])
             if written is None:
-                print("PIN TABLES %s block missing from %s" % (name, args.update))
+                print("PIN TABLES %s block missing from %s" % (label[name], args.update))
                 return 1
             start = document.index(written[0])
             document[start:start + len(written)] = lines
         with open(args.update, "w") as handle:
             handle.write("\n".join(document) + "\n")
-        print("PIN TABLES written into %s: %s" % (args.update, ", ".join(name for name in BLOCKS if name in blocks)))
-        return 0
+        print("PIN TABLES written into %s: %s" % (args.update, ", ".join(label[name] for name in BLOCKS if name in blocks)))
+        for message in errors.values():
+            print(message)
+        return 1 if errors else 0
 
     if not args.check:
         for name in BLOCKS:
             if name in blocks:
                 print("\n".join(blocks[name]))
                 print()
-        return 0
+        for message in errors.values():
+            print(message)
+        return 1 if errors else 0
 
     differ = []
     for name in BLOCKS:
-        written = extract(document, name)
+        written = extract(document, label[name])
+        if name in errors:
+            print(errors[name])
+            differ.append(label[name])
+            continue
         if name not in blocks:
             if written is not None:
-                print("PIN TABLES %s has a %s block, and no input for it was given" % (args.check, name))
-                differ.append(name)
+                print("PIN TABLES %s has a %s block, and no input for it was given" % (args.check, label[name]))
+                differ.append(label[name])
             continue
         if written is None:
-            print("PIN TABLES %s block missing from %s" % (name, args.check))
-            differ.append(name)
+            print("PIN TABLES %s block missing from %s" % (label[name], args.check))
+            differ.append(label[name])
         elif written != blocks[name]:
             sys.stdout.writelines(difflib.unified_diff(
                 [line + "\n" for line in written], [line + "\n" for line in blocks[name]],
-                "%s (%s)" % (args.check, name), "%s (%s)" % (args.def_path, name)))
-            differ.append(name)
+                "%s (%s)" % (args.check, label[name]), "%s (%s)" % (args.def_path, label[name])))
+            differ.append(label[name])
     if differ:
         print("PIN TABLES differ from %s: %s" % (args.check, ", ".join(differ)))
         return 1
-    print("PIN TABLES match %s: %s" % (args.check, ", ".join(name for name in BLOCKS if name in blocks)))
+    print("PIN TABLES match %s: %s" % (args.check, ", ".join(label[name] for name in BLOCKS if name in blocks)))
     return 0
 
 
