@@ -8,10 +8,10 @@ COMPACT_CHECK_DIR = $(COMPACT_DIR)/checks
 include tools/compact_checks.mk
 
 COMPACT_CHECKS := compact-check-floorplan compact-equivalence compact-check-scan-shift compact-four-state compact-check-clock-slew \
-    compact-check-vt compact-check-hold-share compact-check-utilisation compact-check-handoff
+    compact-check-vt compact-check-hold-share compact-check-utilisation compact-check-integration compact-check-handoff
 COMPACT_CHECKS_FAIL := compact-check-floorplan-fails compact-equivalence-fails compact-check-scan-shift-fails compact-four-state-fails \
     compact-check-clock-slew-fails compact-check-vt-fails compact-check-hold-share-fails \
-    compact-check-utilisation-fails compact-check-handoff-fails
+    compact-check-utilisation-fails compact-check-integration-fails compact-check-handoff-fails
 .PHONY: $(COMPACT_CHECKS) $(COMPACT_CHECKS_FAIL) compact-checks compact-checks-fails compact-signoff
 
 # VT SHARE
@@ -51,9 +51,28 @@ compact-check-utilisation-fails: $(COMPACT_RESULTS)/final.odb
 	sed -f tests/cases/utilisation_lost_rows.sed $(COMPACT_RESULTS)/final.def > $(COMPACT_CHECK_DIR)/lost_rows.def
 	! $(COMPACT_UTILISATION) --def $(COMPACT_CHECK_DIR)/lost_rows.def
 
+# INTEGRATION NOTES
+# The compact's own blocks of the integration notes against its final layout. The failing case moves llr_valid
+# to the east edge, and passes only on a difference that shows the pin there.
+COMPACT_INTEGRATION_DIR = $(COMPACT_CHECK_DIR)/integration
+COMPACT_INTEGRATION_INPUTS = --chains $(COMPACT_RESULTS)/scan_chains.txt --power signoff/asity_pdec_compact.toml \
+    --revision compact --check doc/integration.rst
+compact-check-integration: $(COMPACT_RESULTS)/final.odb
+	python3 scripts/pin_tables.py --def $(COMPACT_RESULTS)/final.def $(COMPACT_INTEGRATION_INPUTS)
+
+compact-check-integration-fails: $(COMPACT_RESULTS)/final.odb
+	@mkdir -p $(COMPACT_INTEGRATION_DIR)
+	sed -f tests/cases/compact_integration_pin_moved.sed $(COMPACT_RESULTS)/final.def > $(COMPACT_INTEGRATION_DIR)/pin_moved.def
+	@if python3 scripts/pin_tables.py --def $(COMPACT_INTEGRATION_DIR)/pin_moved.def $(COMPACT_INTEGRATION_INPUTS) \
+	    > $(COMPACT_INTEGRATION_DIR)/pin_moved.log 2>&1; then \
+	    echo "the integration check passed a moved pin"; exit 1; fi
+	@grep '^+``llr_valid``' $(COMPACT_INTEGRATION_DIR)/pin_moved.log
+	@grep 'PIN TABLES differ' $(COMPACT_INTEGRATION_DIR)/pin_moved.log
+
 # HAND-OFF
 # The views are written and read back as for the other revisions. The base's pin case names the base's die
-# width, so the compact's own case moves the pin to a place that no outline has on its edge.
+# width, so the compact's own case moves the pin to a place that no outline has on its edge. The third case
+# gives the abstract back the layout's block name.
 compact-check-handoff:
 	$(MAKE) --no-print-directory check-handoff REVISION=compact
 
@@ -67,6 +86,8 @@ compact-handoff-cases: handoff
 	    --patch-view .lef --expect-failure "LEF pin edges equal the DEF's"
 	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/hold_lowered --patch tests/cases/handoff_hold_lowered.sed \
 	    --patch-view _ss.lib --expect-failure "ss hold arcs agree with flat timing"
+	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/old_name --patch tests/cases/compact_handoff_old_name.sed \
+	    --patch-view .lef --expect-failure "every view names the block"
 endif
 
 # ALL CHECKS
@@ -79,7 +100,8 @@ compact-checks:
 compact-checks-fails: $(COMPACT_CHECKS_FAIL)
 
 # SIGN-OFF
-compact-signoff: compact-gds $(RAM_LIB)
+# The frozen table starts from the base's final DEF, so the base is built first.
+compact-signoff: compact-gds $(RAM_LIB) $(RESULTS)/final.odb
 	@status=0; \
 	$(MAKE) --no-print-directory compact-checks || status=1; \
 	signoff run signoff/asity_pdec_compact.toml -D compact=$(COMPACT_DIR) || status=1; \

@@ -211,6 +211,10 @@ proc place_pin_group {pins edge from to} {
     set previous $first
     foreach pin $pins {
         lassign $pin pin_edge along name layer width height
+        # The pin is drawn an even number of nanometres long about its centre, so the centre is set from that
+        # length. From the reference's 69 nm the pin would reach 1 nm past the north and east edges.
+        set width [expr {2 * ceil($width * 500 - 1e-6) / 1000.0}]
+        set height [expr {2 * ceil($height * 500 - 1e-6) / 1000.0}]
         set gap [expr {$along - $previous}]
         if {$gap > $cluster_gap} {
             set offset [expr {$offset - $fraction * ($gap - $cluster_gap)}]
