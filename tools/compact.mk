@@ -35,7 +35,7 @@ $(COMPACT_RESULTS)/groute.odb: $(COMPACT_DIR)/groute.stamp
 	@cat $(COMPACT_REPORTS)/groute_slack.rpt
 
 $(COMPACT_RESULTS)/route.odb: $(COMPACT_DIR)/route.stamp
-	$(COMPACT_ENV) $(LAYOUT) -exit flow/route.tcl > $(COMPACT_LOGS)/route.log 2>&1 \
+	$(COMPACT_ENV) ROUTE_BOTTOM_LAYER=$(COMPACT_ROUTE_BOTTOM_LAYER) $(LAYOUT) -exit flow/route.tcl > $(COMPACT_LOGS)/route.log 2>&1 \
 	    || { tail -20 $(COMPACT_LOGS)/route.log; exit 1; }
 	@grep 'DRT-0199' $(COMPACT_LOGS)/route.log | tail -1
 
