@@ -234,10 +234,12 @@ OWN_CHECKS_FAIL := check-scan-shift-fails check-four-state-fails check-clock-sle
 
 # SIGN-OFF
 # Every own check and the sign-off command run even when an earlier one fails, and the target fails at the end.
+# SIGNOFF_FLAGS=--release runs every configuration's sign-off against the release bars.
+SIGNOFF_FLAGS ?=
 signoff: gds
 	@status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
-	signoff run signoff/asity_pdec.toml || status=1; \
+	signoff run signoff/asity_pdec.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory compact-signoff || status=1; \

@@ -104,5 +104,5 @@ compact-checks-fails: $(COMPACT_CHECKS_FAIL)
 compact-signoff: compact-gds $(RAM_LIB) $(RESULTS)/final.odb
 	@status=0; \
 	$(MAKE) --no-print-directory compact-checks || status=1; \
-	signoff run signoff/asity_pdec_compact.toml -D compact=$(COMPACT_DIR) || status=1; \
+	signoff run signoff/asity_pdec_compact.toml -D compact=$(COMPACT_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status

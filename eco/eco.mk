@@ -139,5 +139,5 @@ eco-checks-fails: eco-check-changes-fails eco-check-hold-share-fails
 eco-signoff: eco-gds
 	@status=0; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
-	signoff run signoff/asity_pdec_eco.toml || status=1; \
+	signoff run signoff/asity_pdec_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status

@@ -98,7 +98,7 @@ grade-checks-fails: grade-check-vt-fails
 grade-signoff: grade-gds
 	@status=0; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
-	signoff run signoff/asity_pdec_1g.toml || status=1; \
+	signoff run signoff/asity_pdec_1g.toml $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # KIT CELL MODELS
