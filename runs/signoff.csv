@@ -37,19 +37,19 @@ asity_pdec_compact,attempt_cycles_over_budget,-188
 asity_pdec_compact,bench_attempt_cycles,3212
 asity_pdec_compact,bench_cycles,30261
 asity_pdec_compact,bench_parallelism,4
-asity_pdec_compact,cell_area_um2,8892.23
+asity_pdec_compact,cell_area_um2,8900.99
 asity_pdec_compact,core_area_um2,22555.5
 asity_pdec_compact,die_area_um2,23227.6
 asity_pdec_compact,excepted_endpoints,180
 asity_pdec_compact,exceptions,11
-asity_pdec_compact,hold_slack_ns,0.009425
+asity_pdec_compact,hold_slack_ns,0.008937
 asity_pdec_compact,max_delays_ns,11.111
 asity_pdec_compact,period_ns,1.111
-asity_pdec_compact,power_mw,34.946
-asity_pdec_compact,setup_slack_ns,0.105736
+asity_pdec_compact,power_mw,35.1349
+asity_pdec_compact,setup_slack_ns,0.099011
 asity_pdec_compact,synth_cells,51325
 asity_pdec_compact,timed_endpoints,32852
-asity_pdec_compact,wire_length_um,593093
+asity_pdec_compact,wire_length_um,640531
 asity_pdec_eco,attempt_cycles_over_budget,-188
 asity_pdec_eco,bench_attempt_cycles,3212
 asity_pdec_eco,bench_cycles,30261
