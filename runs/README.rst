@@ -52,6 +52,11 @@ compact O2           global route   +101.0     0        +20.0       0          n
 compact O3           global route   +90.8      0        +10.3       0          n/a   not kept
 compact O3           final          +92.2      0        +9.9        0          0     9,019
 compact O3           sign-off       +105.7     0        +9.4        0          0     8,892
+compact O4           global route   +74.8      0        +10.6       0          n/a   not kept
+compact O4           final          +74.6      0        +8.6        0          0     not kept
+compact O4           sign-off       +99.4      0        +8.1        0          1     8,901
+compact O5           final          +78.3      0        +9.4        0          0     9,028
+compact O5           sign-off       +99.0      0        +8.9        0          0     8,901
 ==================== ============== ========== ======== =========== ========== ===== ==============
 
 The area of the sign-off rows is the sign-off's cell area, without taps. The ECO rows give the
@@ -85,12 +90,13 @@ Records:
   router's rerouting of untouched nets in the ECO
 - hold_p4.rst: the base's hold-critical paths by unit and cause under the ECO rules, and the
   compact derivative's clock plan judged on the base's and the compact's placements
-- compact_p4.rst: the compact derivative's outlines O1 to O3, its power grid and bumps, a
-  smaller probe outline that shows what limits it, and its sign-off
+- compact_p4.rst: the compact derivative's outlines and runs O1 to O5, its power grid and
+  bumps, a smaller probe outline that shows what limits it, the V0 enclosure markers of the
+  router's M1 jogs, and its sign-off
 
 final_p4.png is the layout picture of the closing layout (run 5), and congestion_p4.png its
 congestion map (closing_p4.rst, Pictures). place_p8.png shows the first placement.
-final_compact.png and congestion_compact.png show the compact derivative's O3 the same way.
+final_compact.png and congestion_compact.png show the compact derivative's O5 the same way.
 
 The row "signoff clean" is the sign-off's own figures from ``make signoff`` on a fresh
 clone of 00f45e4 (signoff_p4.rst, Clean checkout); it rebuilt the layout of run 5. The row

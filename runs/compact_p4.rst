@@ -5,11 +5,13 @@ The compact derivative ``asity_pdec_compact`` is a new layout of the base's synt
 netlist (P = 4) in at most 85% of the released outline, 1.55 to 1.65 wide to high, with the
 base's ports on the same edges in the same order and on the same layers. It is built to the
 ECO revision's rules from the start, so every run here used the base's constraints with the
-ECO patches (10 ps hold uncertainty, 120 ps data transition). Three outlines were run. The
-first (O1, 23,247 um2) met the specification's goal of 23,250 um2 but not 85% of 27,330 um2
-(23,230.5 um2), so the second (O2) took 23,230 um2. Both ran the base's clock stage. The third
-run (O3) kept the O2 outline with the derivative's own clock stage and a 10 ps hold margin at
-global route, and is the layout that ships. A smaller probe showed what limits the outline.
+ECO patches (10 ps hold uncertainty, 120 ps data transition). The first outline (O1, 23,247
+um2) met the specification's goal of 23,250 um2 but not 85% of 27,330 um2 (23,230.5 um2), so
+the second (O2) took 23,230 um2. Both ran the base's clock stage. O3 kept the O2 outline with
+the derivative's own clock stage and a 10 ps hold margin at global route and signed off, but
+its pins reached 1 nm past the die edge. O4 drew them flush, and its sign-off found a V0
+enclosure marker left by the router on M1. O5 routes on M2 to M7 and is the layout that ships.
+A smaller probe showed what limits the outline.
 
 Outline
 -------
@@ -147,8 +149,8 @@ What limits a smaller outline
   channels and at their mouths, where the bank rows were 67 to 68% dense. Its busiest gcell
   is at a channel mouth (43.0, 28.8 um).
 
-O2 and O3
----------
+O2 to O5
+--------
 
 O2 took the die down to 23,230 um2 (192.888 x 120.420 um), one column of sites narrower than
 O1, with everything else unchanged, and ran with the base's clock stage at 4 threads to global
@@ -170,53 +172,83 @@ The router then finished with no violation on its first call, and the final repo
 slew or capacitance violator at 120 ps. The 51 slew misses of O1 are gone: 46 of them were at
 hold buffers, of which O3 has a twentieth, and the clock root now stands beside its pin.
 
-============================== ================= ================= =================
-figure                         O1                O3 (kept)         base
-============================== ================= ================= =================
-die (um2)                      23,247            23,228            27,330
-clock stage, hold margin       base's, 20 ps     own, 10 ps        base's, 20 ps
-first routes, overflow tracks  6,438             5,523             5,826
-gcells at 80% or more (map)    345               153               373
-busiest gcell (map)            91.7%             94.4%             91.4%
-WNS at global route (ps)       +106.4            +90.8             +101.4
-final WNS, hold (ps)           +102.1, +10.3     +92.2, +9.9       +88.8, +15.0
-hold buffers                   12,676            666               9,525
-hold buffer area, share        844.5 um2, 8.73%  45.8 um2, 0.51%   651.5 um2, 7.21%
-cells and taps (um2)           9,804             9,019             9,178
-routed utilisation             65.2%             61.8%             54.3%
-============================== ================= ================= =================
+O4 changed only the pins. The pin tool draws a pin an even number of nanometres long about its
+centre, so the reference's 69 nm pins on M6 and M7 reached 1 nm past the north and east die
+edges in O1 to O3, which the integration tables' generator reported and the hand-off check,
+whose edge test allows equality, did not. The floorplan now sets each centre from the drawn
+length. That moved no pin along its edge, but the placement that followed came out
+differently: 8,207 tracks of first-route overflow against 5,523, 5.6% of the die above 100%
+against 3.5%, and +74.8 ps at global route against +90.8 ps. It still routed with no violation.
+Its sign-off passed every check but DRC::
+
+    fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (151.71, 7.70) in asity_pdec; stock blocks have none
+
+The marker lies on a pin of ``_072165_`` (MAJx2), where the router drew an M1 wire of net
+``net1792`` across the cell's M1 pin between two VIA12 cuts 36 nm apart, so the V0 below lost
+its M1 enclosure on both pairs of sides. The sign-off's deck runs on a fifth of the die's 10 um
+windows, and O1's sign-off had found one such marker at another cell (OR2x2) too. We ran the
+flow deck's rule alone (its V0 and M1 layers and the one line of V0.M1.AUX.3) over the whole
+GDS with KLayout in 20 um tiles: two markers in O4. O5 routes the signals on M2 to M7, so the
+router reaches the M1 pins by vias only, and the same run finds none in it. The same run
+finds three markers in each released revision's GDS, at the same places in all three
+((85.87, 89.24), (107.11, 38.48) and (184.22, 127.58) um), which their sign-off's windows did not
+cover. They stand in signoff/pending.
+
+O5 reran routing and the final stage on the O4 global route: no router violation, +78.3 ps and
++9.4 ps of hold at the final stage, no slew violator.
+
+============================== ================= ================= ================= =================
+figure                         O1                O3                O5 (kept)         base
+============================== ================= ================= ================= =================
+die (um2)                      23,247            23,228            23,228            27,330
+clock stage, hold margin       base's, 20 ps     own, 10 ps        own, 10 ps        base's, 20 ps
+router's layers                M1 to M7          M1 to M7          M2 to M7          M1 to M7
+first routes, overflow tracks  6,438             5,523             8,207             5,826
+gcells at 80% or more (map)    345               153               377               373
+busiest gcell (map)            91.7%             94.4%             94.3%             91.4%
+WNS at global route (ps)       +106.4            +90.8             +74.8             +101.4
+final WNS, hold (ps)           +102.1, +10.3     +92.2, +9.9       +78.3, +9.4       +88.8, +15.0
+hold buffers                   12,676            666               533               9,525
+hold buffer area, share        844.5 um2, 8.73%  45.8 um2, 0.51%   37.2 um2, 0.42%   651.5 um2, 7.21%
+cells and taps (um2)           9,804             9,019             9,028             9,178
+routed utilisation             65.2%             61.8%             61.8%             54.3%
+============================== ================= ================= ================= =================
 
 The base's figures are its closing layout under its own 5 ps rules. By ``cell_breakdown.py
-hold-loads`` the hold buffers of O3 pad flop data inputs (462 cells), logic (81), scan inputs
-(61) and SRAM write data (56). The busiest gcell of the map lies in the south bank row, at
-the pin channel of path 6. The map has fewer busy gcells than the base's, and the derivative
-carries about 8,900 fewer hold buffers.
+hold-loads`` the hold buffers of O5 pad flop data inputs (347 cells), logic (120), scan inputs
+(45) and SRAM write data (16). The map of O5 is hottest in the west half of the middle band,
+where the crossbar meets the engine paths, and its busiest gcell lies at the south-west corner
+of the core. The placement of one outline varies this much with a 1 nm change of the pins, so
+the margins of the table are those of one placement, not of the outline.
 
 Sign-off
 --------
 
-``signoff run signoff/asity_pdec_compact.toml --record`` on O3 gave
-``SIGNOFF PASS asity_pdec_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults,
-record`` in 12.4 minutes::
+O3's sign-off (``signoff run signoff/asity_pdec_compact.toml --record``) passed with setup
++105.7 ps, hold +9.4 ps at FF and 1.48% of drop on VSS. The figures below are O5's, from the
+same command: ``SIGNOFF PASS asity_pdec_compact: 29 passed; not applicable: antenna, rebuilt,
+levels, faults, record`` in 14.3 minutes::
 
-    slew/func/SS      0 pins over; worst hold25742/Y 0.1073 ns (at most 0.12)
-    drop/VDD          1.2351 % (at most 3), 7.78 mV at u_sc_engine.u_path[4].u_bank[1].u_sram.u_macro (57.37, 15.024)
-    drop/VSS          1.4846 % (at most 3), 9.35 mV at u_result_out.win_word[5]$_DFFE_PP_ (151.713, 117.72)
+    slew/func/SS      0 pins over; worst rebuffer9960/A 0.1022 ns (at most 0.12)
+    drop/VDD          1.333 % (at most 3), 8.4 mV at clkbuf_leaf_6_clknet_sram_root (40.878, 117.45)
+    drop/VSS          1.5067 % (at most 3), 9.49 mV at clkbuf_leaf_32_clknet_sram_root (152.064, 117.18)
 
 =================================== ============== ============== ==============
 figure                              SS             TT             FF
 =================================== ============== ============== ==============
-setup, func (ps)                    +105.7         +271.8         +340.7
-setup, shift (ps)                   +4,597.3       +4,629.8       +4,647.4
-hold, both modes, 10 ps unc. (ps)   +32.8          +17.6          +9.4
-worst data transition (ps)          107.3          69.4           62.5
+setup, func (ps)                    +99.0          +252.4         +307.9
+setup, shift (ps)                   +4,594.6       +4,627.7       +4,645.6
+hold, both modes, 10 ps unc. (ps)   +30.9          +16.9          +8.9
+worst data transition (ps)          102.2          71.8           65.7
 =================================== ============== ============== ==============
 
-Power is 34.9 mW at SS on the workload (macros 23.8 mW, leakage 0.83 mW), the die 23,227.6 um2
-and the utilisation 61.8%. The own checks passed on the same build: floorplan (33 items), both
-equivalence proofs, the scan shift of 16 chains, the four-state run, clock slew (84.5 ps at SS
-and 62.3 ps at FF at the worst pin, 90 ps limit), SLVT 0 of 67,220 cells, hold share 0.51%,
-utilisation 52.8% at the start and 61.8% routed, and the hand-off check (29 passed).
+Power is 35.1 mW at SS on the workload (macros 23.8 mW, leakage 0.83 mW), the die 23,227.6 um2
+and the utilisation 61.8%. The worst drop on both rails is at leaf buffers of the SRAM clock
+branch along the north bank row. The own checks passed on the same build: floorplan (33
+items), both equivalence proofs, the scan shift of 16 chains, the four-state run, clock slew
+(84.5 ps at SS and 63.1 ps at FF at the worst pin, 90 ps limit), SLVT 0 of 67,613 cells, hold
+share 0.42%, utilisation 52.8% at the start and 61.8% routed, the integration tables, and the
+hand-off check (29 passed, SS view minimum period of ``clk_dec`` 1,032.7 ps).
 
 Run times
 ---------
