@@ -824,6 +824,20 @@ links between leaves, ports and the configuration bundle in the shift mode. The 
 tree is 166 ps shallower than the decoder's, and holding it back was tried and dropped, since
 it moved about as many buffers as it saved and left a scan input with 12 ps of setup.
 
+Routing and views
+~~~~~~~~~~~~~~~~~
+
+The derivative's router keeps its wires on M2 to M7 and reaches the cells' M1 pins by vias.
+Its M1 jogs across a cell's M1 pin had left a V0 without the M1 enclosure that the kit's deck
+asks for (V0.M1.AUX.3), which the sign-off's sampled DRC found once.
+
+The derivative's hand-off views name the block ``asity_pdec_compact`` (LEF macro, Liberty cell,
+netlist module, SPEF design, SDC current design and GDS top cell), so that one chip can hold it
+beside a released revision, whose views name it ``asity_pdec``. The layout and its sign-off keep
+``asity_pdec``, and the views are renamed as they are written. The layout's own via cells in
+the GDS take the block's name as a prefix, since one of them shares a base via's name with
+another M6 enclosure.
+
 Proof and sign-off
 ~~~~~~~~~~~~~~~~~~
 
