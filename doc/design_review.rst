@@ -193,8 +193,8 @@ data. Its faults follow, with the fix taken into the specification and the run t
        would take 71% of the derivative's M4 tracks and 69% of its M6 tracks.
      - high
      - The band is judged by global routes of the real outline, not by a track budget.
-     - global route of the kept outline: overflow 2 on the last pass and 0 in the final
-       report, router DRC 0 (runs/compact_p4.rst)
+     - global route of the kept layout: overflow 7 on the last pass and 0 in the final
+       congestion report, router violations 0 (runs/compact_p4.rst, O5)
    * - C2
      - The base's cells with taps (9,178 um2) fill 60% of the derivative's rows. Placed as in the
        base, the side bands would reach about 80%, so a low density cap in the middle band
@@ -221,7 +221,8 @@ data. Its faults follow, with the fix taken into the specification and the run t
      - medium
      - The derivative's global route keeps 10 ps of hold in hand, since the SRAMs, for which the
        20 ps was set, are now led.
-     - hold buffers of the kept layout against the base (runs/compact_p4.rst, runs/hold_p4.rst)
+     - hold buffers of the kept layout, 533 against the base's 9,525 (runs/compact_p4.rst,
+       runs/hold_p4.rst)
    * - C5
      - The requirements' starting utilisation of 46% cannot hold at 85% of the area: 11,910 um2
        of cells and macros at 46% need a core of 25,891 um2, more than the whole die.
