@@ -13,6 +13,12 @@ database for the next stepping's hold and transition rules. The speed grade `asi
 the ECO revision at a 1 GHz decoder clock, made by a script that swaps LVT cells on its slowest
 paths for their SLVT twins in place, so it drops into the same place on the chip.
 
+The compact derivative `asity_pdec_compact` is a new layout of the same synthesized netlist for
+the next chip, in 85% of the released outline (192.9 x 120.4 um) with the same ports on the same
+edges in the same order, built to the ECO revision's rules. Its own clock plan leads the SRAMs
+ahead of the registers that write them and stitches the scan chains by clock leaf, which takes
+its hold buffers from the base's 9,525 to 533 (runs/hold_p4.rst, runs/compact_p4.rst).
+
 ![routed layout of the base, cells coloured by unit](runs/final_p4.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the review
@@ -20,19 +26,22 @@ of the plan is doc/design_review.rst, the test plan is doc/verification.rst and 
 chip integration are doc/integration.rst. The RTL is frozen at commit 6b408d6 (doc/plan.rst,
 RTL freeze).
 
-**Release 1.1.** This is release 1.1 of all three revisions, and all three are signed off. Its
-figures come from commit 59d2a8d: `make signoff` on a fresh clone of it, with an empty build
-folder and an empty HOME, rebuilt the base to GDS, the ECO revision from the base and the speed
-grade from the ECO revision, passed every own check of all three, and gave `SIGNOFF PASS
-asity_pdec` (29 passed), `SIGNOFF PASS asity_pdec_eco` (30 passed) and `SIGNOFF PASS
-asity_pdec_1g` (30 passed) in 51 minutes. `signoff run --release` then passed on each
-configuration in that clone's build (`SIGNOFF PASS asity_pdec: 29 passed`, `SIGNOFF PASS
-asity_pdec_eco: 30 passed`, `SIGNOFF PASS asity_pdec_1g: 30 passed`). Later commits add
-documents, a variant of the ECO stage that holds untouched wiring (`make eco-held-route`,
-runs/grade_p4.rst) and the ECO revision's hand-off check to its own checks. The base and ECO
-revisions are those of release 1.0, rebuilt to the same figures. `make signoff` on a fresh
-clone of the release commit 410bac0 gave the same three verdicts in 51 minutes, with every own
-check of all three revisions passing, the ECO revision's hand-off check among them (29 passed).
+**Release 1.2.** This is release 1.2 of all four designs, and each gives SIGNOFF PASS. Its
+figures come from commit 784b8a3: `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
+it, with an empty build folder and an empty HOME, rebuilt the base to GDS, the ECO revision
+from the base, the speed grade from the ECO revision and the compact derivative from the
+base's synthesized netlist, passed every own check of all four, and judged each against the
+release bars: `SIGNOFF PASS asity_pdec: 29 passed`, `SIGNOFF PASS asity_pdec_eco: 30 passed`,
+`SIGNOFF PASS asity_pdec_1g: 30 passed` and `SIGNOFF PASS asity_pdec_compact: 30 passed`, in 67
+minutes on 8 threads. The base, ECO and speed-grade figures equal those of release 1.1, and
+the compact derivative's equal those of its own build of 784b8a3 (runs/compact_p4.rst, O5).
+Later commits change documents and one prerequisite of the compact derivative's early
+sign-off in CI. Two items stand open in signoff/pending: the compact derivative's starting
+utilisation against the requirements' 46%, and three DRC markers in the released layouts that
+the sign-off's sampled DRC does not see (Closed and open).
+
+Release 1.1 (commit 410bac0) shipped the base, the ECO revision and the speed grade, with
+figures from the clean checkout of commit 59d2a8d.
 
 Release 1.0 (commit a83a06d) shipped the base and the ECO revision. Its figures came from the
 clean checkout of commit 269c06f, which is the base revision of the first tapeout (doc/plan.rst,
@@ -41,35 +50,36 @@ Base revision).
 ## Targets and results
 
 Figures are the sign-off's and the own checks' from `make signoff` on the clean checkout of
-commit 59d2a8d, which rebuilt all three revisions. The base and ECO figures equal those of
-release 1.0. The speed grade's column comes from the same run (its records are in
-runs/grade_p4.rst). Figures that rest on the SRAMs' typical-only views are estimates.
+commit 784b8a3, which rebuilt all four designs. The base, ECO and speed-grade figures equal
+those of releases 1.0 and 1.1 (their records are in runs/closing_p4.rst, runs/eco_p4.rst and
+runs/grade_p4.rst), and the compact derivative's records are in runs/compact_p4.rst. Figures
+that rest on the SRAMs' typical-only views are estimates.
 
-| target | limit, base | limit, ECO | limit, 1g | asity_pdec | asity_pdec_eco | asity_pdec_1g |
-|---|---|---|---|---|---|---|
-| clk_dec period | 1.111 ns | 1.111 ns | 1.000 ns | 1.111 ns | 1.111 ns | 1.000 ns |
-| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 0 ps | 0 ps | 0 ps | +101.9 ps | +102.5 ps | +31.8 ps |
-| hold at SS / FF, both modes | 0 ps with 5 ps uncertainty | 0 ps with 10 ps | 0 ps with 10 ps | +27.2 / +14.8 ps | +22.3 / +9.8 ps | +22.3 / +9.8 ps |
-| data transition, every pin, SS / TT / FF | 180 ps | 120 ps | 120 ps | 160.2 / 104.2 / 75.3 ps | 110.7 / 76.3 / 65.6 ps | 110.7 / 76.3 / 65.6 ps |
-| clock transition, every clock-tree pin, SS / FF (own check) | 90 ps | 90 ps | 90 ps | 85.8 / 58.3 ps | 85.8 / 58.3 ps | 85.8 / 58.3 ps |
-| hold buffers, share of cell area (own check) | none | 10% | 10% | 7.21% | 7.17% | 7.17% |
-| cells changed against the start (own check) | none | under 4% added, removed or moved | reported | | 627 added, 1 moved, 6 resized (5 in place), 0.89% | 217 swapped to SLVT in place, none added, removed, moved or resized, 0.00% |
-| nets rerouted against the start (sign-off's frozen check) | not limited | not limited | not limited | | 18,192 | 0 |
-| static IR drop per rail at SS, estimate | 3% | 3% | 3% | 1.24% VSS, 1.13% VDD | 1.24% VSS, 1.13% VDD | 1.37% VSS, 1.25% VDD |
-| power on the workload at SS, estimate | none | none | none | 35.0 mW | 35.0 mW | 38.9 mW |
-| SLVT share (own check) | 28% of cells | 28% | 28% | 0% | 0% | 0.30% (217 of 71,207) |
-| starting utilisation | 46% | 46% | 46% | 46.0% at the floorplan, 54.3% routed | same outline | same outline |
-| die | 27,250 to 27,400 um2 | same | same | 207.8 x 131.5 um, 27,330 um2 | same | same |
-| attempt length at N 512, K 164 | 3,400 cycles at P = 4 | same | same | 3,212 cycles (bench test=workload) | same RTL | same RTL |
-| cells | about 48,000 | | | 51,325 after synthesis, 70,580 routed | 71,207 routed | 71,207 routed |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | same | same | 28 / 17 | 28 / 17 | 28 / 17 |
+| target | limit, base | limit, ECO | limit, 1g | asity_pdec | asity_pdec_eco | asity_pdec_1g | limit, compact | asity_pdec_compact |
+|---|---|---|---|---|---|---|---|---|
+| clk_dec period | 1.111 ns | 1.111 ns | 1.000 ns | 1.111 ns | 1.111 ns | 1.000 ns | 1.111 ns | 1.111 ns |
+| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 0 ps | 0 ps | 0 ps | +101.9 ps | +102.5 ps | +31.8 ps | 0 ps | +99.0 ps |
+| hold at SS / FF, both modes | 0 ps with 5 ps uncertainty | 0 ps with 10 ps | 0 ps with 10 ps | +27.2 / +14.8 ps | +22.3 / +9.8 ps | +22.3 / +9.8 ps | 0 ps with 10 ps | +30.9 / +8.9 ps |
+| data transition, every pin, SS / TT / FF | 180 ps | 120 ps | 120 ps | 160.2 / 104.2 / 75.3 ps | 110.7 / 76.3 / 65.6 ps | 110.7 / 76.3 / 65.6 ps | 120 ps | 102.2 / 71.8 / 65.7 ps |
+| clock transition, every clock-tree pin, SS / FF (own check) | 90 ps | 90 ps | 90 ps | 85.8 / 58.3 ps | 85.8 / 58.3 ps | 85.8 / 58.3 ps | 90 ps | 84.5 / 63.1 ps |
+| hold buffers, share of cell area (own check) | none | 10% | 10% | 7.21% | 7.17% | 7.17% | 10% | 0.42% (533 cells, base 9,525) |
+| cells changed against the start (own check) | none | under 4% added, removed or moved | reported | | 627 added, 1 moved, 6 resized (5 in place), 0.89% | 217 swapped to SLVT in place, none added, removed, moved or resized, 0.00% | none | new layout |
+| nets rerouted against the start (sign-off's frozen check) | not limited | not limited | not limited | | 18,192 | 0 | not limited | new layout |
+| static IR drop per rail at SS, estimate | 3% | 3% | 3% | 1.24% VSS, 1.13% VDD | 1.24% VSS, 1.13% VDD | 1.37% VSS, 1.25% VDD | 3% | 1.51% VSS, 1.33% VDD |
+| power on the workload at SS, estimate | none | none | none | 35.0 mW | 35.0 mW | 38.9 mW | none | 35.1 mW |
+| SLVT share (own check) | 28% of cells | 28% | 28% | 0% | 0% | 0.30% (217 of 71,207) | 28% | 0% |
+| starting utilisation | 46% | 46% | 46% | 46.0% at the floorplan, 54.3% routed | same outline | same outline | 46% (requirements) | 52.8% at the floorplan, 61.8% routed (open, see below) |
+| die | 27,250 to 27,400 um2 | same | same | 207.8 x 131.5 um, 27,330 um2 | same | same | at most 23,250 um2 (85% of 27,330 is 23,230.5) | 192.9 x 120.4 um, 23,228 um2 |
+| attempt length at N 512, K 164 | 3,400 cycles at P = 4 | same | same | 3,212 cycles (bench test=workload) | same RTL | same RTL | same | same RTL |
+| cells | about 48,000 | | | 51,325 after synthesis, 70,580 routed | 71,207 routed | 71,207 routed | | 67,613 routed |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | same | same | 28 / 17 | 28 / 17 | 28 / 17 | same | 28 / 17 |
 
 The speed grade's SRAM power is the specification's scaled by 1000/900 (1.34 and 1.12 mW), as
 its limits state. Its port budgets keep their picoseconds.
 
 ## Closed and open
 
-Closed, in the clean-checkout run of 59d2a8d:
+Closed, in the clean-checkout run of 784b8a3 (Release 1.2, above):
 - specification, reference model (checked against an independent NR encoder chain), full RTL
   and the self-checking testbench: 12 runs pass, coverage passes, mutants 28 of 30 and 17 of
   20 caught,
@@ -81,22 +91,39 @@ Closed, in the clean-checkout run of 59d2a8d:
   equivalence of its netlist to the base's netlist and to the RTL,
 - the speed grade: the same checks at 1 GHz, the frozen check against the ECO revision's final
   DEF, and equivalence of its netlist to the ECO revision's netlist and to the RTL,
-- the own checks of all three: scan shift through every chain and a four-state run on the
-  team's simulator, clock-pin slew, SLVT share, hold-buffer share, the change counts, and the
-  hand-off views read back against the layout (for the ECO revision in the clean run of the
-  release commit 410bac0); for the base also utilisation and the integration notes' tables.
+- the compact derivative: its floorplan plan reviewed (doc/design_review.rst, C1 to C8), a new
+  layout in 23,228 um2 to the ECO revision's rules, the same sign-off checks, the frozen check
+  of ports and pin order against the base's final DEF, the locked area goal, and equivalence of
+  its netlist to the synthesized netlist and to the RTL,
+- the own checks of all four: scan shift through every chain and a four-state run on the
+  team's simulator, clock-pin slew, SLVT share, hold-buffer share, the hand-off views read back
+  against the layout, the change counts of the ECO revision and the speed grade, and for the
+  base and the compact derivative the utilisation, the floorplan check and the integration
+  notes' tables.
 
-Open: nothing of the targets. The signoff/pending list is empty.
+Open, in signoff/pending:
+- the compact derivative starts at 52.8% utilisation against the requirements' 46%, which 85%
+  of the released outline cannot hold (46% would need a core of 25,891 um2, more than its whole
+  die). Its locked limits carry no utilisation, so the sign-off passes; the requirement is not
+  met,
+- the released base, ECO and speed-grade GDS each hold three V0.M1.AUX.3 markers (a V0 without
+  its M1 enclosure where the router's M1 jog crosses a cell pin) outside the windows that the
+  sign-off's DRC samples. A run of that rule over the whole die found them (runs/compact_p4.rst,
+  O4). The released layouts are kept as they are; the compact derivative routes on M2 to M7 and
+  has none.
 
 Known weaknesses, listed in the documents: mutants 20, 23, 95 and 100 change no output and
 mutant 104 only a cycle that the specification leaves free (doc/verification.rst, Mutant
-check); the sign-off's rtl check rests 5 sorter compare points on random cycles; power and IR
+check); the sign-off's rtl check rests 5 to 7 sorter compare points on random cycles; power and IR
 drop rest on the specification's macro figures; the hand-off Liberty views carry no shift mode
 and no typical corner, and each revision's SS and FF SPEF files are one extraction copied
 twice, since the kit has one RC model; no capture or at-speed test mode is constrained; the
 ECO revision's route changed the wiring of 16,929 nets that it did not touch, almost all by
 tidying pin stubs, and 118 of them moved (runs/grade_p4.rst, Rerouting in the ECO). A route
-step that holds them is kept for the next ECO, and the shipped revision keeps its own.
+step that holds them is kept for the next ECO, and the shipped revision keeps its own. Only one
+DRC rule was run over the whole die; the sign-off's DRC samples a fifth of the windows. The
+compact derivative's placement moved its first-route overflow from 5,523 to 8,207 tracks on a
+1 nm change of the pins, so its margins are those of one placement (runs/compact_p4.rst).
 
 The design is one flat level, so flat timing across levels and the split of the IR-drop
 limit between levels do not apply.
@@ -108,20 +135,21 @@ The test command, which CI runs:
     make ci
 
 It runs the model's tests, checks that generated files are current, runs the sign-off's
-function checks (lock, design, bench, coverage, mutants), builds the flow through placement,
-checks the placed design against the floorplan and scan targets (and that the check fails on
-a macro turned the wrong way and that the floorplan stops on a netlist that moves the starting
-utilisation), runs the early sign-off on the placed DEF and proves the placed netlist equal to
-the RTL. It takes about 9 minutes.
+function checks (lock, design, bench, coverage, mutants), builds the base and the compact
+derivative through placement, checks both placements against their floorplan and scan targets
+(and that each check fails on a bad placement, and that the base's floorplan stops on a
+netlist that moves the starting utilisation), runs the early sign-off on both placed DEFs and
+proves the base's placed netlist equal to the RTL.
 
 `make signoff` rebuilds everything from a clean checkout: the base to GDS, its own checks and
-whole sign-off, then the ECO revision from the base's final database and the speed grade from
-the ECO revision's, each with its own checks and whole sign-off (51 minutes on 8 threads).
-`make check-fails` shows each own check failing on its bad input. `make handoff` (with
-`REVISION=eco` or `REVISION=1g` for the other revisions) writes GDS, LEF, Liberty at SS and
-FF, netlist, SPEF and the SDC of both modes under build/handoff/. The kit has one RC model, so
-the SS and FF SPEF files are one extraction of the layout under two names. Builds go to
-build/, which may be a link to a cache folder.
+whole sign-off, then the ECO revision from the base's final database, the speed grade from the
+ECO revision's and the compact derivative from the base's synthesized netlist, each with its
+own checks and whole sign-off. `make signoff SIGNOFF_FLAGS=--release` judges each against the
+release bars. `make check-fails` shows each own check failing on its bad input. `make handoff`
+(with `REVISION=eco`, `REVISION=1g` or `REVISION=compact` for the others) writes GDS, LEF,
+Liberty at SS and FF, netlist, SPEF and the SDC of both modes under build/handoff/. The kit has
+one RC model, so the SS and FF SPEF files are one extraction of the layout under two names.
+Builds go to build/, which may be a link to a cache folder.
 
 ## Tools
 
