@@ -57,6 +57,7 @@ compact O4           final          +74.6      0        +8.6        0          0
 compact O4           sign-off       +99.4      0        +8.1        0          1     8,901
 compact O5           final          +78.3      0        +9.4        0          0     9,028
 compact O5           sign-off       +99.0      0        +8.9        0          0     8,901
+release 1.2 clean    sign-off       +99.0      0        +8.9        0          0     8,901
 ==================== ============== ========== ======== =========== ========== ===== ==============
 
 The area of the sign-off rows is the sign-off's cell area, without taps. The ECO rows give the
@@ -102,4 +103,7 @@ The row "signoff clean" is the sign-off's own figures from ``make signoff`` on a
 clone of 00f45e4 (signoff_p4.rst, Clean checkout); it rebuilt the layout of run 5. The row
 "release 1.1 clean" is the speed grade's sign-off in ``make signoff`` on a fresh clone of
 59d2a8d (grade_p4.rst, Clean checkout), which also rebuilt the base and the ECO revision to the
-figures of their closing rows.
+figures of their closing rows. The row "release 1.2 clean" is the compact derivative's sign-off in
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of 784b8a3, which also rebuilt the
+base, the ECO revision and the speed grade to the figures of their closing rows and gave all
+four SIGNOFF PASS against the release bars.
