@@ -38,7 +38,9 @@ the compact derivative's equal those of its own build of 784b8a3 (runs/compact_p
 Later commits change documents and one prerequisite of the compact derivative's early
 sign-off in CI. Two items stand open in signoff/pending: the compact derivative's starting
 utilisation against the requirements' 46%, and three DRC markers in the released layouts that
-the sign-off's sampled DRC does not see (Closed and open).
+the sign-off's sampled DRC does not see (Closed and open). `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
+the release commit 91c4368 gave the same four verdicts in 65 minutes with every own check
+passing, and `.ci/run` on a fresh clone of it with an empty HOME passed in 11 minutes.
 
 Release 1.1 (commit 410bac0) shipped the base, the ECO revision and the speed grade, with
 figures from the clean checkout of commit 59d2a8d.
