@@ -18,13 +18,15 @@ FLOW_DIR := build/flow/p$(P)
 RESULTS := $(FLOW_DIR)/results
 REPORTS := $(FLOW_DIR)/reports
 LOGS := $(FLOW_DIR)/logs
+# The shipped base is the final stage's layout after the metal-only pin repair (eco/repair.mk).
+BASE_FINAL := $(FLOW_DIR)/repair/results
 
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 EQUIV_LIBS := $(foreach group,INVBUF_LVT_SS_nldm_220122.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz \
     AO_LVT_SS_nldm_211120.lib.gz OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group)) \
     $(abspath views/fakeregfile_64x64.lib) $(LIB_DIR)/fakeram7_256x32.lib
 
-.PHONY: all synth floorplan pdn place cts groute route final gds signoff check-fails early check-floorplan \
+.PHONY: all synth floorplan pdn place cts groute route final repair gds signoff check-fails early check-floorplan \
         check-floorplan-fails check-outline-fails equivalence worst-paths picture congestion-picture views check-views sim-four-state tools-check ci ci-function \
         ci-flow FORCE
 all: place
@@ -35,6 +37,7 @@ include tools/flow.mk
 include verify.mk
 include eco/eco.mk
 include grade/grade.mk
+include eco/repair.mk
 include compact/compact.mk
 include compact/hold.mk
 
@@ -63,8 +66,8 @@ $(FLOW_DIR)/route.stamp: $(RESULTS)/groute.odb FORCE
 	$(call content_stamp,$(RESULTS)/groute.def flow/setup.tcl flow/route.tcl,)
 $(FLOW_DIR)/final.stamp: $(RESULTS)/route.odb FORCE
 	$(call content_stamp,$(RESULTS)/route.def flow/setup.tcl flow/final.tcl $(FUNC_SDC) views/fakeregfile_64x64.lib,)
-$(FLOW_DIR)/gds.stamp: $(RESULTS)/final.odb FORCE
-	$(call content_stamp,$(RESULTS)/final.def scripts/merge_gds.py,$(GDS_FILES))
+$(FLOW_DIR)/gds.stamp: $(BASE_FINAL)/final.odb FORCE
+	$(call content_stamp,$(BASE_FINAL)/final.def scripts/merge_gds.py,$(GDS_FILES))
 FORCE:
 
 # STAGES
@@ -76,7 +79,8 @@ cts: $(RESULTS)/cts.odb
 groute: $(RESULTS)/groute.odb
 route: $(RESULTS)/route.odb
 final: $(RESULTS)/final.odb
-gds: $(RESULTS)/asity_pdec.gds
+repair: $(BASE_FINAL)/final.odb
+gds: $(BASE_FINAL)/asity_pdec.gds
 
 # GDS
 # Neither SRAM of the kit has a layout, so both stay as empty cells that carry only their LEF name.
@@ -84,8 +88,8 @@ GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 GDS_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
     fakeregfile_64x64.lef fakeram7_256x32.lef)
 PYTHON_EXE ?= python3
-$(RESULTS)/asity_pdec.gds: $(FLOW_DIR)/gds.stamp
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(RESULTS)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(BASE_FINAL)/asity_pdec.gds: $(FLOW_DIR)/gds.stamp
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(BASE_FINAL)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_FILES)) --allow-empty 'fake*' --out $@
 
 # CHECKS
@@ -143,7 +147,7 @@ $(KIT_MODELS_LVT): $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) s
 # SCAN SHIFT
 # A pseudo-random stream is flushed through all sixteen chains of the final netlist in four states. The chain
 # lengths come from the stitching step. The failing case claims a wrong length for one chain.
-$(SCAN_DIR)/wrong_length.txt: $(RESULTS)/final.odb tests/cases/scan_chain_wrong_length.sed
+$(SCAN_DIR)/wrong_length.txt: $(BASE_FINAL)/final.odb tests/cases/scan_chain_wrong_length.sed
 	@mkdir -p $(SCAN_DIR)
 	sed -f tests/cases/scan_chain_wrong_length.sed $(RESULTS)/scan_chains.txt > $@
 
@@ -151,27 +155,27 @@ $(SCAN_DIR)/wrong_length.txt: $(RESULTS)/final.odb tests/cases/scan_chain_wrong_
 # Every pin of both clock trees is read at each corner and mode on the extracted final layout. The failing
 # case puts the decoder tree's leaf buffers on the smallest inverter.
 CLOCK_SLEW_PS := 90
-$(SLEW_DIR)/weak.def: $(RESULTS)/final.odb tests/cases/clock_slew_weak_buffers.sed
+$(SLEW_DIR)/weak.def: $(BASE_FINAL)/final.odb tests/cases/clock_slew_weak_buffers.sed
 	@mkdir -p $(SLEW_DIR)
-	sed -f tests/cases/clock_slew_weak_buffers.sed $(RESULTS)/final.def > $@
+	sed -f tests/cases/clock_slew_weak_buffers.sed $(BASE_FINAL)/final.def > $@
 
 # VT SHARE AND UTILISATION
 CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef fakeregfile_64x64.lef fakeram7_256x32.lef)
-check-vt: $(RESULTS)/final.odb
-	python3 scripts/check_cells.py vt --def $(RESULTS)/final.def
+check-vt: $(BASE_FINAL)/final.odb
+	python3 scripts/check_cells.py vt --def $(BASE_FINAL)/final.def
 
-check-vt-fails: $(RESULTS)/final.odb
+check-vt-fails: $(BASE_FINAL)/final.odb
 	@mkdir -p $(FLOW_DIR)/checks
-	sed -f tests/cases/vt_all_slvt.sed $(RESULTS)/final.def > $(FLOW_DIR)/checks/all_slvt.def
+	sed -f tests/cases/vt_all_slvt.sed $(BASE_FINAL)/final.def > $(FLOW_DIR)/checks/all_slvt.def
 	! python3 scripts/check_cells.py vt --def $(FLOW_DIR)/checks/all_slvt.def
 
-check-utilisation: $(RESULTS)/final.odb
-	python3 scripts/check_cells.py utilisation --def $(RESULTS)/final.def --synth $(RESULTS)/synth.v \
+check-utilisation: $(BASE_FINAL)/final.odb
+	python3 scripts/check_cells.py utilisation --def $(BASE_FINAL)/final.def --synth $(RESULTS)/synth.v \
 	    $(addprefix --lef ,$(CELL_LEFS))
 
-check-utilisation-fails: $(RESULTS)/final.odb
+check-utilisation-fails: $(BASE_FINAL)/final.odb
 	@mkdir -p $(FLOW_DIR)/checks
-	sed -f tests/cases/utilisation_lost_rows.sed $(RESULTS)/final.def > $(FLOW_DIR)/checks/lost_rows.def
+	sed -f tests/cases/utilisation_lost_rows.sed $(BASE_FINAL)/final.def > $(FLOW_DIR)/checks/lost_rows.def
 	! python3 scripts/check_cells.py utilisation --def $(FLOW_DIR)/checks/lost_rows.def --synth $(RESULTS)/synth.v \
 	    $(addprefix --lef ,$(CELL_LEFS))
 
@@ -180,12 +184,12 @@ check-utilisation-fails: $(RESULTS)/final.odb
 # The failing case moves llr_valid to the east edge.
 INTEGRATION_DIR = $(FLOW_DIR)/checks/integration
 INTEGRATION_INPUTS = --chains $(RESULTS)/scan_chains.txt --power signoff/asity_pdec.toml --check doc/integration.rst
-check-integration: $(RESULTS)/final.odb
-	python3 scripts/pin_tables.py --def $(RESULTS)/final.def $(INTEGRATION_INPUTS)
+check-integration: $(BASE_FINAL)/final.odb
+	python3 scripts/pin_tables.py --def $(BASE_FINAL)/final.def $(INTEGRATION_INPUTS)
 
-check-integration-fails: $(RESULTS)/final.odb
+check-integration-fails: $(BASE_FINAL)/final.odb
 	@mkdir -p $(INTEGRATION_DIR)
-	sed -f tests/cases/integration_pin_moved.sed $(RESULTS)/final.def > $(INTEGRATION_DIR)/pin_moved.def
+	sed -f tests/cases/integration_pin_moved.sed $(BASE_FINAL)/final.def > $(INTEGRATION_DIR)/pin_moved.def
 	@if python3 scripts/pin_tables.py --def $(INTEGRATION_DIR)/pin_moved.def $(INTEGRATION_INPUTS) \
 	    > $(INTEGRATION_DIR)/pin_moved.log 2>&1; then \
 	    echo "the integration check passed a moved pin"; exit 1; fi
@@ -194,20 +198,20 @@ check-integration-fails: $(RESULTS)/final.odb
 # CELL CLASSES
 # The breakdown sorts the cells of every stage by the step that put them in, and stops on a cell that no rule
 # names. The hold buffers' share of the cell area is the ECO revision's limit. Both read a finished build's
-# files, so RESULTS may point at another build. Neither lists the netlist, whose rule would start synthesis.
+# files, so RESULTS and BASE_FINAL may point at another build. Neither lists the netlist, whose rule would start synthesis.
 # The failing cases rename the lockup latch to a name of no class, and every repair buffer to a hold buffer.
 BREAKDOWN_STAGES := floorplan place cts groute route final
 HOLD_SHARE_LIMIT := 10
-HOLD_SHARE_DEF ?= $(RESULTS)/final.def
+HOLD_SHARE_DEF ?= $(BASE_FINAL)/final.def
 CLASS_DIR = $(FLOW_DIR)/checks/classes
 breakdown: $(foreach stage,$(BREAKDOWN_STAGES),$(RESULTS)/$(stage).def)
 	python3 scripts/cell_breakdown.py breakdown --synth $(RESULTS)/synth.v \
 	    $(foreach stage,$(BREAKDOWN_STAGES),--def $(stage)=$(RESULTS)/$(stage).def) $(addprefix --lef ,$(CELL_LEFS))
-	python3 scripts/cell_breakdown.py hold-loads --def $(RESULTS)/final.def $(addprefix --lef ,$(CELL_LEFS))
+	python3 scripts/cell_breakdown.py hold-loads --def $(BASE_FINAL)/final.def $(addprefix --lef ,$(CELL_LEFS))
 
-check-breakdown-fails: $(RESULTS)/final.def
+check-breakdown-fails: $(BASE_FINAL)/final.def
 	@mkdir -p $(CLASS_DIR)
-	sed -f tests/cases/breakdown_unknown_cell.sed $(RESULTS)/final.def > $(CLASS_DIR)/unknown_cell.def
+	sed -f tests/cases/breakdown_unknown_cell.sed $(BASE_FINAL)/final.def > $(CLASS_DIR)/unknown_cell.def
 	@if python3 scripts/cell_breakdown.py breakdown --synth $(RESULTS)/synth.v --def final=$(CLASS_DIR)/unknown_cell.def \
 	    $(addprefix --lef ,$(CELL_LEFS)) > $(CLASS_DIR)/unknown_cell.log 2>&1; then \
 	    echo "the breakdown passed a cell of no class"; exit 1; fi
@@ -217,9 +221,9 @@ check-hold-share: $(HOLD_SHARE_DEF)
 	python3 scripts/cell_breakdown.py hold-share --def $(HOLD_SHARE_DEF) $(addprefix --lef ,$(CELL_LEFS)) \
 	    --limit $(HOLD_SHARE_LIMIT)
 
-check-hold-share-fails: $(RESULTS)/final.def
+check-hold-share-fails: $(BASE_FINAL)/final.def
 	@mkdir -p $(CLASS_DIR)
-	sed -f tests/cases/hold_share_renamed_buffers.sed $(RESULTS)/final.def > $(CLASS_DIR)/renamed_buffers.def
+	sed -f tests/cases/hold_share_renamed_buffers.sed $(BASE_FINAL)/final.def > $(CLASS_DIR)/renamed_buffers.def
 	@if python3 scripts/cell_breakdown.py hold-share --def $(CLASS_DIR)/renamed_buffers.def $(addprefix --lef ,$(CELL_LEFS)) \
 	    --limit $(HOLD_SHARE_LIMIT) > $(CLASS_DIR)/renamed_buffers.log 2>&1; then \
 	    echo "the hold share check passed a layout of renamed repair buffers"; exit 1; fi
@@ -252,11 +256,11 @@ check-fails: $(OWN_CHECKS_FAIL) eco-checks-fails grade-checks-fails compact-chec
 PATHS_DIR = $(FLOW_DIR)/checks/paths
 PATH_REPORTS = $(foreach mode,func shift,$(foreach corner,ss ff,$(mode):$(corner):setup:$(PATHS_DIR)/$(mode)_$(corner).max \
     $(mode):$(corner):hold:$(PATHS_DIR)/$(mode)_$(corner).min))
-worst-paths: $(RESULTS)/final.odb
+worst-paths: $(BASE_FINAL)/final.odb
 	@mkdir -p $(PATHS_DIR)
 	@status=0; for mode in func shift; do for corner in ss ff; do \
 	    PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) CORNER=$$corner SDC_FILE=constraints/$$mode.sdc \
-	        DEF=$(RESULTS)/final.def SPEF=$(RESULTS)/final.spef REPORT=$(PATHS_DIR)/$${mode}_$$corner \
+	        DEF=$(BASE_FINAL)/final.def SPEF=$(BASE_FINAL)/final.spef REPORT=$(PATHS_DIR)/$${mode}_$$corner \
 	        $(LAYOUT) -exit scripts/worst_paths.tcl > $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep '^WORST_PATHS' $(PATHS_DIR)/$${mode}_$$corner.log || { echo "worst paths $$mode $$corner did not finish"; status=1; }; \
 	done; done; exit $$status
@@ -265,12 +269,12 @@ worst-paths: $(RESULTS)/final.odb
 
 # PICTURES
 # Both are reduced to 900 px and a small palette to keep the repository light. The open layout viewer draws
-# both from DEF files, so they may come from another build's RESULTS. It cannot
+# both from DEF files, so they may come from another build's BASE_FINAL. It cannot
 # read the router's database, so the congestion map comes from its own global route of the placement that
 # the router saw, on the flow's layers.
 PICTURE_DIR = $(FLOW_DIR)/checks/pictures
 PICTURE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
-picture: $(RESULTS)/final.def
+picture: $(BASE_FINAL)/final.def
 	@mkdir -p $(PICTURE_DIR)
 	rm -f runs/final_p$(P).png
 	$(PICTURE_ENV) DEF=$< IMAGE=runs/final_p$(P).png openroad -no_splash -threads $(THREADS) \

@@ -848,3 +848,41 @@ table against the base's final DEF that keeps the ports and their order. The flo
 the scan shift, the four-state run, the clock slew, the SLVT share, the hold-buffer share, the
 utilisation at the start (52.8%) and routed (at most 65%) and the hand-off check run on it as on
 the other revisions.
+
+Pin repair
+----------
+
+The kit's deck asks that a V0 under a cell's M1 pin keep the pin's own M1 edges on two opposite
+sides (V0.M1.AUX.3). The router can join two VIA12 cuts on one pin by an M1 wire drawn across
+the pin's shape, and the metal beyond both edges of the shape then takes that enclosure away.
+The technology LEF does not give the router this rule. Release 1.2's base held 65 nets with
+such a wire, and three of them crossed a pin over a V0.
+
+Each shipped revision's final layout is therefore its routed layout after a metal-only repair
+(eco/pin_repair.tcl):
+
+- A net is at fault when its own M1 wires overlap an M1 shape of one of its pins and reach
+  past both long edges of that shape. The nets are found from the wiring and the cells' pin
+  shapes, not from marker places.
+- Their wires are removed and the router routes them again from M2, so that their pins are
+  reached by VIA12 cuts only. Every other net keeps its wiring, which is held fixed while the
+  router works (eco/held_route.tcl). A net that a violation of the new wires names joins the
+  routed set, from M2 as well.
+- No instance is added, removed, moved, resized or swapped. Macros, fill, taps, the clock tree,
+  pins and the outline stay as they are.
+- The step stops with an error when the router leaves a violation or when any net still
+  crosses a pin on M1 after it, and reports the timing of both modes at both corners before and
+  after.
+
+The layout before the repair stays a stage of its own. The base's final stage writes it as
+before, the repair reads it, and the ECO revision starts from the repaired base. The ECO's
+rounds and the speed grade's swap write their own layouts as before, and each gets the same
+repair, which finds nothing where the router drew no such wire. The compact derivative routes
+on M2 to M7 and has no M1 wire, so it is not repaired.
+
+The base's sign-off configuration has a frozen table against the final stage's DEF that keeps
+the netlist, the base layers (every cell and fill in its place), the clock tree, the ports, the
+pins, their order and the outline, and the layers V7, M8, V8 and M9. The check holds unchanged
+what it names, so the layers listed are those above the repair's reach, which carry only the
+supply grid. The repair may change M1 to M7 and the vias between. The ECO revision's and the
+speed grade's frozen tables stay against their starts, which are now the repaired layouts.

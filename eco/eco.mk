@@ -4,6 +4,7 @@
 ECO_THREADS ?= 4
 ECO_DIR := $(FLOW_DIR)/eco
 ECO_RESULTS := $(ECO_DIR)/results
+ECO_FINAL := $(ECO_DIR)/repair/results
 ECO_REPORTS := $(ECO_DIR)/reports
 ECO_LOGS := $(ECO_DIR)/logs
 ECO_SDC := $(ECO_DIR)/func.sdc $(ECO_DIR)/shift.sdc
@@ -34,20 +35,20 @@ define eco_measure
 	@sed -n '/^ECO MEASURE/,$$p' $(MEASURE_DIR)/$(2).log
 endef
 
-eco-measure: $(RESULTS)/final.odb $(ECO_SDC)
-	$(call eco_measure,$(RESULTS),base)
+eco-measure: $(BASE_FINAL)/final.odb $(ECO_SDC)
+	$(call eco_measure,$(BASE_FINAL),base)
 
-eco-measure-result: $(ECO_RESULTS)/final.odb $(ECO_SDC)
-	$(call eco_measure,$(ECO_RESULTS),eco)
+eco-measure-result: $(ECO_FINAL)/final.odb $(ECO_SDC)
+	$(call eco_measure,$(ECO_FINAL),eco)
 
 # REPAIR STAGE
-$(ECO_DIR)/eco.stamp: $(RESULTS)/final.odb $(ECO_SDC) FORCE
-	$(call content_stamp,$(RESULTS)/final.def $(RESULTS)/final.spef $(ECO_SDC) flow/setup.tcl eco/timing.tcl eco/eco.tcl \
+$(ECO_DIR)/eco.stamp: $(BASE_FINAL)/final.odb $(ECO_SDC) FORCE
+	$(call content_stamp,$(BASE_FINAL)/final.def $(BASE_FINAL)/final.spef $(ECO_SDC) flow/setup.tcl eco/timing.tcl eco/eco.tcl \
 	    views/fakeregfile_64x64.lib,)
 
 $(ECO_RESULTS)/final.odb: $(ECO_DIR)/eco.stamp
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	$(ECO_ENV) BASE_RESULTS=$(RESULTS) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
+	$(ECO_ENV) BASE_RESULTS=$(BASE_FINAL) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
 	    FUNC_SDC=$(ECO_DIR)/func.sdc SHIFT_SDC=$(ECO_DIR)/shift.sdc $(LAYOUT) -exit eco/eco.tcl \
 	    > $(ECO_LOGS)/eco.log 2>&1 || { tail -20 $(ECO_LOGS)/eco.log; exit 1; }
 	@cat $(ECO_REPORTS)/eco_summary.rpt
@@ -58,25 +59,25 @@ eco: $(ECO_RESULTS)/final.odb
 # A variant of the stage that keeps the wiring of every untouched net (eco/held_route.tcl, sourced ahead of the
 # rounds), into a folder of its own. The shipped revision keeps its own route step.
 HELD_DIR := $(FLOW_DIR)/eco_held
-eco-held-route: $(RESULTS)/final.odb $(ECO_SDC) eco/eco.tcl eco/held_route.tcl
+eco-held-route: $(BASE_FINAL)/final.odb $(ECO_SDC) eco/eco.tcl eco/held_route.tcl
 	@mkdir -p $(HELD_DIR)/results $(HELD_DIR)/reports $(HELD_DIR)/logs
 	cp $(ECO_SDC) $(HELD_DIR)/
 	sed '/^# ROUNDS$$/i source eco/held_route.tcl' eco/eco.tcl > $(HELD_DIR)/eco_held.tcl
-	$(ECO_ENV) BASE_RESULTS=$(RESULTS) RESULTS_DIR=$(HELD_DIR)/results REPORTS_DIR=$(HELD_DIR)/reports \
+	$(ECO_ENV) BASE_RESULTS=$(BASE_FINAL) RESULTS_DIR=$(HELD_DIR)/results REPORTS_DIR=$(HELD_DIR)/reports \
 	    FUNC_SDC=$(ECO_DIR)/func.sdc SHIFT_SDC=$(ECO_DIR)/shift.sdc $(LAYOUT) -exit $(HELD_DIR)/eco_held.tcl \
 	    > $(HELD_DIR)/logs/eco.log 2>&1 || { tail -20 $(HELD_DIR)/logs/eco.log; exit 1; }
 	@grep '^Route round\|^Routed' $(HELD_DIR)/logs/eco.log
 	@cat $(HELD_DIR)/reports/eco_summary.rpt
 
 # GDS
-$(ECO_DIR)/gds.stamp: $(ECO_RESULTS)/final.odb FORCE
-	$(call content_stamp,$(ECO_RESULTS)/final.def scripts/merge_gds.py,$(GDS_FILES))
+$(ECO_DIR)/gds.stamp: $(ECO_FINAL)/final.odb FORCE
+	$(call content_stamp,$(ECO_FINAL)/final.def scripts/merge_gds.py,$(GDS_FILES))
 
-$(ECO_RESULTS)/asity_pdec_eco.gds: $(ECO_DIR)/gds.stamp
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_RESULTS)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(ECO_FINAL)/asity_pdec_eco.gds: $(ECO_DIR)/gds.stamp
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_FINAL)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_FILES)) --allow-empty 'fake*' --out $@
 
-eco-gds: $(ECO_RESULTS)/asity_pdec_eco.gds
+eco-gds: $(ECO_FINAL)/asity_pdec_eco.gds
 
 # OWN CHECKS
 # Cells added, removed or moved against the base, the hold-buffer share and the clock slew of the ECO's layout.
@@ -85,42 +86,42 @@ eco-gds: $(ECO_RESULTS)/asity_pdec_eco.gds
 ECO_CHANGE_LIMIT := 4
 HOLD_SHARE_LIMIT ?= 10
 ECO_CHECK_DIR = $(ECO_DIR)/checks
-eco-check-changes: $(ECO_RESULTS)/final.odb
-	python3 eco/check_changes.py --base $(RESULTS)/final.def --eco $(ECO_RESULTS)/final.def --limit $(ECO_CHANGE_LIMIT)
+eco-check-changes: $(ECO_FINAL)/final.odb
+	python3 eco/check_changes.py --base $(BASE_FINAL)/final.def --eco $(ECO_FINAL)/final.def --limit $(ECO_CHANGE_LIMIT)
 
 # The same count must reject a layout in which thousands of the base's cells moved.
-eco-check-changes-fails: $(ECO_RESULTS)/final.odb
+eco-check-changes-fails: $(ECO_FINAL)/final.odb
 	@mkdir -p $(ECO_CHECK_DIR)
-	sed -f tests/cases/eco_moved_cells.sed $(ECO_RESULTS)/final.def > $(ECO_CHECK_DIR)/moved_cells.def
-	@if python3 eco/check_changes.py --base $(RESULTS)/final.def --eco $(ECO_CHECK_DIR)/moved_cells.def \
+	sed -f tests/cases/eco_moved_cells.sed $(ECO_FINAL)/final.def > $(ECO_CHECK_DIR)/moved_cells.def
+	@if python3 eco/check_changes.py --base $(BASE_FINAL)/final.def --eco $(ECO_CHECK_DIR)/moved_cells.def \
 	    --limit $(ECO_CHANGE_LIMIT) > $(ECO_CHECK_DIR)/moved_cells.log 2>&1; then \
 	    echo "the change count passed a layout with moved cells"; exit 1; fi
 	@grep '^CHANGES FAIL' $(ECO_CHECK_DIR)/moved_cells.log
 
-eco-check-hold-share: $(ECO_RESULTS)/final.odb
-	python3 scripts/cell_breakdown.py hold-share --def $(ECO_RESULTS)/final.def $(addprefix --lef ,$(CELL_LEFS)) \
+eco-check-hold-share: $(ECO_FINAL)/final.odb
+	python3 scripts/cell_breakdown.py hold-share --def $(ECO_FINAL)/final.def $(addprefix --lef ,$(CELL_LEFS)) \
 	    --limit $(HOLD_SHARE_LIMIT)
 
 # The share must fail once the repair buffers of the ECO's layout take hold names.
-eco-check-hold-share-fails: $(ECO_RESULTS)/final.odb
+eco-check-hold-share-fails: $(ECO_FINAL)/final.odb
 	@mkdir -p $(ECO_CHECK_DIR)
-	sed -f tests/cases/eco_hold_renamed.sed $(ECO_RESULTS)/final.def > $(ECO_CHECK_DIR)/hold_renamed.def
+	sed -f tests/cases/eco_hold_renamed.sed $(ECO_FINAL)/final.def > $(ECO_CHECK_DIR)/hold_renamed.def
 	@if python3 scripts/cell_breakdown.py hold-share --def $(ECO_CHECK_DIR)/hold_renamed.def \
 	    $(addprefix --lef ,$(CELL_LEFS)) --limit $(HOLD_SHARE_LIMIT) > $(ECO_CHECK_DIR)/hold_renamed.log 2>&1; then \
 	    echo "the hold share passed a layout of renamed repair buffers"; exit 1; fi
 	@grep '^FAIL hold-share' $(ECO_CHECK_DIR)/hold_renamed.log
 
-eco-check-clock-slew: $(ECO_RESULTS)/final.odb $(ECO_SDC)
+eco-check-clock-slew: $(ECO_FINAL)/final.odb $(ECO_SDC)
 	@mkdir -p $(ECO_CHECK_DIR)/clock_slew
 	@status=0; for mode in func shift; do for corner in ss ff; do \
-	    $(SLEW_ENV) CORNER=$$corner MODE=$$mode SDC_FILE=$(ECO_DIR)/$$mode.sdc DEF=$(ECO_RESULTS)/final.def \
+	    $(SLEW_ENV) CORNER=$$corner MODE=$$mode SDC_FILE=$(ECO_DIR)/$$mode.sdc DEF=$(ECO_FINAL)/final.def \
 	        REPORT=$(ECO_CHECK_DIR)/clock_slew/$${mode}_$$corner.rpt $(LAYOUT) -exit scripts/clock_slew.tcl > $(ECO_CHECK_DIR)/clock_slew/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep '^CLOCK_SLEW' $(ECO_CHECK_DIR)/clock_slew/$${mode}_$$corner.log \
 	        || { echo "clock slew $$mode $$corner did not finish"; status=1; }; \
 	done; done; exit $$status
 
-eco-check-vt: $(ECO_RESULTS)/final.odb
-	python3 scripts/check_cells.py vt --def $(ECO_RESULTS)/final.def
+eco-check-vt: $(ECO_FINAL)/final.odb
+	python3 scripts/check_cells.py vt --def $(ECO_FINAL)/final.def
 
 eco-check-handoff:
 	$(MAKE) --no-print-directory check-handoff REVISION=eco

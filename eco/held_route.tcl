@@ -100,7 +100,8 @@ proc nets_near {nets boxes margin} {
 # as a start, from the second round also those within a growing margin of it. A changed net that a violation
 # names is routed anew. The first round stops after three iterations, because later ones are spent on pins that
 # held wiring hems in and that the next round frees. The report holds what is left, and is empty when clean.
-proc route_changed_nets {net_names drc_report} {
+# The pin repair routes from M2 (eco/pin_repair.tcl), the ECO from M1.
+proc route_changed_nets {net_names drc_report {bottom_layer M1}} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set check_report [file rootname $drc_report]_check[file extension $drc_report]
@@ -163,7 +164,7 @@ proc route_changed_nets {net_names drc_report} {
         set held [hold_wiring [other_nets $free]]
         puts "Route round $round: [dict size $free] nets routed, [llength $held] held"
         global_route -allow_congestion
-        set stopped [catch {detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M7 \
+        set stopped [catch {detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer M7 \
             -verbose 1 -droute_end_iter [lindex $iterations [expr {$round - 1}]]} message]
         release_wiring $held
 

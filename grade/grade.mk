@@ -3,6 +3,7 @@
 # constraints are the ECO's copy with the patch in grade/ applied, and the shift constraints are the ECO's.
 GRADE_DIR := $(FLOW_DIR)/grade
 GRADE_RESULTS := $(GRADE_DIR)/results
+GRADE_FINAL := $(GRADE_DIR)/repair/results
 GRADE_REPORTS := $(GRADE_DIR)/reports
 GRADE_LOGS := $(GRADE_DIR)/logs
 GRADE_SDC := $(GRADE_DIR)/func.sdc $(GRADE_DIR)/shift.sdc
@@ -29,13 +30,13 @@ $(GRADE_DIR)/shift.sdc: $(ECO_DIR)/shift.sdc FORCE
 	@if ! cmp -s $< $@; then cp $< $@; fi
 
 # SWAP STAGE
-$(GRADE_DIR)/grade.stamp: $(ECO_RESULTS)/final.odb $(GRADE_SDC) FORCE
-	$(call content_stamp,$(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.spef $(GRADE_SDC) flow/setup.tcl eco/timing.tcl \
+$(GRADE_DIR)/grade.stamp: $(ECO_FINAL)/final.odb $(GRADE_SDC) FORCE
+	$(call content_stamp,$(ECO_FINAL)/final.def $(ECO_FINAL)/final.spef $(GRADE_SDC) flow/setup.tcl eco/timing.tcl \
 	    scripts/slvt_views.tcl grade/grade.tcl views/fakeregfile_64x64.lib,)
 
 $(GRADE_RESULTS)/final.odb: $(GRADE_DIR)/grade.stamp
 	@mkdir -p $(GRADE_RESULTS) $(GRADE_REPORTS) $(GRADE_LOGS)
-	$(GRADE_ENV) ECO_RESULTS=$(ECO_RESULTS) RESULTS_DIR=$(GRADE_RESULTS) REPORTS_DIR=$(GRADE_REPORTS) \
+	$(GRADE_ENV) ECO_RESULTS=$(ECO_FINAL) RESULTS_DIR=$(GRADE_RESULTS) REPORTS_DIR=$(GRADE_REPORTS) \
 	    FUNC_SDC=$(GRADE_DIR)/func.sdc SHIFT_SDC=$(GRADE_DIR)/shift.sdc $(LAYOUT) -exit grade/grade.tcl \
 	    > $(GRADE_LOGS)/grade.log 2>&1 || { tail -20 $(GRADE_LOGS)/grade.log; exit 1; }
 	@cat $(GRADE_REPORTS)/grade_paths.rpt $(GRADE_REPORTS)/grade_summary.rpt
@@ -43,43 +44,43 @@ $(GRADE_RESULTS)/final.odb: $(GRADE_DIR)/grade.stamp
 grade: $(GRADE_RESULTS)/final.odb
 
 # GDS
-$(GRADE_DIR)/gds.stamp: $(GRADE_RESULTS)/final.odb FORCE
-	$(call content_stamp,$(GRADE_RESULTS)/final.def scripts/merge_gds.py,$(GDS_FILES))
+$(GRADE_DIR)/gds.stamp: $(GRADE_FINAL)/final.odb FORCE
+	$(call content_stamp,$(GRADE_FINAL)/final.def scripts/merge_gds.py,$(GDS_FILES))
 
-$(GRADE_RESULTS)/asity_pdec_1g.gds: $(GRADE_DIR)/gds.stamp
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(GRADE_RESULTS)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(GRADE_FINAL)/asity_pdec_1g.gds: $(GRADE_DIR)/gds.stamp
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(GRADE_FINAL)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(GDS_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef) \
 	    $(addprefix --gds ,$(GDS_FILES) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds) --allow-empty 'fake*' --out $@
 
-grade-gds: $(GRADE_RESULTS)/asity_pdec_1g.gds
+grade-gds: $(GRADE_FINAL)/asity_pdec_1g.gds
 
 # OWN CHECKS
 # The change count reports against the ECO revision with no limit of its own. The sign-off's electrical check
 # reads the 120 ps data limit from the constraints.
 GRADE_CHECK_DIR = $(GRADE_DIR)/checks
-grade-changes: $(GRADE_RESULTS)/final.odb
-	python3 eco/check_changes.py --base $(ECO_RESULTS)/final.def --eco $(GRADE_RESULTS)/final.def
+grade-changes: $(GRADE_FINAL)/final.odb
+	python3 eco/check_changes.py --base $(ECO_FINAL)/final.def --eco $(GRADE_FINAL)/final.def
 
-grade-check-hold-share: $(GRADE_RESULTS)/final.odb
-	python3 scripts/cell_breakdown.py hold-share --def $(GRADE_RESULTS)/final.def \
+grade-check-hold-share: $(GRADE_FINAL)/final.odb
+	python3 scripts/cell_breakdown.py hold-share --def $(GRADE_FINAL)/final.def \
 	    $(addprefix --lef ,$(GRADE_CELL_LEFS)) --limit $(HOLD_SHARE_LIMIT)
 
-grade-check-clock-slew: $(GRADE_RESULTS)/final.odb $(GRADE_SDC)
+grade-check-clock-slew: $(GRADE_FINAL)/final.odb $(GRADE_SDC)
 	@mkdir -p $(GRADE_CHECK_DIR)/clock_slew
 	@status=0; for mode in func shift; do for corner in ss ff; do \
-	    $(SLEW_ENV) SLVT_VIEWS=1 CORNER=$$corner MODE=$$mode SDC_FILE=$(GRADE_DIR)/$$mode.sdc DEF=$(GRADE_RESULTS)/final.def \
+	    $(SLEW_ENV) SLVT_VIEWS=1 CORNER=$$corner MODE=$$mode SDC_FILE=$(GRADE_DIR)/$$mode.sdc DEF=$(GRADE_FINAL)/final.def \
 	        REPORT=$(GRADE_CHECK_DIR)/clock_slew/$${mode}_$$corner.rpt $(LAYOUT) -exit scripts/clock_slew.tcl \
 	        > $(GRADE_CHECK_DIR)/clock_slew/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep '^CLOCK_SLEW' $(GRADE_CHECK_DIR)/clock_slew/$${mode}_$$corner.log \
 	        || { echo "clock slew $$mode $$corner did not finish"; status=1; }; \
 	done; done; exit $$status
 
-grade-check-vt: $(GRADE_RESULTS)/final.odb
-	python3 scripts/check_cells.py vt --def $(GRADE_RESULTS)/final.def
+grade-check-vt: $(GRADE_FINAL)/final.odb
+	python3 scripts/check_cells.py vt --def $(GRADE_FINAL)/final.def
 
-grade-check-vt-fails: $(GRADE_RESULTS)/final.odb
+grade-check-vt-fails: $(GRADE_FINAL)/final.odb
 	@mkdir -p $(GRADE_CHECK_DIR)
-	sed -f tests/cases/vt_all_slvt.sed $(GRADE_RESULTS)/final.def > $(GRADE_CHECK_DIR)/all_slvt.def
+	sed -f tests/cases/vt_all_slvt.sed $(GRADE_FINAL)/final.def > $(GRADE_CHECK_DIR)/all_slvt.def
 	! python3 scripts/check_cells.py vt --def $(GRADE_CHECK_DIR)/all_slvt.def
 
 grade-check-handoff:

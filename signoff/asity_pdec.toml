@@ -2,14 +2,24 @@ include = "signoff/asity_pdec.limits.toml"
 design = "design.json"
 patience = 3
 
-# A trial build in another folder is judged with -D results=FOLDER.
+# A trial build in another folder is judged with -D results=FOLDER and -D repair=FOLDER.
 [vars]
 results = "build/flow/p4/results"
+repair = "build/flow/p4/repair/results"
 
 [files]
 synth = "$results/synth.v"
-def = "$results/final.def"
-gds = "$results/asity_pdec.gds"
+def = "$repair/final.def"
+gds = "$repair/asity_pdec.gds"
+
+# FROZEN
+# The shipped layout is the final stage's after the pin repair, which routes some signal nets again on M1 to M7
+# and changes no cell. The check holds what it names unchanged, so the layers listed are those above the
+# repair's reach, which carry only the supply grid.
+[frozen]
+start = "$results/final.def"
+keep = ["netlist", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
 
 # MODES
 [[mode]]

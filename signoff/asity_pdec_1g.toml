@@ -4,20 +4,20 @@ patience = 3
 
 # The ECO revision's final layout is the start, and the grade's constraints are patched copies beside its results.
 [vars]
-base = "build/flow/p4/results"
+results = "build/flow/p4/results"
 eco = "build/flow/p4/eco"
 grade = "build/flow/p4/grade"
 
 [files]
-synth = "$base/synth.v"
-def = "$grade/results/final.def"
-gds = "$grade/results/asity_pdec_1g.gds"
+synth = "$results/synth.v"
+def = "$grade/repair/results/final.def"
+gds = "$grade/repair/results/asity_pdec_1g.gds"
 
 # FROZEN
 # Cells change only their threshold voltage in place. Logic, ports, pins, outline and the clock tree stay the ECO
 # revision's.
 [frozen]
-start = "$eco/results/final.def"
+start = "$eco/repair/results/final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 # MODES

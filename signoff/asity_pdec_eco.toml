@@ -2,15 +2,16 @@ include = "signoff/asity_pdec.limits.toml"
 design = "design.json"
 patience = 3
 
-# The base's final layout is the start, and the ECO's constraints are patched copies beside its results.
+# The base's shipped layout is the start, and the ECO's constraints are patched copies beside its results.
 [vars]
-base = "build/flow/p4/results"
+results = "build/flow/p4/results"
+base = "build/flow/p4/repair/results"
 eco = "build/flow/p4/eco"
 
 [files]
-synth = "$base/synth.v"
-def = "$eco/results/final.def"
-gds = "$eco/results/asity_pdec_eco.gds"
+synth = "$results/synth.v"
+def = "$eco/repair/results/final.def"
+gds = "$eco/repair/results/asity_pdec_eco.gds"
 
 # FROZEN
 # Repair cells are added, resized, moved or removed. Logic, ports, pins, outline and the clock tree stay the base's.
