@@ -6,10 +6,10 @@ ECO_EQUIV_DIR = $(shell readlink -m $(ECO_DIR))/equivalence
 .PHONY: eco-equivalence
 eco-equivalence: $(ECO_EQUIV_DIR)/base/passed $(ECO_EQUIV_DIR)/rtl/passed
 
-$(ECO_EQUIV_DIR)/base/passed: $(RESULTS)/final.odb $(ECO_RESULTS)/final.odb
+$(ECO_EQUIV_DIR)/base/passed: $(BASE_FINAL)/final.odb $(ECO_FINAL)/final.odb
 	@rm -rf $(@D) && mkdir -p $(@D)/inputs
-	cp $(RESULTS)/final.v $(@D)/inputs/base.v
-	cp $(ECO_RESULTS)/final.v $(@D)/inputs/eco.v
+	cp $(BASE_FINAL)/final.v $(@D)/inputs/base.v
+	cp $(ECO_FINAL)/final.v $(@D)/inputs/eco.v
 	printf '%s\n' \
 	    "input_paths: ['inputs/base.v', 'inputs/eco.v']" \
 	    "verilog_design1_top: 'asity_pdec'" \
@@ -24,11 +24,11 @@ $(ECO_EQUIV_DIR)/base/passed: $(RESULTS)/final.odb $(ECO_RESULTS)/final.odb
 	@tail -5 $(@D)/equivalence.log
 	touch $@
 
-$(ECO_EQUIV_DIR)/rtl/passed: $(ECO_RESULTS)/final.odb scripts/strip_ports.py
+$(ECO_EQUIV_DIR)/rtl/passed: $(ECO_FINAL)/final.odb scripts/strip_ports.py
 	@rm -rf $(@D) && mkdir -p $(@D)/inputs
 	cd $(@D) && $(SYNTHESIS) ref --top asity_pdec -G P=$(P) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	    --remove-port scan_out -o inputs/reference.v $(abspath $(RTL_FILES)) > reference.log 2>&1
-	python3 scripts/strip_ports.py --port scan_out $(ECO_RESULTS)/final.v $(@D)/inputs/netlist.v
+	python3 scripts/strip_ports.py --port scan_out $(ECO_FINAL)/final.v $(@D)/inputs/netlist.v
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
@@ -56,13 +56,13 @@ $(ECO_EQUIV_DIR)/rtl/passed: $(ECO_RESULTS)/final.odb scripts/strip_ports.py
 # with the four-state bench, as the base's is.
 ECO_SIM_DIR = $(ECO_DIR)/simulation
 .PHONY: eco-check-scan-shift eco-four-state
-$(ECO_SIM_DIR)/scan.f: $(ECO_RESULTS)/final.odb $(KIT_MODELS_LVT) tests/scan_shift_tb.sv
+$(ECO_SIM_DIR)/scan.f: $(ECO_FINAL)/final.odb $(KIT_MODELS_LVT) tests/scan_shift_tb.sv
 	@mkdir -p $(ECO_SIM_DIR)
-	@printf '%s\n' $(KIT_MODELS_LVT) $(SIM_MODELS) $(ECO_RESULTS)/final.v tests/scan_shift_tb.sv > $@
+	@printf '%s\n' $(KIT_MODELS_LVT) $(SIM_MODELS) $(ECO_FINAL)/final.v tests/scan_shift_tb.sv > $@
 
-$(ECO_SIM_DIR)/four_state.f: $(ECO_RESULTS)/final.odb $(KIT_MODELS_LVT) tests/four_state_tb.sv
+$(ECO_SIM_DIR)/four_state.f: $(ECO_FINAL)/final.odb $(KIT_MODELS_LVT) tests/four_state_tb.sv
 	@mkdir -p $(ECO_SIM_DIR)
-	@printf '%s\n' $(KIT_MODELS_LVT) $(SIM_MODELS) $(ECO_RESULTS)/final.v tests/four_state_tb.sv > $@
+	@printf '%s\n' $(KIT_MODELS_LVT) $(SIM_MODELS) $(ECO_FINAL)/final.v tests/four_state_tb.sv > $@
 
 eco-check-scan-shift: $(ECO_SIM_DIR)/scan.f
 	$(SIMULATOR) sim -f $(ECO_SIM_DIR)/scan.f --top scan_shift_tb --seed $(SEED) -nospecify $(SIM_THREADS) \

@@ -106,9 +106,9 @@ sim-bench: $(SIM_DIR)/files.f
 # FOUR-STATE CHECK OF THE FINAL NETLIST
 # The final netlist starts from X with the kit's cell models and no timing, and tests/four_state_tb.sv fails
 # on any unknown control output once reset has acted. The failing case cuts the driver of reg_ack.
-$(SIM_DIR)/netlist.f: $(RESULTS)/final.odb $(KIT_MODELS_LVT)
+$(SIM_DIR)/netlist.f: $(BASE_FINAL)/final.odb $(KIT_MODELS_LVT)
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' $(KIT_MODELS_LVT) $(SIM_MODELS) $(RESULTS)/final.v tests/four_state_tb.sv > $@
+	@printf '%s\n' $(KIT_MODELS_LVT) $(SIM_MODELS) $(BASE_FINAL)/final.v tests/four_state_tb.sv > $@
 
 sim-four-state: $(SIM_DIR)/netlist.f
 	$(SIMULATOR) sim -f $(SIM_DIR)/netlist.f --top four_state_tb --seed $(SEED) -nospecify $(SIM_THREADS) \
@@ -117,8 +117,8 @@ sim-four-state: $(SIM_DIR)/netlist.f
 	@grep 'FOUR_STATE' $(SIM_DIR)/four_state.log | tail -2
 
 check-four-state-fails: $(SIM_DIR)/netlist.f
-	sed -f tests/cases/four_state_cut_ack.sed $(RESULTS)/final.v > $(SIM_DIR)/cut_ack.v
-	sed 's|$(RESULTS)/final.v|$(SIM_DIR)/cut_ack.v|' $(SIM_DIR)/netlist.f > $(SIM_DIR)/cut_ack.f
+	sed -f tests/cases/four_state_cut_ack.sed $(BASE_FINAL)/final.v > $(SIM_DIR)/cut_ack.v
+	sed 's|$(BASE_FINAL)/final.v|$(SIM_DIR)/cut_ack.v|' $(SIM_DIR)/netlist.f > $(SIM_DIR)/cut_ack.f
 	@if $(SIMULATOR) sim -f $(SIM_DIR)/cut_ack.f --top four_state_tb --seed $(SEED) -nospecify $(SIM_THREADS) \
 	    > $(SIM_DIR)/cut_ack.log 2>&1; then \
 	    echo "the four-state check passed a netlist with reg_ack undriven"; exit 1; fi
@@ -126,9 +126,9 @@ check-four-state-fails: $(SIM_DIR)/netlist.f
 
 # SCAN SHIFT OF THE FINAL NETLIST
 SCAN_DIR = $(FLOW_DIR)/checks/scan
-$(SCAN_DIR)/netlist.f: $(RESULTS)/final.odb $(KIT_MODELS_LVT) tests/scan_shift_tb.sv
+$(SCAN_DIR)/netlist.f: $(BASE_FINAL)/final.odb $(KIT_MODELS_LVT) tests/scan_shift_tb.sv
 	@mkdir -p $(SCAN_DIR)
-	@printf '%s\n' $(KIT_MODELS_LVT) $(SIM_MODELS) $(RESULTS)/final.v tests/scan_shift_tb.sv > $@
+	@printf '%s\n' $(KIT_MODELS_LVT) $(SIM_MODELS) $(BASE_FINAL)/final.v tests/scan_shift_tb.sv > $@
 
 SCAN_SHIFT = $(SIMULATOR) sim -f $(SCAN_DIR)/netlist.f --top scan_shift_tb --seed $(SEED) -nospecify $(SIM_THREADS)
 check-scan-shift: $(SCAN_DIR)/netlist.f
@@ -144,10 +144,10 @@ check-scan-shift-fails: $(SCAN_DIR)/netlist.f $(SCAN_DIR)/wrong_length.txt
 # CLOCK SLEW OF THE FINAL LAYOUT
 SLEW_DIR = $(FLOW_DIR)/checks/clock_slew
 SLEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) LIMIT_PS=$(CLOCK_SLEW_PS)
-check-clock-slew: $(RESULTS)/final.odb
+check-clock-slew: $(BASE_FINAL)/final.odb
 	@mkdir -p $(SLEW_DIR)
 	@status=0; for mode in func shift; do for corner in ss ff; do \
-	    $(SLEW_ENV) CORNER=$$corner MODE=$$mode SDC_FILE=constraints/$$mode.sdc DEF=$(RESULTS)/final.def \
+	    $(SLEW_ENV) CORNER=$$corner MODE=$$mode SDC_FILE=constraints/$$mode.sdc DEF=$(BASE_FINAL)/final.def \
 	        REPORT=$(SLEW_DIR)/$${mode}_$$corner.rpt $(LAYOUT) -exit scripts/clock_slew.tcl \
 	        > $(SLEW_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep '^CLOCK_SLEW' $(SLEW_DIR)/$${mode}_$$corner.log || { echo "clock slew $$mode $$corner did not finish"; status=1; }; \
@@ -181,17 +181,17 @@ REVISION ?= base
 VIEW_BLOCK := asity_pdec
 ifeq ($(REVISION),base)
 VIEW_NAME := asity_pdec
-VIEW_RESULTS := $(RESULTS)
+VIEW_RESULTS := $(BASE_FINAL)
 VIEW_FUNC_SDC := $(FUNC_SDC)
 VIEW_SHIFT_SDC := $(SHIFT_SDC)
 else ifeq ($(REVISION),eco)
 VIEW_NAME := asity_pdec_eco
-VIEW_RESULTS := $(FLOW_DIR)/eco/results
+VIEW_RESULTS := $(FLOW_DIR)/eco/repair/results
 VIEW_FUNC_SDC := $(FLOW_DIR)/eco/func.sdc
 VIEW_SHIFT_SDC := $(FLOW_DIR)/eco/shift.sdc
 else ifeq ($(REVISION),1g)
 VIEW_NAME := asity_pdec_1g
-VIEW_RESULTS := $(FLOW_DIR)/grade/results
+VIEW_RESULTS := $(FLOW_DIR)/grade/repair/results
 VIEW_FUNC_SDC := $(FLOW_DIR)/grade/func.sdc
 VIEW_SHIFT_SDC := $(FLOW_DIR)/grade/shift.sdc
 VIEW_SLVT := SLVT_VIEWS=1

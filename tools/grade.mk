@@ -6,10 +6,10 @@ GRADE_EQUIV_LIB_LIST = $(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_L
 .PHONY: grade-equivalence
 grade-equivalence: $(GRADE_EQUIV_DIR)/eco/passed $(GRADE_EQUIV_DIR)/rtl/passed
 
-$(GRADE_EQUIV_DIR)/eco/passed: $(ECO_RESULTS)/final.odb $(GRADE_RESULTS)/final.odb
+$(GRADE_EQUIV_DIR)/eco/passed: $(ECO_FINAL)/final.odb $(GRADE_FINAL)/final.odb
 	@rm -rf $(@D) && mkdir -p $(@D)/inputs
-	cp $(ECO_RESULTS)/final.v $(@D)/inputs/eco.v
-	cp $(GRADE_RESULTS)/final.v $(@D)/inputs/grade.v
+	cp $(ECO_FINAL)/final.v $(@D)/inputs/eco.v
+	cp $(GRADE_FINAL)/final.v $(@D)/inputs/grade.v
 	printf '%s\n' \
 	    "input_paths: ['inputs/eco.v', 'inputs/grade.v']" \
 	    "verilog_design1_top: 'asity_pdec'" \
@@ -24,11 +24,11 @@ $(GRADE_EQUIV_DIR)/eco/passed: $(ECO_RESULTS)/final.odb $(GRADE_RESULTS)/final.o
 	@tail -5 $(@D)/equivalence.log
 	touch $@
 
-$(GRADE_EQUIV_DIR)/rtl/passed: $(GRADE_RESULTS)/final.odb scripts/strip_ports.py
+$(GRADE_EQUIV_DIR)/rtl/passed: $(GRADE_FINAL)/final.odb scripts/strip_ports.py
 	@rm -rf $(@D) && mkdir -p $(@D)/inputs
 	cd $(@D) && $(SYNTHESIS) ref --top asity_pdec -G P=$(P) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	    --remove-port scan_out -o inputs/reference.v $(abspath $(RTL_FILES)) > reference.log 2>&1
-	python3 scripts/strip_ports.py --port scan_out $(GRADE_RESULTS)/final.v $(@D)/inputs/netlist.v
+	python3 scripts/strip_ports.py --port scan_out $(GRADE_FINAL)/final.v $(@D)/inputs/netlist.v
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
@@ -56,9 +56,9 @@ $(GRADE_EQUIV_DIR)/rtl/passed: $(GRADE_RESULTS)/final.odb scripts/strip_ports.py
 # list and run from X with the four-state bench. Its SLVT cells take the kit's models renamed to SLVT.
 GRADE_SIM_DIR = $(GRADE_DIR)/simulation
 .PHONY: grade-check-scan-shift grade-four-state
-$(GRADE_SIM_DIR)/%.f: $(GRADE_RESULTS)/final.odb $(KIT_MODELS_LVT) $(KIT_MODELS_SLVT) tests/scan_shift_tb.sv tests/four_state_tb.sv
+$(GRADE_SIM_DIR)/%.f: $(GRADE_FINAL)/final.odb $(KIT_MODELS_LVT) $(KIT_MODELS_SLVT) tests/scan_shift_tb.sv tests/four_state_tb.sv
 	@mkdir -p $(GRADE_SIM_DIR)
-	@printf '%s\n' $(KIT_MODELS_LVT) $(KIT_MODELS_SLVT) $(SIM_MODELS) $(GRADE_RESULTS)/final.v tests/$*_tb.sv > $@
+	@printf '%s\n' $(KIT_MODELS_LVT) $(KIT_MODELS_SLVT) $(SIM_MODELS) $(GRADE_FINAL)/final.v tests/$*_tb.sv > $@
 
 grade-check-scan-shift: $(GRADE_SIM_DIR)/scan_shift.f
 	$(SIMULATOR) sim -f $< --top scan_shift_tb --seed $(SEED) -nospecify $(SIM_THREADS) \
