@@ -249,7 +249,7 @@ signoff: gds
 	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	exit $$status
 
-check-fails: $(OWN_CHECKS_FAIL) eco-checks-fails grade-checks-fails compact-checks-fails
+check-fails: $(OWN_CHECKS_FAIL) eco-checks-fails grade-checks-fails compact-checks-fails drc-diagnostic-fails
 
 # WORST PATHS
 # The five worst setup and hold paths of each mode at each corner, one corner a session, on the final SPEF.
