@@ -19,7 +19,7 @@ grade-repair: $(GRADE_FINAL)/final.odb
 
 # DRC DIAGNOSTIC
 # The kit's deck, every rule, over the whole die of each shipped layout (scripts/drc_diagnostic.py), one layout to
-# a process. It takes about an hour and a half on two cores a layout. The sign-off's DRC draws a fifth of the
+# a process. It takes about two hours with two cores a layout. The sign-off's DRC draws a fifth of the
 # 10 um windows and stays the verdict, and make signoff does not run this. The summary names each rule's class by
 # the sign-off's own list of the rules that stock blocks break.
 DIAGNOSTIC_DIR := build/drc_diagnostic

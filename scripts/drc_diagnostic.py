@@ -27,8 +27,10 @@ def write_deck(source, target):
     target.write_text(text + '\nputs "DECK FINISHED"\n')
 
 
-def run_deck(deck, gds, top, report):
+def run_deck(deck, gds, top, report, resume=False):
     log = report.with_suffix(".log")
+    if resume and report.exists() and log.exists() and "DECK FINISHED" in log.read_text():
+        return report
     command = ["klayout", "-b", "-rd", f"in_gds={gds}", "-rd", f"report_file={report}", "-rd", f"topcell={top}",
                "-r", str(deck)]
     with open(log, "w") as handle:
@@ -100,12 +102,14 @@ def main():
     parser.add_argument("--margin-um", type=float, default=2.0)
     parser.add_argument("--reach-um", type=float, default=30.0, help="the latch-up rule's distance to a tap")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--resume", action="store_true", help="keep the windows that an earlier run finished")
     options = parser.parse_args()
 
     folder = pathlib.Path(options.out)
     folder.mkdir(parents=True, exist_ok=True)
-    for old in folder.glob("*"):
-        old.unlink()
+    if not options.resume:
+        for old in folder.glob("*"):
+            old.unlink()
     deck = folder / "deck.drc"
     write_deck(options.deck, deck)
 
@@ -128,11 +132,13 @@ def main():
     paths = []
     for number, box in enumerate(windows):
         path = folder / f"window{number}.gds"
-        cut_window(layout, top, taps, box, options.margin_um, options.reach_um, path)
+        if not (options.resume and path.exists()):
+            cut_window(layout, top, taps, box, options.margin_um, options.reach_um, path)
         paths.append(path)
 
     with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:
-        reports = list(pool.map(lambda path: run_deck(deck, path, options.top, path.with_suffix(".lyrdb")), paths))
+        reports = list(pool.map(
+            lambda path: run_deck(deck, path, options.top, path.with_suffix(".lyrdb"), options.resume), paths))
 
     rules = None
     found = set()
