@@ -41,6 +41,6 @@ drc-diagnostic: gds eco-gds grade-gds compact-gds
 # The summary must fail on a list that holds a marker of a rule that stock blocks do not break.
 drc-diagnostic-fails:
 	@mkdir -p $(DIAGNOSTIC_DIR)
-	@if python3 scripts/drc_markers.py case=tests/cases/drc_beyond_stock.txt > $(DIAGNOSTIC_DIR)/case.txt 2>&1; then \
+	@if python3 scripts/drc_markers.py case=tests/cases/drc_beyond_stock.markers > $(DIAGNOSTIC_DIR)/case.txt 2>&1; then \
 	    echo "the summary passed a marker beyond the stock classes"; exit 1; fi
 	@grep '^DRC MARKERS 1 markers beyond' $(DIAGNOSTIC_DIR)/case.txt
