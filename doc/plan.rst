@@ -744,15 +744,14 @@ Each port keeps its edge, its place in the order along that edge and its layer. 
 reads them from the base's floorplan and moves each pin by whole multiples of 0.192 um, where
 the tracks of M4 and M5 (0.048 um) and M6 and M7 (0.064 um) meet again:
 
-=================== ====== ============================= ==================
-ports               edge   region                        layers
-=================== ====== ============================= ==================
-``llr_*`` (91)      west   14 um at mid-height            M4, M6
-``res_*`` (34)      east   14 um at mid-height            M4, M6
-``reg_*``, ``scan_*``,
-``rst_*`` (111)     north  over the west band, 24.7 um    M5, M7
-``clk_*`` (2)       north  over the clock gap             M5, M7
-=================== ====== ============================= ==================
+====================================== ===== =========================== ======
+ports                                  edge  region                      layers
+====================================== ===== =========================== ======
+``llr_*`` (91)                         west  14 um at mid-height         M4, M6
+``res_*`` (34)                         east  14 um at mid-height         M4, M6
+``reg_*``, ``scan_*``, ``rst_*`` (111) north over the west band, 24.7 um M5, M7
+``clk_*`` (2)                          north over the clock gap          M5, M7
+====================================== ===== =========================== ======
 
 At the base's two-track pin pitch the west region has 145 M4 and 109 M6 places for 91 pins and
 the north region 256 M5 and 192 M7 places for 111 pins. The register, scan and reset pins spread

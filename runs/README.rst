@@ -58,6 +58,12 @@ compact O4           sign-off       +99.4      0        +8.1        0          1
 compact O5           final          +78.3      0        +9.4        0          0     9,028
 compact O5           sign-off       +99.0      0        +8.9        0          0     8,901
 release 1.2 clean    sign-off       +99.0      0        +8.9        0          0     8,901
+pin repair base      repair         +88.7      0        +15.0       not run    0     9,178
+pin repair ECO       repair         +89.0      0        +10.0       not run    0     9,224
+pin repair 1 GHz     repair         +25.0      0        +10.0       not run    0     9,224
+release 1.3 base     sign-off       +101.9     0        +14.8       not run    0     9,042
+release 1.3 ECO      sign-off       +102.4     0        +9.8        not run    0     9,087
+release 1.3 1 GHz    sign-off       +31.8      0        +9.8        not run    0     9,087
 ==================== ============== ========== ======== =========== ========== ===== ==============
 
 The area of the sign-off rows is the sign-off's cell area, without taps. The ECO rows give the
@@ -94,6 +100,9 @@ Records:
 - compact_p4.rst: the compact derivative's outlines and runs O1 to O5, its power grid and
   bumps, a smaller probe outline that shows what limits it, the V0 enclosure markers of the
   router's M1 jogs, and its sign-off
+- pin_repair_p4.rst: every rule of the DRC deck over the whole die of each shipped layout
+  before and after the pin repair, the cause of the V0 enclosure markers, the repair, the nets
+  it rerouted, the timing before and after, and the sign-off's further DRC draws
 
 final_p4.png is the layout picture of the closing layout (run 5), and congestion_p4.png its
 congestion map (closing_p4.rst, Pictures). place_p8.png shows the first placement.
@@ -106,4 +115,8 @@ clone of 00f45e4 (signoff_p4.rst, Clean checkout); it rebuilt the layout of run 
 figures of their closing rows. The row "release 1.2 clean" is the compact derivative's sign-off in
 ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of 784b8a3, which also rebuilt the
 base, the ECO revision and the speed grade to the figures of their closing rows and gave all
-four SIGNOFF PASS against the release bars.
+four SIGNOFF PASS against the release bars. The "pin repair" rows are the repair stage's own
+report after rerouting (the base, ECO and speed grade at their own rules), with the router's
+violations left in the DRC column, and the "release 1.3" rows are the base's, the ECO
+revision's and the speed grade's sign-off in ``make signoff SIGNOFF_FLAGS=--release`` on a
+fresh clone of 417bc08.

@@ -26,21 +26,35 @@ of the plan is doc/design_review.rst, the test plan is doc/verification.rst and 
 chip integration are doc/integration.rst. The RTL is frozen at commit 6b408d6 (doc/plan.rst,
 RTL freeze).
 
-**Release 1.2.** This is release 1.2 of all four designs, and each gives SIGNOFF PASS. Its
-figures come from commit 784b8a3: `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
-it, with an empty build folder and an empty HOME, rebuilt the base to GDS, the ECO revision
-from the base, the speed grade from the ECO revision and the compact derivative from the
-base's synthesized netlist, passed every own check of all four, and judged each against the
-release bars: `SIGNOFF PASS asity_pdec: 29 passed`, `SIGNOFF PASS asity_pdec_eco: 30 passed`,
-`SIGNOFF PASS asity_pdec_1g: 30 passed` and `SIGNOFF PASS asity_pdec_compact: 30 passed`, in 67
-minutes on 8 threads. The base, ECO and speed-grade figures equal those of release 1.1, and
-the compact derivative's equal those of its own build of 784b8a3 (runs/compact_p4.rst, O5).
-Later commits change documents and one prerequisite of the compact derivative's early
-sign-off in CI. Two items stand open in signoff/pending: the compact derivative's starting
-utilisation against the requirements' 46%, and three DRC markers in the released layouts that
-the sign-off's sampled DRC does not see (Closed and open). `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
-the release commit 91c4368 gave the same four verdicts in 65 minutes with every own check
-passing, and `.ci/run` on a fresh clone of it with an empty HOME passed in 11 minutes.
+**Release 1.3.** This is release 1.3 of all four designs, and each gives SIGNOFF PASS. Its
+figures come from commit 417bc08: `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
+it, with an empty build folder and an empty HOME, rebuilt the base to GDS and repaired it, the
+ECO revision from the repaired base, the speed grade from the repaired ECO revision and the
+compact derivative from the base's synthesized netlist, passed every own check of all four, and
+judged each against the release bars: `SIGNOFF PASS asity_pdec: 30 passed`, `SIGNOFF PASS
+asity_pdec_eco: 30 passed`, `SIGNOFF PASS asity_pdec_1g: 30 passed` and `SIGNOFF PASS
+asity_pdec_compact: 30 passed`, in 72 minutes on 8 threads. Later commits change documents,
+the whole-die DRC diagnostic's script and its test case, and CI's comparison of the test
+vectors, none of which make signoff runs.
+
+Release 1.2 listed three DRC markers (V0.M1.AUX.3) in the base, ECO and speed-grade GDS that the
+sign-off's DRC, which draws a fifth of the die's windows, had not seen. We ran every rule of the
+kit's deck over the whole die of the four shipped layouts (runs/pin_repair_p4.rst). The only
+class beyond those that stock blocks break was V0.M1.AUX.3, with the same three markers in each
+of the three revisions and none in the compact derivative. Its cause is an M1 wire that the
+router draws across a cell's M1 pin between two VIA12 cuts, which the technology LEF does not
+forbid. Release 1.3 adds a metal-only stage after each revision's route (eco/pin_repair.tcl): it
+finds the nets whose own M1 wire crosses one of their pins (65 in the base), routes them again
+from M2 with every other net's wiring held, and changes no cell. The layout that release 1.2
+shipped stays a stage that make rebuilds, and the base's sign-off proves the change metal-only
+with a frozen table against it. After the repair the same whole-die run finds no marker beyond
+the stock classes in any shipped layout, and the sign-off's DRC passes on its own draw and on two
+further draws of each layout. The ECO revision, rebuilt from the repaired base, keeps its cell
+counts, and no figure moved by more than 0.8 ps (Targets and results). The pins and the
+integration tables are unchanged.
+
+Release 1.2 (commit 91c4368) added the compact derivative, with figures from the clean checkout
+of commit 784b8a3.
 
 Release 1.1 (commit 410bac0) shipped the base, the ECO revision and the speed grade, with
 figures from the clean checkout of commit 59d2a8d.
@@ -52,24 +66,27 @@ Base revision).
 ## Targets and results
 
 Figures are the sign-off's and the own checks' from `make signoff` on the clean checkout of
-commit 784b8a3, which rebuilt all four designs. The base, ECO and speed-grade figures equal
-those of releases 1.0 and 1.1 (their records are in runs/closing_p4.rst, runs/eco_p4.rst and
-runs/grade_p4.rst), and the compact derivative's records are in runs/compact_p4.rst. Figures
+commit 417bc08, which rebuilt all four designs with the pin repair. Against release 1.2 the
+base's setup at TT fell by 0.8 ps, the ECO revision's setup at SS and hold at TT by 0.1 ps, and
+the speed grade swapped 218 cells instead of 217; every other figure is unchanged
+(runs/pin_repair_p4.rst, Timing). The earlier records are in runs/closing_p4.rst,
+runs/eco_p4.rst, runs/grade_p4.rst and runs/compact_p4.rst. Figures
 that rest on the SRAMs' typical-only views are estimates.
 
 | target | limit, base | limit, ECO | limit, 1g | asity_pdec | asity_pdec_eco | asity_pdec_1g | limit, compact | asity_pdec_compact |
 |---|---|---|---|---|---|---|---|---|
 | clk_dec period | 1.111 ns | 1.111 ns | 1.000 ns | 1.111 ns | 1.111 ns | 1.000 ns | 1.111 ns | 1.111 ns |
-| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 0 ps | 0 ps | 0 ps | +101.9 ps | +102.5 ps | +31.8 ps | 0 ps | +99.0 ps |
+| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 0 ps | 0 ps | 0 ps | +101.9 ps | +102.4 ps | +31.8 ps | 0 ps | +99.0 ps |
 | hold at SS / FF, both modes | 0 ps with 5 ps uncertainty | 0 ps with 10 ps | 0 ps with 10 ps | +27.2 / +14.8 ps | +22.3 / +9.8 ps | +22.3 / +9.8 ps | 0 ps with 10 ps | +30.9 / +8.9 ps |
 | data transition, every pin, SS / TT / FF | 180 ps | 120 ps | 120 ps | 160.2 / 104.2 / 75.3 ps | 110.7 / 76.3 / 65.6 ps | 110.7 / 76.3 / 65.6 ps | 120 ps | 102.2 / 71.8 / 65.7 ps |
 | clock transition, every clock-tree pin, SS / FF (own check) | 90 ps | 90 ps | 90 ps | 85.8 / 58.3 ps | 85.8 / 58.3 ps | 85.8 / 58.3 ps | 90 ps | 84.5 / 63.1 ps |
 | hold buffers, share of cell area (own check) | none | 10% | 10% | 7.21% | 7.17% | 7.17% | 10% | 0.42% (533 cells, base 9,525) |
-| cells changed against the start (own check) | none | under 4% added, removed or moved | reported | | 627 added, 1 moved, 6 resized (5 in place), 0.89% | 217 swapped to SLVT in place, none added, removed, moved or resized, 0.00% | none | new layout |
-| nets rerouted against the start (sign-off's frozen check) | not limited | not limited | not limited | | 18,192 | 0 | not limited | new layout |
+| cells changed against the start (own check) | none | under 4% added, removed or moved | reported | | 627 added, 1 moved, 6 resized (5 in place), 0.89% | 218 swapped to SLVT in place, none added, removed, moved or resized, 0.00% | none | new layout |
+| nets rerouted against the start (sign-off's frozen check) | not limited | not limited | not limited | 65, by the pin repair | 18,220 | 0 | not limited | new layout |
+| DRC markers beyond the stock classes, whole die (diagnostic, runs/pin_repair_p4.rst) | 0 | 0 | 0 | 0 (3 in release 1.2) | 0 (3 in release 1.2) | 0 (3 in release 1.2) | 0 | 0 |
 | static IR drop per rail at SS, estimate | 3% | 3% | 3% | 1.24% VSS, 1.13% VDD | 1.24% VSS, 1.13% VDD | 1.37% VSS, 1.25% VDD | 3% | 1.51% VSS, 1.33% VDD |
 | power on the workload at SS, estimate | none | none | none | 35.0 mW | 35.0 mW | 38.9 mW | none | 35.1 mW |
-| SLVT share (own check) | 28% of cells | 28% | 28% | 0% | 0% | 0.30% (217 of 71,207) | 28% | 0% |
+| SLVT share (own check) | 28% of cells | 28% | 28% | 0% | 0% | 0.31% (218 of 71,207) | 28% | 0% |
 | starting utilisation | 46% | 46% | 46% | 46.0% at the floorplan, 54.3% routed | same outline | same outline | 46% (requirements) | 52.8% at the floorplan, 61.8% routed (open, see below) |
 | die | 27,250 to 27,400 um2 | same | same | 207.8 x 131.5 um, 27,330 um2 | same | same | at most 23,250 um2 (85% of 27,330 is 23,230.5) | 192.9 x 120.4 um, 23,228 um2 |
 | attempt length at N 512, K 164 | 3,400 cycles at P = 4 | same | same | 3,212 cycles (bench test=workload) | same RTL | same RTL | same | same RTL |
@@ -81,18 +98,23 @@ its limits state. Its port budgets keep their picoseconds.
 
 ## Closed and open
 
-Closed, in the clean-checkout run of 784b8a3 (Release 1.2, above):
+Closed, in the clean-checkout run of 417bc08 (Release 1.3, above):
 - specification, reference model (checked against an independent NR encoder chain), full RTL
   and the self-checking testbench: 12 runs pass, coverage passes, mutants 28 of 30 and 17 of
   20 caught,
 - the base revision: synthesis, scan (16 chains), clock trees, a scan-enable tree built after
-  the last hold repair, routing on M1 to M7, GDS, and every sign-off check (equivalence, the
-  RTL match, gate-level simulation, crossings, timing in both modes at every corner,
-  electrical, clocks, DRC, LVS, grid, IR drop, power, placement, routing, macros),
-- the ECO revision: the same checks, the frozen check against the base's final DEF, and
+  the last hold repair, routing on M1 to M7, the pin repair, GDS, and every sign-off check
+  (equivalence, the RTL match, gate-level simulation, crossings, timing in both modes at every
+  corner, electrical, clocks, DRC, LVS, grid, IR drop, power, placement, routing, macros, and the
+  frozen check of the repair against the final stage's DEF: netlist, cells and fill, clock
+  tree, ports, pins, pin order, outline and the layers V7 to M9 unchanged, 65 nets rerouted),
+- the ECO revision: the same checks, the frozen check against the repaired base's DEF, and
   equivalence of its netlist to the base's netlist and to the RTL,
-- the speed grade: the same checks at 1 GHz, the frozen check against the ECO revision's final
-  DEF, and equivalence of its netlist to the ECO revision's netlist and to the RTL,
+- the speed grade: the same checks at 1 GHz, the frozen check against the repaired ECO
+  revision's DEF, and equivalence of its netlist to the ECO revision's netlist and to the RTL,
+- every rule of the kit's DRC deck over the whole die of the four shipped layouts: no marker
+  beyond the classes that stock blocks break, and the sign-off's DRC passing on two further
+  draws of each layout besides its own (runs/pin_repair_p4.rst),
 - the compact derivative: its floorplan plan reviewed (doc/design_review.rst, C1 to C8), a new
   layout in 23,228 um2 to the ECO revision's rules, the same sign-off checks, the frozen check
   of ports and pin order against the base's final DEF, the locked area goal, and equivalence of
@@ -107,12 +129,9 @@ Open, in signoff/pending:
 - the compact derivative starts at 52.8% utilisation against the requirements' 46%, which 85%
   of the released outline cannot hold (46% would need a core of 25,891 um2, more than its whole
   die). Its locked limits carry no utilisation, so the sign-off passes; the requirement is not
-  met,
-- the released base, ECO and speed-grade GDS each hold three V0.M1.AUX.3 markers (a V0 without
-  its M1 enclosure where the router's M1 jog crosses a cell pin) outside the windows that the
-  sign-off's DRC samples. A run of that rule over the whole die found them (runs/compact_p4.rst,
-  O4). The released layouts are kept as they are; the compact derivative routes on M2 to M7 and
-  has none.
+  met.
+
+The three V0.M1.AUX.3 markers that release 1.2 listed here are repaired in release 1.3 (above).
 
 Known weaknesses, listed in the documents: mutants 20, 23, 95 and 100 change no output and
 mutant 104 only a cycle that the specification leaves free (doc/verification.rst, Mutant
@@ -120,10 +139,13 @@ check); the sign-off's rtl check rests 5 to 7 sorter compare points on random cy
 drop rest on the specification's macro figures; the hand-off Liberty views carry no shift mode
 and no typical corner, and each revision's SS and FF SPEF files are one extraction copied
 twice, since the kit has one RC model; no capture or at-speed test mode is constrained; the
-ECO revision's route changed the wiring of 16,929 nets that it did not touch, almost all by
-tidying pin stubs, and 118 of them moved (runs/grade_p4.rst, Rerouting in the ECO). A route
-step that holds them is kept for the next ECO, and the shipped revision keeps its own. Only one
-DRC rule was run over the whole die; the sign-off's DRC samples a fifth of the windows. The
+ECO revision's route changes the wiring of thousands of nets that it did not touch, almost all
+by tidying pin stubs (16,929 of them, 118 moved, in runs/grade_p4.rst, Rerouting in the ECO;
+the frozen check counts 18,220 rerouted nets in release 1.3). A route
+step that holds them is kept for the next ECO, and the shipped revision keeps its own. The
+whole-die DRC run is our diagnostic, not the sign-off's, and it runs the deck flat on windows
+with a 2 um margin, so a rule that reaches further than that across a window's edge (other than
+the latch-up rule, whose taps are added) is judged only within it. The
 compact derivative's placement moved its first-route overflow from 5,523 to 8,207 tracks on a
 1 nm change of the pins, so its margins are those of one placement (runs/compact_p4.rst).
 
@@ -143,11 +165,14 @@ derivative through placement, checks both placements against their floorplan and
 netlist that moves the starting utilisation), runs the early sign-off on both placed DEFs and
 proves the base's placed netlist equal to the RTL.
 
-`make signoff` rebuilds everything from a clean checkout: the base to GDS, its own checks and
-whole sign-off, then the ECO revision from the base's final database, the speed grade from the
-ECO revision's and the compact derivative from the base's synthesized netlist, each with its
-own checks and whole sign-off. `make signoff SIGNOFF_FLAGS=--release` judges each against the
-release bars. `make check-fails` shows each own check failing on its bad input. `make handoff`
+`make signoff` rebuilds everything from a clean checkout: the base to GDS with its pin repair,
+its own checks and whole sign-off, then the ECO revision from the base's repaired database, the
+speed grade from the ECO revision's and the compact derivative from the base's synthesized
+netlist, each with its own checks and whole sign-off. `make signoff SIGNOFF_FLAGS=--release`
+judges each against the release bars. `make final` stops at the base's layout before the repair.
+`make check-fails` shows each own check failing on its bad input. `make drc-diagnostic` runs
+every rule of the kit's DRC deck over the whole die of the four shipped layouts, which takes
+about two hours on eight cores and is not part of `make signoff`. `make handoff`
 (with `REVISION=eco`, `REVISION=1g` or `REVISION=compact` for the others) writes GDS, LEF,
 Liberty at SS and FF, netlist, SPEF and the SDC of both modes under build/handoff/. The kit has
 one RC model, so the SS and FF SPEF files are one extraction of the layout under two names.
