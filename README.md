@@ -35,7 +35,10 @@ judged each against the release bars: `SIGNOFF PASS asity_pdec: 30 passed`, `SIG
 asity_pdec_eco: 30 passed`, `SIGNOFF PASS asity_pdec_1g: 30 passed` and `SIGNOFF PASS
 asity_pdec_compact: 30 passed`, in 72 minutes on 8 threads. Later commits change documents,
 the whole-die DRC diagnostic's script and its test case, and CI's comparison of the test
-vectors, none of which make signoff runs.
+vectors, none of which make signoff runs. `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
+the release commit 338215f gave the same four verdicts in 66 minutes with every own check
+passing, and `.ci/run` on a fresh clone of 1f67ea0, whose code is the release's, with an empty
+HOME passed in 9.5 minutes.
 
 Release 1.2 listed three DRC markers (V0.M1.AUX.3) in the base, ECO and speed-grade GDS that the
 sign-off's DRC, which draws a fifth of the die's windows, had not seen. We ran every rule of the
@@ -112,9 +115,10 @@ Closed, in the clean-checkout run of 417bc08 (Release 1.3, above):
   equivalence of its netlist to the base's netlist and to the RTL,
 - the speed grade: the same checks at 1 GHz, the frozen check against the repaired ECO
   revision's DEF, and equivalence of its netlist to the ECO revision's netlist and to the RTL,
-- every rule of the kit's DRC deck over the whole die of the four shipped layouts: no marker
-  beyond the classes that stock blocks break, and the sign-off's DRC passing on two further
-  draws of each layout besides its own (runs/pin_repair_p4.rst),
+- every rule of the kit's DRC deck over the whole die of the four shipped layouts, run on a
+  build whose DEFs equal this run's: no marker beyond the classes that stock blocks break, and
+  the sign-off's DRC passing on two further draws of each layout besides its own
+  (runs/pin_repair_p4.rst),
 - the compact derivative: its floorplan plan reviewed (doc/design_review.rst, C1 to C8), a new
   layout in 23,228 um2 to the ECO revision's rules, the same sign-off checks, the frozen check
   of ports and pin order against the base's final DEF, the locked area goal, and equivalence of
