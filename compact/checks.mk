@@ -1,9 +1,19 @@
 # COMPACT DERIVATIVE CHECKS
-# The checks read the compact's final results and its patched constraints, so COMPACT_DIR may name another build.
+# The checks read the compact's shipped results and its patched constraints, so COMPACT_DIR may name another build.
 COMPACT_DIR ?= build/flow/compact
-COMPACT_RESULTS ?= $(COMPACT_DIR)/results
+COMPACT_FINAL ?= $(COMPACT_DIR)/power/results
 COMPACT_SDC = $(COMPACT_DIR)/func.sdc $(COMPACT_DIR)/shift.sdc
 COMPACT_CHECK_DIR = $(COMPACT_DIR)/checks
+
+# RVT VIEWS
+# The recovered layout holds RVT cells, so its proofs read the RVT libraries and its simulations the kit's own
+# models, whose cells are RVT.
+RVT_LIBS := $(foreach group,INVBUF_RVT_SS_nldm_220122.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz \
+    AO_RVT_SS_nldm_211120.lib.gz OA_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group))
+KIT_MODELS_RVT := $(FLOW_DIR)/checks/cells_rvt.v
+$(KIT_MODELS_RVT): $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) scripts/kit_models.awk
+	@mkdir -p $(@D)
+	cat $(filter %.v,$^) | awk -f scripts/kit_models.awk > $@
 
 include tools/compact_checks.mk
 
@@ -15,24 +25,24 @@ COMPACT_CHECKS_FAIL := compact-check-floorplan-fails compact-equivalence-fails c
 .PHONY: $(COMPACT_CHECKS) $(COMPACT_CHECKS_FAIL) compact-checks compact-checks-fails compact-signoff
 
 # VT SHARE
-compact-check-vt: $(COMPACT_RESULTS)/final.odb
-	python3 scripts/check_cells.py vt --def $(COMPACT_RESULTS)/final.def
+compact-check-vt: $(COMPACT_FINAL)/final.odb
+	python3 scripts/check_cells.py vt --def $(COMPACT_FINAL)/final.def
 
-compact-check-vt-fails: $(COMPACT_RESULTS)/final.odb
+compact-check-vt-fails: $(COMPACT_FINAL)/final.odb
 	@mkdir -p $(COMPACT_CHECK_DIR)
-	sed -f tests/cases/vt_all_slvt.sed $(COMPACT_RESULTS)/final.def > $(COMPACT_CHECK_DIR)/all_slvt.def
+	sed -f tests/cases/vt_all_slvt.sed $(COMPACT_FINAL)/final.def > $(COMPACT_CHECK_DIR)/all_slvt.def
 	! python3 scripts/check_cells.py vt --def $(COMPACT_CHECK_DIR)/all_slvt.def
 
 # HOLD-BUFFER SHARE
-compact-check-hold-share: $(COMPACT_RESULTS)/final.odb
-	python3 scripts/cell_breakdown.py hold-share --def $(COMPACT_RESULTS)/final.def $(addprefix --lef ,$(CELL_LEFS)) \
+compact-check-hold-share: $(COMPACT_FINAL)/final.odb
+	python3 scripts/cell_breakdown.py hold-share --def $(COMPACT_FINAL)/final.def $(addprefix --lef ,$(COMPACT_CELL_LEFS)) \
 	    --limit $(HOLD_SHARE_LIMIT)
 
-compact-check-hold-share-fails: $(COMPACT_RESULTS)/final.odb
+compact-check-hold-share-fails: $(COMPACT_FINAL)/final.odb
 	@mkdir -p $(COMPACT_CHECK_DIR)
-	sed -f tests/cases/hold_share_renamed_buffers.sed $(COMPACT_RESULTS)/final.def > $(COMPACT_CHECK_DIR)/renamed_buffers.def
+	sed -f tests/cases/hold_share_renamed_buffers.sed $(COMPACT_FINAL)/final.def > $(COMPACT_CHECK_DIR)/renamed_buffers.def
 	@if python3 scripts/cell_breakdown.py hold-share --def $(COMPACT_CHECK_DIR)/renamed_buffers.def \
-	    $(addprefix --lef ,$(CELL_LEFS)) --limit $(HOLD_SHARE_LIMIT) > $(COMPACT_CHECK_DIR)/renamed_buffers.log 2>&1; then \
+	    $(addprefix --lef ,$(COMPACT_CELL_LEFS)) --limit $(HOLD_SHARE_LIMIT) > $(COMPACT_CHECK_DIR)/renamed_buffers.log 2>&1; then \
 	    echo "the hold share check passed a layout of renamed repair buffers"; exit 1; fi
 	@grep '^FAIL hold-share' $(COMPACT_CHECK_DIR)/renamed_buffers.log
 
@@ -41,28 +51,28 @@ compact-check-hold-share-fails: $(COMPACT_RESULTS)/final.odb
 # 118.260 um. The routed layout keeps the base's bound.
 COMPACT_START_PCT := 52.8
 COMPACT_FINAL_MAX_PCT := 65
-COMPACT_UTILISATION = python3 scripts/check_cells.py utilisation --synth $(RESULTS)/synth.v $(addprefix --lef ,$(CELL_LEFS)) \
+COMPACT_UTILISATION = python3 scripts/check_cells.py utilisation --synth $(RESULTS)/synth.v $(addprefix --lef ,$(COMPACT_CELL_LEFS)) \
     --start $(COMPACT_START_PCT) --final-max $(COMPACT_FINAL_MAX_PCT)
-compact-check-utilisation: $(COMPACT_RESULTS)/final.odb
-	$(COMPACT_UTILISATION) --def $(COMPACT_RESULTS)/final.def
+compact-check-utilisation: $(COMPACT_FINAL)/final.odb
+	$(COMPACT_UTILISATION) --def $(COMPACT_FINAL)/final.def
 
-compact-check-utilisation-fails: $(COMPACT_RESULTS)/final.odb
+compact-check-utilisation-fails: $(COMPACT_FINAL)/final.odb
 	@mkdir -p $(COMPACT_CHECK_DIR)
-	sed -f tests/cases/utilisation_lost_rows.sed $(COMPACT_RESULTS)/final.def > $(COMPACT_CHECK_DIR)/lost_rows.def
+	sed -f tests/cases/utilisation_lost_rows.sed $(COMPACT_FINAL)/final.def > $(COMPACT_CHECK_DIR)/lost_rows.def
 	! $(COMPACT_UTILISATION) --def $(COMPACT_CHECK_DIR)/lost_rows.def
 
 # INTEGRATION NOTES
 # The compact's own blocks of the integration notes against its final layout. The failing case moves llr_valid
 # to the east edge, and passes only on a difference that shows the pin there.
 COMPACT_INTEGRATION_DIR = $(COMPACT_CHECK_DIR)/integration
-COMPACT_INTEGRATION_INPUTS = --chains $(COMPACT_RESULTS)/scan_chains.txt --power signoff/asity_pdec_compact.toml \
+COMPACT_INTEGRATION_INPUTS = --chains $(COMPACT_FINAL)/scan_chains.txt --power signoff/asity_pdec_compact.toml \
     --revision compact --check doc/integration.rst
-compact-check-integration: $(COMPACT_RESULTS)/final.odb
-	python3 scripts/pin_tables.py --def $(COMPACT_RESULTS)/final.def $(COMPACT_INTEGRATION_INPUTS)
+compact-check-integration: $(COMPACT_FINAL)/final.odb
+	python3 scripts/pin_tables.py --def $(COMPACT_FINAL)/final.def $(COMPACT_INTEGRATION_INPUTS)
 
-compact-check-integration-fails: $(COMPACT_RESULTS)/final.odb
+compact-check-integration-fails: $(COMPACT_FINAL)/final.odb
 	@mkdir -p $(COMPACT_INTEGRATION_DIR)
-	sed -f tests/cases/compact_integration_pin_moved.sed $(COMPACT_RESULTS)/final.def > $(COMPACT_INTEGRATION_DIR)/pin_moved.def
+	sed -f tests/cases/compact_integration_pin_moved.sed $(COMPACT_FINAL)/final.def > $(COMPACT_INTEGRATION_DIR)/pin_moved.def
 	@if python3 scripts/pin_tables.py --def $(COMPACT_INTEGRATION_DIR)/pin_moved.def $(COMPACT_INTEGRATION_INPUTS) \
 	    > $(COMPACT_INTEGRATION_DIR)/pin_moved.log 2>&1; then \
 	    echo "the integration check passed a moved pin"; exit 1; fi
@@ -71,8 +81,8 @@ compact-check-integration-fails: $(COMPACT_RESULTS)/final.odb
 
 # HAND-OFF
 # The views are written and read back as for the other revisions. The base's pin case names the base's die
-# width, so the compact's own case moves the pin to a place that no outline has on its edge. The third case
-# gives the abstract back the layout's block name.
+# width, so the compact's own case moves the pin to a place that no outline has on its edge. The hold case runs
+# on the functional views at SS and TT, and the last case gives the abstract back the layout's block name.
 compact-check-handoff:
 	$(MAKE) --no-print-directory check-handoff REVISION=compact
 
@@ -86,6 +96,8 @@ compact-handoff-cases: handoff
 	    --patch-view .lef --expect-failure "LEF pin edges equal the DEF's"
 	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/hold_lowered --patch tests/cases/handoff_hold_lowered.sed \
 	    --patch-view _ss.lib --expect-failure "ss hold arcs agree with flat timing"
+	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/tt_hold_lowered --patch tests/cases/handoff_hold_lowered.sed \
+	    --patch-view _tt.lib --expect-failure "tt hold arcs agree with flat timing"
 	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/old_name --patch tests/cases/compact_handoff_old_name.sed \
 	    --patch-view .lef --expect-failure "every view names the block"
 endif

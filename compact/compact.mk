@@ -4,6 +4,8 @@
 # its own build folder. COMPACT_DIR may name another folder, so that two outlines can run side by side.
 COMPACT_DIR ?= build/flow/compact
 COMPACT_RESULTS = $(COMPACT_DIR)/results
+# The shipped layout is the final stage's after the power recovery.
+COMPACT_FINAL = $(COMPACT_DIR)/power/results
 COMPACT_REPORTS = $(COMPACT_DIR)/reports
 COMPACT_LOGS = $(COMPACT_DIR)/logs
 COMPACT_FUNC_SDC = $(COMPACT_DIR)/func.sdc
@@ -24,11 +26,20 @@ COMPACT_HOLD_MARGIN_PS := 10
 # pin left a V0 without the deck's enclosure (V0.M1.AUX.3) in the sign-off's DRC (runs/compact_p4.rst).
 COMPACT_ROUTE_BOTTOM_LAYER := M2
 COMPACT_SETTINGS = area=$(COMPACT_DIE_AREA_UM2) aspect=$(COMPACT_ASPECT) middle=$(COMPACT_MIDDLE_DENSITY)
+# The power recovery swaps cells to RVT where setup keeps this guard band over the constraints, hold keeps
+# 5 ps and data slew stays 5 ps under its limit (doc/plan.rst, Power recovery).
+COMPACT_SETUP_GUARD_PS := 20
+COMPACT_HOLD_KEEP_PS := 5
+COMPACT_SLEW_GUARD_PS := 5
+COMPACT_POWER_SETTINGS = setup=$(COMPACT_SETUP_GUARD_PS) hold=$(COMPACT_HOLD_KEEP_PS) slew=$(COMPACT_SLEW_GUARD_PS)
+RVT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+RVT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+COMPACT_CELL_LEFS = $(CELL_LEFS) $(RVT_LEF)
 
 include tools/compact.mk
 
 .PHONY: compact compact-floorplan compact-pdn compact-place compact-cts compact-groute compact-route compact-final \
-        compact-gds compact-picture compact-congestion-picture compact-check-floorplan compact-check-floorplan-fails \
+        compact-power compact-gds compact-picture compact-congestion-picture compact-check-floorplan compact-check-floorplan-fails \
         compact-early
 
 # CONSTRAINTS
@@ -59,8 +70,12 @@ $(COMPACT_DIR)/route.stamp: $(COMPACT_RESULTS)/groute.odb FORCE
 $(COMPACT_DIR)/final.stamp: $(COMPACT_RESULTS)/route.odb FORCE
 	$(call content_stamp,$(COMPACT_RESULTS)/route.def flow/setup.tcl flow/final.tcl $(COMPACT_FUNC_SDC) \
 	    views/fakeregfile_64x64.lib,)
-$(COMPACT_DIR)/gds.stamp: $(COMPACT_RESULTS)/final.odb FORCE
-	$(call content_stamp,$(COMPACT_RESULTS)/final.def scripts/merge_gds.py,$(GDS_FILES))
+$(COMPACT_DIR)/power.stamp: $(COMPACT_RESULTS)/final.odb FORCE
+	$(call content_stamp,$(COMPACT_RESULTS)/final.def $(COMPACT_RESULTS)/final.spef $(COMPACT_RESULTS)/scan_chains.txt \
+	    flow/setup.tcl eco/timing.tcl scripts/rvt_views.tcl compact/power.tcl $(COMPACT_FUNC_SDC) $(COMPACT_SHIFT_SDC) \
+	    views/fakeregfile_64x64.lib,$(COMPACT_POWER_SETTINGS))
+$(COMPACT_DIR)/gds.stamp: $(COMPACT_FINAL)/final.odb FORCE
+	$(call content_stamp,$(COMPACT_FINAL)/final.def scripts/merge_gds.py,$(GDS_FILES) $(RVT_GDS))
 
 # STAGES
 compact-floorplan: $(COMPACT_RESULTS)/floorplan.odb
@@ -70,13 +85,14 @@ compact-cts: $(COMPACT_RESULTS)/cts.odb
 compact-groute: $(COMPACT_RESULTS)/groute.odb
 compact-route: $(COMPACT_RESULTS)/route.odb
 compact-final: $(COMPACT_RESULTS)/final.odb
-compact-gds: $(COMPACT_RESULTS)/asity_pdec_compact.gds
+compact-power: $(COMPACT_FINAL)/final.odb
+compact-gds: $(COMPACT_FINAL)/asity_pdec_compact.gds
 compact: compact-gds
 
 # GDS
-$(COMPACT_RESULTS)/asity_pdec_compact.gds: $(COMPACT_DIR)/gds.stamp
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(COMPACT_RESULTS)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_FILES)) --allow-empty 'fake*' --out $@
+$(COMPACT_FINAL)/asity_pdec_compact.gds: $(COMPACT_DIR)/gds.stamp
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(COMPACT_FINAL)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(GDS_LEFS) $(RVT_LEF)) $(addprefix --gds ,$(GDS_FILES) $(RVT_GDS)) --allow-empty 'fake*' --out $@
 
 # FLOORPLAN CHECK
 # The placement is held to the outline's goal and aspect, and every port to the edge, order and layer that it has
@@ -99,10 +115,10 @@ compact-early: $(COMPACT_RESULTS)/place.odb $(COMPACT_FUNC_SDC) $(COMPACT_SHIFT_
 # PICTURES
 # The same scripts as the base's pictures, drawn from the compact's DEF files.
 COMPACT_PICTURE_DIR = $(COMPACT_DIR)/checks/pictures
-compact-picture: $(COMPACT_RESULTS)/final.odb
+compact-picture: $(COMPACT_FINAL)/final.odb
 	@mkdir -p $(COMPACT_PICTURE_DIR)
 	rm -f runs/final_compact.png
-	$(PICTURE_ENV) DEF=$(COMPACT_RESULTS)/final.def IMAGE=runs/final_compact.png openroad -no_splash -threads $(THREADS) \
+	$(PICTURE_ENV) RVT_VIEWS=1 DEF=$(COMPACT_FINAL)/final.def IMAGE=runs/final_compact.png openroad -no_splash -threads $(THREADS) \
 	    -exit scripts/layout_picture.tcl > $(COMPACT_PICTURE_DIR)/layout.log 2>&1 \
 	    || { tail -20 $(COMPACT_PICTURE_DIR)/layout.log; exit 1; }
 	@grep '^PICTURE' $(COMPACT_PICTURE_DIR)/layout.log

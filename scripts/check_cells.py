@@ -64,7 +64,17 @@ def check_vt(args):
     if not cells:
         print("FAIL vt: no standard cells found")
         return 1
-    slvt = sum(1 for m in cells if m.endswith("_SL"))
+    flavours = {"_R": "RVT", "_L": "LVT", "_SL": "SLVT"}
+    counts = dict.fromkeys(flavours.values(), 0)
+    for master in cells:
+        suffix = master[master.rindex("_75t") + 4:]
+        if suffix not in flavours:
+            print(f"FAIL vt: no threshold voltage known for {master}")
+            return 1
+        counts[flavours[suffix]] += 1
+    print("cells by threshold voltage: " + ", ".join(
+        f"{name} {count} ({count / len(cells) * 100:.1f}%)" for name, count in counts.items()))
+    slvt = counts["SLVT"]
     share = slvt / len(cells)
     verdict = "PASS" if share <= SLVT_SHARE_MAX else "FAIL"
     print(f"{verdict} vt: {slvt} SLVT of {len(cells)} cells, {share * 100:.1f}% (at most {SLVT_SHARE_MAX * 100:.0f}%)")

@@ -21,6 +21,9 @@ read_liberty $lib_dir/fakeram7_256x32.lib
 if {[info exists ::env(SLVT_VIEWS)]} {
     source scripts/slvt_views.tcl
 }
+if {[info exists ::env(RVT_VIEWS)]} {
+    source scripts/rvt_views.tcl
+}
 read_def $::env(DEF)
 
 # CONSTRAINTS

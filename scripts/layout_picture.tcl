@@ -3,6 +3,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_lef $platform/lef/fakeram7_256x32.lef
+if {[info exists ::env(RVT_VIEWS)]} {
+    read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
 read_def $::env(DEF)
 set block [ord::get_db_block]
 

@@ -72,3 +72,16 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 23250
+
+# POWER
+# Power recovery of the compact derivative, on the workload at the power corner: the logic (every cell but the
+# SRAM macros) at most 10.5 mW, about 7% under the 11.3 mW of its first release, and the cells' leakage at most
+# 0.42 mW, half of that release's 0.83 mW.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 10.5
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.42

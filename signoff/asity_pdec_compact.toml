@@ -3,15 +3,15 @@ design = "design.json"
 patience = 3
 
 # The compact layout starts again from the base's synthesized netlist, and its constraints are patched copies
-# beside its results.
+# beside its results. The shipped layout is the final stage's after the power recovery.
 [vars]
 base = "build/flow/p4/results"
 compact = "build/flow/compact"
 
 [files]
 synth = "$base/synth.v"
-def = "$compact/results/final.def"
-gds = "$compact/results/asity_pdec_compact.gds"
+def = "$compact/power/results/final.def"
+gds = "$compact/power/results/asity_pdec_compact.gds"
 
 # FROZEN
 # A new layout in a smaller outline, so cells, wires and the clock tree are its own. The ports keep their
