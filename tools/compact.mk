@@ -43,3 +43,13 @@ $(COMPACT_RESULTS)/final.odb: $(COMPACT_DIR)/final.stamp
 	$(COMPACT_ENV) $(LAYOUT) -exit flow/final.tcl > $(COMPACT_LOGS)/final.log 2>&1 \
 	    || { tail -20 $(COMPACT_LOGS)/final.log; exit 1; }
 	@cat $(COMPACT_REPORTS)/final_slack.rpt
+
+# POWER RECOVERY STAGE
+# laypnr swaps the final layout's cells to RVT in place and writes the shipped layout beside the stages' results.
+$(COMPACT_FINAL)/final.odb: $(COMPACT_DIR)/power.stamp
+	@mkdir -p $(COMPACT_FINAL) $(COMPACT_DIR)/power/reports $(COMPACT_LOGS)
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) START_RESULTS=$(COMPACT_RESULTS) RESULTS_DIR=$(COMPACT_FINAL) \
+	    REPORTS_DIR=$(COMPACT_DIR)/power/reports FUNC_SDC=$(COMPACT_FUNC_SDC) SHIFT_SDC=$(COMPACT_SHIFT_SDC) \
+	    SETUP_GUARD_PS=$(COMPACT_SETUP_GUARD_PS) HOLD_KEEP_PS=$(COMPACT_HOLD_KEEP_PS) SLEW_GUARD_PS=$(COMPACT_SLEW_GUARD_PS) \
+	    $(LAYOUT) -exit compact/power.tcl > $(COMPACT_LOGS)/power.log 2>&1 || { tail -20 $(COMPACT_LOGS)/power.log; exit 1; }
+	@cat $(COMPACT_DIR)/power/reports/power_summary.rpt
