@@ -8,7 +8,7 @@ set_thread_count $::env(NUM_CORES)
 # ONE CORNER
 # Each session loads one corner alone. With both loaded, the fast view took the slow corner's minimum period.
 set corner $::env(CORNER)
-set flavour [dict get {ss SS ff FF} $corner]
+set flavour [dict get {ss SS tt TT ff FF} $corner]
 set lib_dir $platform/lib/NLDM
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_LVT_${flavour}_nldm_220122.lib.gz
 read_liberty $lib_dir/asap7sc7p5t_SIMPLE_LVT_${flavour}_nldm_211120.lib.gz
@@ -21,6 +21,9 @@ read_liberty $lib_dir/fakeram7_256x32.lib
 read_db $results/final.odb
 if {[info exists ::env(SLVT_VIEWS)]} {
     source scripts/slvt_views.tcl
+}
+if {[info exists ::env(RVT_VIEWS)]} {
+    source scripts/rvt_views.tcl
 }
 
 # CONSTRAINTS
@@ -37,13 +40,15 @@ if {[info exists ::env(MODE)]} {
 }
 
 # TIMING VIEW
-# The constraints read here have no set_driving_cell, so that no arc can count the port driver in.
-# The kit's extraction rules have one model, so both corners take the final extraction.
+# The constraints read here have no set_driving_cell, so that no arc can count the port driver in. VIEW names the
+# file, such as ss for the functional mode or shift_ss for the shift mode at SS.
+# The kit's extraction rules have one model, so every corner takes the final extraction.
+set view $::env(VIEW)
 read_spef $results/final.spef
-write_timing_model -library_name ${name}_$corner -cell_name $block $out/${name}_$corner.lib
+write_timing_model -library_name ${name}_$view -cell_name $block $out/${name}_$view.lib
 
 # ABSTRACT AND NETLIST
-if {$corner eq "ss"} {
+if {$view eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $out/$name.lef
     write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $out/$name.v
 }

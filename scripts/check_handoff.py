@@ -11,11 +11,17 @@ import sys
 # Both sides come from the same timer and parasitics, so only the view's tables separate them. An optimistic
 # view hides misses at the top, so at any port arc its slack may exceed the flat block's by 1 ps at most. A
 # pessimistic view costs the top margin but no miss, so it may fall short by up to 1% of the port clock's
-# period (11.1 ps on clk_dec at 900 MHz and 10 ps at 1 GHz, 100 ps on clk_reg), which is a third of either
-# clock's setup uncertainty or less.
+# period (11.1 ps on clk_dec at 900 MHz and 10 ps at 1 GHz, 100 ps on clk_reg and on both clocks in the shift
+# mode), which is a third of the clock's setup uncertainty or less.
 OPTIMISTIC_PS = 1.0
 PESSIMISTIC_SHARE = 0.01
-CORNERS = ("ss", "ff")
+
+# VIEWS
+# Each Liberty view models one mode at one corner, and its file ends in its label. The SPEF files are one
+# extraction under the name of each corner.
+VIEWS = (("ss", "func", "ss"), ("tt", "func", "tt"), ("ff", "func", "ff"),
+         ("shift_ss", "shift", "ss"), ("shift_ff", "shift", "ff"))
+CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift")
 SESSION_TIMEOUT_S = 900
 
@@ -179,9 +185,9 @@ def check_abstract(check, layout, abstract):
 # cells (vias) must carry the new name as a prefix, because a chip's merge keeps one cell of each name.
 def view_names(views, abstract):
     names = {"LEF MACRO": [abstract["name"]], "LEF FOREIGN": abstract["foreign"]}
-    for corner in CORNERS:
-        with open(views["_%s.lib" % corner]) as handle:
-            names["%s Liberty cell" % corner] = re.findall(r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', handle.read(), re.M)
+    for label, _, _ in VIEWS:
+        with open(views["_%s.lib" % label]) as handle:
+            names["%s Liberty cell" % label] = re.findall(r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', handle.read(), re.M)
     with open(views[".v"]) as handle:
         names["netlist module"] = re.findall(r"^module\s+([^\s(]+)", handle.read(), re.M)
     for mode in MODES:
@@ -216,8 +222,8 @@ def check_names(check, names, gds, block, layout):
         kept = [name for name in own if not name.startswith(block + "_")]
         if kept:
             wrong.append("%d own GDS cells without the prefix %s_, first %s" % (len(kept), block, ", ".join(kept[:3])))
-    detail = "%s in the LEF's MACRO and FOREIGN, both Liberty views, the netlist, both SDC and SPEF files and the GDS" \
-        " top cell" % block
+    detail = "%s in the LEF's MACRO and FOREIGN, the %d Liberty views, the netlist, the %d SDC and %d SPEF files and" \
+        " the GDS top cell" % (block, len(VIEWS), len(MODES), len(CORNERS))
     if renamed:
         detail += ", with %d own GDS cells prefixed (layout %s)" % (len(own), layout["design"])
     check.expect("every view names the block", not wrong, "; ".join(wrong) if wrong else detail)
@@ -242,6 +248,21 @@ def run_session(args, label, variables):
     if "SDC END" not in lines:
         raise RuntimeError("session %s did not finish reading its constraints, see %s" % (label, log))
     return lines
+
+
+def unlinked_masters(lines):
+    return [line.split()[2] for line in lines if line.startswith("UNLINKED ")]
+
+
+def check_linked(check, sessions):
+    missing = {label: masters for label, masters in sessions.items() if masters}
+    if missing:
+        masters = sorted({master for found in missing.values() for master in found})
+        detail = "%d cells in %d sessions, first %s in %s" % (
+            sum(len(found) for found in missing.values()), len(missing), ", ".join(masters[:3]), sorted(missing)[0])
+    else:
+        detail = "%d sessions" % len(sessions)
+    check.expect("every cell links to a library cell", not missing, detail)
 
 
 def expect_quiet(check, name, lines):
@@ -390,10 +411,10 @@ def number(text):
     return None if abs(value) > 1e20 else value
 
 
-def check_arcs(check, flat, block, periods, corner):
+def check_arcs(check, flat, block, periods, label):
     kinds = {"input": ("setup", "hold"), "output": ("late output", "early output")}
-    for direction, labels in kinds.items():
-        for index, label in enumerate(labels):
+    for direction, names in kinds.items():
+        for index, kind in enumerate(names):
             gaps = []
             wrong = []
             timed = 0
@@ -419,10 +440,10 @@ def check_arcs(check, flat, block, periods, corner):
                     timed, min(gaps)[0], min(gaps)[1], max(gaps)[0], max(gaps)[1])
             else:
                 detail = "no port timed"
-            check.expect("%s %s arcs agree with flat timing" % (corner, label), gaps and not wrong, detail)
+            check.expect("%s %s arcs agree with flat timing" % (label, kind), gaps and not wrong, detail)
 
 
-def check_periods(check, lines, view_periods, periods, uncertainty, corner):
+def check_periods(check, lines, view_periods, periods, uncertainty, label):
     flat = {}
     for line in lines:
         found = re.match(r"PERIOD (\S+) (\S+)$", line)
@@ -438,7 +459,7 @@ def check_periods(check, lines, view_periods, periods, uncertainty, corner):
         details.append("%s %.1f ps in the view, flat minus view %+.2f ps" % (clock, view_periods[clock], gap))
         if gap > OPTIMISTIC_PS or gap < -PESSIMISTIC_SHARE * periods[clock]:
             wrong.append("%s %.1f ps in the view, %.1f flat" % (clock, view_periods[clock], flat[clock]))
-    check.expect("%s minimum periods agree with flat timing and setup uncertainty" % corner, not wrong,
+    check.expect("%s minimum periods agree with flat timing and setup uncertainty" % label, not wrong,
                  ", ".join(wrong) if wrong else ", ".join(details))
 
 
@@ -469,7 +490,7 @@ def main():
             shutil.rmtree(args.work)
         os.makedirs(args.work)
         views = {suffix: os.path.join(args.views, args.name + suffix) for suffix in
-                 [".gds", ".lef", ".v"] + ["_%s.lib" % c for c in CORNERS] + ["_%s.spef" % c for c in CORNERS]
+                 [".gds", ".lef", ".v"] + ["_%s.lib" % v[0] for v in VIEWS] + ["_%s.spef" % c for c in CORNERS]
                  + ["_%s.sdc" % m for m in MODES]}
         absent = [path for path in views.values() if not os.path.isfile(path) or os.path.getsize(path) == 0]
         check.expect("every view present", not absent, ", ".join(absent) if absent else "%d files" % len(views))
@@ -485,38 +506,47 @@ def main():
         check_names(check, view_names(views, abstract), gds_cells(views[".gds"]), block, layout)
         check_abstract(check, layout, abstract)
 
-        for mode in MODES:
-            for corner in CORNERS:
-                lines = run_session(args, "sdc_%s_%s" % (mode, corner), {
-                    "CORNER": corner, "NETLIST": views[".v"], "TOP": block,
-                    "SDC_FILE": views["_%s.sdc" % mode]})
-                expect_quiet(check, "%s SDC reads on the netlist at %s" % (mode, corner), lines)
+        linked = {}
+        for _, mode, corner in VIEWS:
+            label = "sdc_%s_%s" % (mode, corner)
+            lines = run_session(args, label, {
+                "CORNER": corner, "NETLIST": views[".v"], "TOP": block, "SDC_FILE": views["_%s.sdc" % mode]})
+            linked[label] = unlinked_masters(lines)
+            expect_quiet(check, "%s SDC reads on the netlist at %s" % (mode, corner), lines)
 
-        with open(views["_func.sdc"]) as handle:
-            sdc_text = handle.read()
-        related, _ = read_view(views["_ss.lib"])
-        flat_context, block_context, port_periods, periods, uncertainty = port_context(sdc_text, related)
-        for label, text in (("flat", flat_context), ("block", block_context)):
-            with open(os.path.join(args.work, "context_%s.sdc" % label), "w") as handle:
-                handle.write(text)
         wrapper = os.path.join(args.work, "handoff_top.v")
         with open(wrapper, "w") as handle:
             handle.write(block_wrapper(views[".v"], block))
-        for corner in CORNERS:
-            lines = run_session(args, "flat_" + corner, {
-                "CORNER": corner, "NETLIST": views[".v"], "TOP": block,
-                "SPEF": views["_%s.spef" % corner], "SDC_FILE": os.path.join(args.work, "context_flat.sdc"),
-                "PORT_TIMING": "1"})
-            check_annotation(check, lines, corner)
-            expect_quiet(check, "%s port context reads on the netlist" % corner, lines)
-            flat_ports = read_ports(lines, "flat_" + corner)
+        annotated = set()
+        for label, mode, corner in VIEWS:
+            name = label.replace("_", " ")
+            with open(views["_%s.sdc" % mode]) as handle:
+                sdc_text = handle.read()
+            related, view_periods = read_view(views["_%s.lib" % label])
+            flat_context, block_context, port_periods, periods, uncertainty = port_context(sdc_text, related)
+            contexts = {}
+            for side, text in (("flat", flat_context), ("block", block_context)):
+                contexts[side] = os.path.join(args.work, "context_%s_%s.sdc" % (label, side))
+                with open(contexts[side], "w") as handle:
+                    handle.write(text)
+            lines = run_session(args, "flat_" + label, {
+                "CORNER": corner, "NETLIST": views[".v"], "TOP": block, "SPEF": views["_%s.spef" % corner],
+                "SDC_FILE": contexts["flat"], "PORT_TIMING": "1"})
+            linked["flat_" + label] = unlinked_masters(lines)
+            if corner not in annotated:
+                check_annotation(check, lines, corner)
+                annotated.add(corner)
+            expect_quiet(check, "%s port context reads on the netlist" % name, lines)
+            flat_ports = read_ports(lines, "flat_" + label)
             flat_lines = lines
-            lines = run_session(args, "block_" + corner, {
-                "CORNER": corner, "BLOCK_LIBERTY": views["_%s.lib" % corner], "NETLIST": wrapper,
-                "TOP": "handoff_top", "SDC_FILE": os.path.join(args.work, "context_block.sdc"), "PORT_TIMING": "1"})
-            expect_quiet(check, "%s port context reads on the view" % corner, lines)
-            check_arcs(check, flat_ports, read_ports(lines, "block_" + corner), port_periods, corner)
-            check_periods(check, flat_lines, read_view(views["_%s.lib" % corner])[1], periods, uncertainty, corner)
+            lines = run_session(args, "block_" + label, {
+                "CORNER": corner, "BLOCK_LIBERTY": views["_%s.lib" % label], "NETLIST": wrapper,
+                "TOP": "handoff_top", "SDC_FILE": contexts["block"], "PORT_TIMING": "1"})
+            linked["block_" + label] = unlinked_masters(lines)
+            expect_quiet(check, "%s port context reads on the view" % name, lines)
+            check_arcs(check, flat_ports, read_ports(lines, "block_" + label), port_periods, name)
+            check_periods(check, flat_lines, view_periods, periods, uncertainty, name)
+        check_linked(check, linked)
         print("INFO the clock pins' tree latency and pulse width arcs (%s) are not compared" %
               ", ".join(sorted(periods)))
     except (RuntimeError, OSError, ValueError, subprocess.CalledProcessError) as error:

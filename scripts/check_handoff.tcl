@@ -7,7 +7,7 @@ set corner $::env(CORNER)
 if {[info exists ::env(BLOCK_LIBERTY)]} {
     read_liberty $::env(BLOCK_LIBERTY)
 } else {
-    set flavour [dict get {ss SS ff FF} $corner]
+    set flavour [dict get {ss SS tt TT ff FF} $corner]
     set lib_dir $platform/lib/NLDM
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_LVT_${flavour}_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_LVT_${flavour}_nldm_211120.lib.gz
@@ -18,17 +18,30 @@ if {[info exists ::env(BLOCK_LIBERTY)]} {
     read_liberty views/fakeregfile_64x64.lib
     read_liberty $lib_dir/fakeram7_256x32.lib
 
-    # The SLVT views bring their LEF, and a session that holds one links every instance to a LEF master, so the
-    # kit's other LEF views come first.
-    if {[info exists ::env(SLVT_VIEWS)]} {
+    # The SLVT and RVT views bring their LEF, and a session that holds one links every instance to a LEF master, so
+    # the kit's other LEF views come first.
+    if {[info exists ::env(SLVT_VIEWS)] || [info exists ::env(RVT_VIEWS)]} {
         foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef fakeregfile_64x64.lef fakeram7_256x32.lef} {
             read_lef $platform/lef/$lef
         }
+    }
+    if {[info exists ::env(SLVT_VIEWS)]} {
         source scripts/slvt_views.tcl
+    }
+    if {[info exists ::env(RVT_VIEWS)]} {
+        source scripts/rvt_views.tcl
     }
 }
 read_verilog $::env(NETLIST)
 link_design $::env(TOP)
+
+# LINKED CELLS
+# A cell that no library holds is linked as an empty box, which no path crosses, so each one is reported.
+foreach cell [get_cells *] {
+    if {[get_lib_cells -quiet -of_objects $cell] eq ""} {
+        puts "UNLINKED [get_full_name $cell] [get_property $cell ref_name]"
+    }
+}
 
 # PARASITICS
 # A driver without parasitics is a fault unless its net has no load, which leaves nothing to extract.

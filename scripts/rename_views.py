@@ -18,6 +18,7 @@ TEXT_LINES = {
     "_func.sdc": [r"^current_design {old}$"],
     "_shift.sdc": [r"^current_design {old}$"],
     "_ss.spef": [r'^\*DESIGN "{old}"$'],
+    "_tt.spef": [r'^\*DESIGN "{old}"$'],
     "_ff.spef": [r'^\*DESIGN "{old}"$'],
 }
 
@@ -40,6 +41,14 @@ def write_beside(path, data):
     temporary = path + ".renaming"
     with open(temporary, "wb") as handle:
         handle.write(data)
+    os.replace(temporary, path)
+
+
+def link_beside(source, path):
+    temporary = path + ".renaming"
+    if os.path.lexists(temporary):
+        os.remove(temporary)
+    os.link(source, temporary)
     os.replace(temporary, path)
 
 
@@ -136,8 +145,17 @@ def main():
         kept = set()
         for path in args.keep_cells_of:
             kept |= cell_names(path)
+        # Hard links (the corners' SPEF files) are renamed once and linked again, so that they stay one file.
+        renamed = {}
         for suffix, patterns in TEXT_LINES.items():
-            rename_text(os.path.join(args.views, args.name + suffix), patterns, args.old, args.new)
+            path = os.path.join(args.views, args.name + suffix)
+            status = os.stat(path)
+            first = renamed.get((status.st_dev, status.st_ino))
+            if first:
+                link_beside(first, path)
+            else:
+                rename_text(path, patterns, args.old, args.new)
+                renamed[(status.st_dev, status.st_ino)] = path
         prefixed = rename_gds(os.path.join(args.views, args.name + ".gds"), args.old, args.new, kept, args.keep)
     except (RenameError, OSError, UnicodeDecodeError) as error:
         print("RENAME failed: %s" % error)

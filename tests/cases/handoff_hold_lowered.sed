@@ -1,4 +1,4 @@
-# Lowers every hold arc of llr_valid in the slow view by 100 ps, so that the view hides hold misses.
+# Lowers every hold arc of llr_valid that lies between 100 and 299 ps by 100 ps, so that the view hides hold misses.
 /^    pin("llr_valid") {$/,/^    }$/ {
     /timing_type : hold_rising;/,/^      }$/ {
         s/\([",]\)1\([0-9][0-9]\)\b/\1\2/g
