@@ -172,11 +172,15 @@ tools-check:
 
 # HAND-OFF VIEWS
 # Each revision's views come from its own final database and constraints, into build/handoff/REVISION. The
-# Liberty views are written from the functional constraints without their set_driving_cell lines. The speed
-# grade's layout holds SLVT cells, so its sessions and its check also read the SLVT views.
+# Liberty views model the functional mode at SS, TT and FF and the shift mode at SS and FF, each written in a
+# session of its own from the mode's constraints without their set_driving_cell lines. The speed grade's layout
+# holds SLVT cells, and the compact's RVT cells after its power recovery, so their sessions and checks
+# also read those views.
 # The compact's views name the block asity_pdec_compact, so that a chip can hold it beside a released revision,
 # while its layout and sign-off keep asity_pdec. The timing model's writer names the Liberty cell, and a script
 # renames the other views after the sessions and prefixes the layout's own GDS cells (vias).
+# The kit's extraction rules have one RC model, so the three corners' SPEF files are one extraction, held as
+# hard links to one copy.
 REVISION ?= base
 VIEW_BLOCK := asity_pdec
 ifeq ($(REVISION),base)
@@ -197,12 +201,13 @@ VIEW_SHIFT_SDC := $(FLOW_DIR)/grade/shift.sdc
 VIEW_SLVT := SLVT_VIEWS=1
 else ifeq ($(REVISION),compact)
 COMPACT_DIR ?= build/flow/compact
-COMPACT_RESULTS ?= $(COMPACT_DIR)/results
+COMPACT_FINAL ?= $(COMPACT_DIR)/power/results
 VIEW_NAME := asity_pdec_compact
 VIEW_BLOCK := asity_pdec_compact
-VIEW_RESULTS := $(COMPACT_RESULTS)
+VIEW_RESULTS := $(COMPACT_FINAL)
 VIEW_FUNC_SDC := $(COMPACT_DIR)/func.sdc
 VIEW_SHIFT_SDC := $(COMPACT_DIR)/shift.sdc
+VIEW_RVT := RVT_VIEWS=1
 VIEW_RENAME_SCRIPT := scripts/rename_views.py
 VIEW_RENAME = python3 $(VIEW_RENAME_SCRIPT) --views $(HANDOFF_DIR) --name $(VIEW_NAME) --from asity_pdec --to $(VIEW_BLOCK) \
     $(addprefix --keep-cells-of ,$(GDS_FILES)) --keep 'fake*'
@@ -213,7 +218,7 @@ HANDOFF_DIR = build/handoff/$(REVISION)
 HANDOFF_WORK = build/handoff/$(REVISION)_work
 VIEW_INPUTS := $(addprefix $(VIEW_RESULTS)/,final.odb final.def final.v final.spef $(VIEW_NAME).gds)
 VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) RESULTS_DIR=$(VIEW_RESULTS) HANDOFF_DIR=$(HANDOFF_DIR) \
-           VIEW_NAME=$(VIEW_NAME) BLOCK_NAME=$(VIEW_BLOCK) $(VIEW_SLVT)
+           VIEW_NAME=$(VIEW_NAME) BLOCK_NAME=$(VIEW_BLOCK) $(VIEW_SLVT) $(VIEW_RVT)
 define view_session
 	$(VIEW_ENV) $(2) $(LAYOUT) -exit flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }
@@ -221,21 +226,27 @@ endef
 
 handoff: $(VIEW_INPUTS) $(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC) flow/handoff.tcl $(VIEW_RENAME_SCRIPT)
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	grep -v '^set_driving_cell' $(VIEW_FUNC_SDC) > $(HANDOFF_WORK)/views.sdc
-	$(call view_session,ss,CORNER=ss SDC_FILE=$(HANDOFF_WORK)/views.sdc)
-	$(call view_session,ff,CORNER=ff SDC_FILE=$(HANDOFF_WORK)/views.sdc)
+	grep -v '^set_driving_cell' $(VIEW_FUNC_SDC) > $(HANDOFF_WORK)/func_views.sdc
+	grep -v '^set_driving_cell' $(VIEW_SHIFT_SDC) > $(HANDOFF_WORK)/shift_views.sdc
+	$(call view_session,ss,CORNER=ss VIEW=ss SDC_FILE=$(HANDOFF_WORK)/func_views.sdc)
+	$(call view_session,tt,CORNER=tt VIEW=tt SDC_FILE=$(HANDOFF_WORK)/func_views.sdc)
+	$(call view_session,ff,CORNER=ff VIEW=ff SDC_FILE=$(HANDOFF_WORK)/func_views.sdc)
+	$(call view_session,shift_ss,CORNER=ss VIEW=shift_ss SDC_FILE=$(HANDOFF_WORK)/shift_views.sdc)
+	$(call view_session,shift_ff,CORNER=ff VIEW=shift_ff SDC_FILE=$(HANDOFF_WORK)/shift_views.sdc)
 	$(call view_session,func,CORNER=ss MODE=func SDC_FILE=$(VIEW_FUNC_SDC))
 	$(call view_session,shift,CORNER=ss MODE=shift SDC_FILE=$(VIEW_SHIFT_SDC))
 	cp $(VIEW_RESULTS)/final.spef $(HANDOFF_DIR)/$(VIEW_NAME)_ss.spef
-	cp $(VIEW_RESULTS)/final.spef $(HANDOFF_DIR)/$(VIEW_NAME)_ff.spef
+	ln -f $(HANDOFF_DIR)/$(VIEW_NAME)_ss.spef $(HANDOFF_DIR)/$(VIEW_NAME)_tt.spef
+	ln -f $(HANDOFF_DIR)/$(VIEW_NAME)_ss.spef $(HANDOFF_DIR)/$(VIEW_NAME)_ff.spef
 	cp $(VIEW_RESULTS)/$(VIEW_NAME).gds $(HANDOFF_DIR)/
 	$(VIEW_RENAME)
 	@ls -l $(HANDOFF_DIR)
 
 # HAND-OFF CHECK
 # The views are read back against the revision's DEF and the flat timing of its netlist and SPEF. The
-# failing cases pull a pin of the abstract off its edge and lower hold arcs of the slow view.
-HANDOFF_CHECK = $(VIEW_SLVT) python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --name $(VIEW_NAME) --block $(VIEW_BLOCK) \
+# failing cases pull a pin of the abstract off its edge, lower hold arcs of the functional view at SS and TT
+# and of the shift view at SS, and give the netlist an RVT cell that the base's sessions do not read.
+HANDOFF_CHECK = $(VIEW_SLVT) $(VIEW_RVT) python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --name $(VIEW_NAME) --block $(VIEW_BLOCK) \
     --def $(VIEW_RESULTS)/final.def --layout '$(LAYOUT) -exit' --platform $(PLATFORM_DIR) --threads $(THREADS)
 check-handoff: handoff
 	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/check
@@ -245,3 +256,9 @@ check-handoff-fails: handoff
 	    --expect-failure "LEF pin edges equal the DEF's"
 	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/hold_lowered --patch tests/cases/handoff_hold_lowered.sed \
 	    --patch-view _ss.lib --expect-failure "ss hold arcs agree with flat timing"
+	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/shift_hold_lowered --patch tests/cases/handoff_hold_lowered.sed \
+	    --patch-view _shift_ss.lib --expect-failure "shift ss hold arcs agree with flat timing"
+	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/tt_hold_lowered --patch tests/cases/handoff_hold_lowered.sed \
+	    --patch-view _tt.lib --expect-failure "tt hold arcs agree with flat timing"
+	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/rvt_cell --patch tests/cases/handoff_rvt_cell.sed \
+	    --patch-view .v --expect-failure "every cell links to a library cell"
