@@ -249,7 +249,8 @@ signoff: gds
 	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	exit $$status
 
-check-fails: $(OWN_CHECKS_FAIL) eco-checks-fails grade-checks-fails compact-checks-fails drc-diagnostic-fails
+check-fails: $(OWN_CHECKS_FAIL) eco-checks-fails grade-checks-fails compact-checks-fails drc-diagnostic-fails \
+    compact-power-breakdown-fails compact-power-estimate-fails
 
 # WORST PATHS
 # The five worst setup and hold paths of each mode at each corner, one corner a session, on the final SPEF.
@@ -303,3 +304,4 @@ ci-flow: place check-floorplan check-floorplan-fails check-outline-fails early e
     compact-check-floorplan compact-check-floorplan-fails compact-early
 
 include compact/checks.mk
+include compact/power_report.mk
