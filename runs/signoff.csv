@@ -42,11 +42,12 @@ asity_pdec_compact,core_area_um2,22555.5
 asity_pdec_compact,die_area_um2,23227.6
 asity_pdec_compact,excepted_endpoints,180
 asity_pdec_compact,exceptions,11
-asity_pdec_compact,hold_slack_ns,0.008937
+asity_pdec_compact,hold_slack_ns,0.016423
+asity_pdec_compact,logic_power_mw,10.224
 asity_pdec_compact,max_delays_ns,11.111
 asity_pdec_compact,period_ns,1.111
-asity_pdec_compact,power_mw,35.1349
-asity_pdec_compact,setup_slack_ns,0.099011
+asity_pdec_compact,power_mw,34.0353
+asity_pdec_compact,setup_slack_ns,0.023184
 asity_pdec_compact,synth_cells,51325
 asity_pdec_compact,timed_endpoints,32852
 asity_pdec_compact,wire_length_um,640531
