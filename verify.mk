@@ -1,6 +1,6 @@
 # MODEL AND GENERATED FILES
 # The table package and the vectors are generated; both must equal what their generators write now. The
-# hand-written cases beside the vectors (sed scripts and a marker list) are left out of the comparison.
+# hand-written cases beside the vectors (sed scripts, a marker list and a region) are left out of the comparison.
 .PHONY: model-check generated-check signoff-function
 
 model-check:
@@ -10,7 +10,7 @@ generated-check:
 	python3 scripts/gen_tables.py --check
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
-	diff -r build/cases tests/cases --exclude='*.sed' --exclude='*.markers'
+	diff -r build/cases tests/cases --exclude='*.sed' --exclude='*.markers' --exclude='*.region'
 
 # FUNCTION CHECKS OF THE SIGN-OFF
 signoff-function:

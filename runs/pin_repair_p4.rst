@@ -233,6 +233,8 @@ What was not run
 - The deck was not run whole and hierarchical to the end, because it did not finish (see
   Diagnostic). One window of 44 um was run both ways to compare time only, not markers.
 - The latch-up windows were not shown to fail with the taps left out; the run found no
-  ACTIVE.LUP.1 marker in any layout.
+  ACTIVE.LUP.1 marker in any layout. A later case did so on a copy of the compact layout
+  (latchup_case.rst), and ``make drc-diagnostic`` itself then ran end to end on the compact
+  derivative's recovered layout (power_compact.rst).
 - The repair's query was seen to find the 65 nets on release 1.2's base, and its check after
   routing to find none; it was not run on a layout built to fail it in some other way.

@@ -6,6 +6,7 @@ import pathlib
 import re
 import subprocess
 import sys
+import time
 import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
@@ -27,17 +28,33 @@ def write_deck(source, target):
     target.write_text(text + '\nputs "DECK FINISHED"\n')
 
 
-def run_deck(deck, gds, top, report, resume=False):
+def finished(report):
     log = report.with_suffix(".log")
-    if resume and report.exists() and log.exists() and "DECK FINISHED" in log.read_text():
-        return report
-    command = ["klayout", "-b", "-rd", f"in_gds={gds}", "-rd", f"report_file={report}", "-rd", f"topcell={top}",
-               "-r", str(deck)]
-    with open(log, "w") as handle:
-        status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode
-    if status != 0 or "DECK FINISHED" not in log.read_text():
-        raise RuntimeError(f"the deck stopped on {gds} (see {log})")
-    return report
+    return report.exists() and log.exists() and "DECK FINISHED" in log.read_text()
+
+
+# A finished window's GDS is removed, because the windows of the four layouts take 6.5 GB of a shared disk. Its
+# report and log stay, and its markers show on the full layout, which has the same coordinates.
+def run_deck(deck, gds, top, report, timeout_min, resume=False):
+    """None once the deck has finished on the window, else what stopped it."""
+    log = report.with_suffix(".log")
+    if resume and finished(report):
+        return None
+    # The deck takes a relative report path from its own folder, so every path is given whole.
+    command = ["klayout", "-b", "-rd", f"in_gds={gds.resolve()}", "-rd", f"report_file={report.resolve()}",
+               "-rd", f"topcell={top}", "-r", str(deck.resolve())]
+    start = time.monotonic()
+    try:
+        with open(log, "w") as handle:
+            status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=timeout_min * 60).returncode
+    except subprocess.TimeoutExpired:
+        return f"did not finish in {timeout_min:g} min"
+    if status != 0 or not finished(report):
+        return f"stopped with status {status}"
+    gds.unlink()
+    print(f"DRC DIAGNOSTIC {gds.stem} finished in {(time.monotonic() - start) / 60:.1f} min", flush=True)
+    return None
 
 
 # WINDOWS
@@ -101,15 +118,18 @@ def main():
     parser.add_argument("--window-um", type=float, default=40.0)
     parser.add_argument("--margin-um", type=float, default=2.0)
     parser.add_argument("--reach-um", type=float, default=30.0, help="the latch-up rule's distance to a tap")
+    parser.add_argument("--region", type=float, nargs=4, metavar=("LEFT", "BOTTOM", "RIGHT", "TOP"),
+                        help="run only the windows that overlap this box (um)")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--timeout-min", type=float, default=180.0, help="limit of one window's run")
     parser.add_argument("--resume", action="store_true", help="keep the windows that an earlier run finished")
     options = parser.parse_args()
 
     folder = pathlib.Path(options.out)
     folder.mkdir(parents=True, exist_ok=True)
     if not options.resume:
-        for old in folder.glob("*"):
-            old.unlink()
+        for old in [folder / "deck.drc", folder / "markers.txt", *folder.glob("window*.*")]:
+            old.unlink(missing_ok=True)
     deck = folder / "deck.drc"
     write_deck(options.deck, deck)
 
@@ -129,31 +149,47 @@ def main():
     windows = [db.DBox(outline.left + column * width, outline.bottom + row * height,
                        outline.left + (column + 1) * width, outline.bottom + (row + 1) * height)
                for column in range(columns) for row in range(rows)]
+
+    # Windows keep their numbers of the whole die when a region picks some of them.
+    chosen = list(enumerate(windows))
+    if options.region:
+        region = db.DBox(*options.region)
+        chosen = [(number, box) for number, box in chosen if box.overlaps(region)]
+        if not chosen:
+            sys.exit(f"DRC DIAGNOSTIC no window of {options.gds} overlaps {region}")
     paths = []
-    for number, box in enumerate(windows):
+    for number, box in chosen:
         path = folder / f"window{number}.gds"
-        if not (options.resume and path.exists()):
+        if not (options.resume and (path.exists() or finished(path.with_suffix(".lyrdb")))):
             cut_window(layout, top, taps, box, options.margin_um, options.reach_um, path)
         paths.append(path)
+    print(f"DRC DIAGNOSTIC {options.gds}: windows {', '.join(path.stem[6:] for path in paths)} of {len(windows)}, "
+          f"{options.jobs} at once", flush=True)
 
     with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:
-        reports = list(pool.map(
-            lambda path: run_deck(deck, path, options.top, path.with_suffix(".lyrdb"), options.resume), paths))
+        faults = list(pool.map(lambda path: run_deck(deck, path, options.top, path.with_suffix(".lyrdb"),
+                                                     options.timeout_min, options.resume), paths))
+    stopped = [(path, fault) for path, fault in zip(paths, faults) if fault]
+    for path, fault in stopped:
+        print(f"DRC DIAGNOSTIC {path.stem} {fault} (see {path.with_suffix('.log')})")
+    if stopped:
+        sys.exit(f"DRC DIAGNOSTIC {len(stopped)} of {len(paths)} windows did not finish")
 
     rules = None
     found = set()
-    for report, box in zip(reports, windows):
-        window_rules, window_markers = read_markers(report, options.top, box)
+    for path, (_, box) in zip(paths, chosen):
+        window_rules, window_markers = read_markers(path.with_suffix(".lyrdb"), options.top, box)
         if rules is None:
             rules = window_rules
         elif window_rules != rules:
-            raise RuntimeError(f"{report} ran other rules than the first window")
+            raise RuntimeError(f"{path} ran other rules than the first window")
         found.update(window_markers)
     with open(folder / "markers.txt", "w") as handle:
         handle.write(f"rules {' '.join(sorted(set(rules)))}\n")
         for rule, place in sorted(found):
             handle.write(f"{rule} {place}\n")
-    print(f"DRC DIAGNOSTIC {options.gds}: {len(set(rules))} rules, {len(windows)} windows, {len(found)} markers")
+    print(f"DRC DIAGNOSTIC {options.gds}: {len(set(rules))} rules, {len(paths)} of {len(windows)} windows, "
+          f"{len(found)} markers")
 
 
 if __name__ == "__main__":

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import sys
 from collections import defaultdict
 
@@ -18,6 +19,8 @@ def read_markers(path):
     """Rules run, and markers by rule as places in the top cell or the cells that hold them."""
     rules = None
     markers = defaultdict(list)
+    if not os.path.exists(path):
+        sys.exit(f"DRC MARKERS {path} is missing")
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
