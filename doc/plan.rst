@@ -840,13 +840,81 @@ another M6 enclosure.
 Proof and sign-off
 ~~~~~~~~~~~~~~~~~~
 
-The derivative's final netlist is proved equal to the RTL as the base's is, and to the
-synthesized netlist with its registers matched freely, since the lockup latch has no partner
-there. Its sign-off configuration includes the locked limits of the derivative, with a frozen
+The derivative's shipped netlist, after the power recovery, is proved equal to the RTL as the
+base's is, and to the synthesized netlist with its registers matched freely, since the lockup
+latch has no partner there. The proofs read the RVT libraries and the netlist runs the kit's
+RVT models beside the LVT ones. Its sign-off configuration includes the locked limits of the derivative, with a frozen
 table against the base's final DEF that keeps the ports and their order. The floorplan check,
 the scan shift, the four-state run, the clock slew, the SLVT share, the hold-buffer share, the
 utilisation at the start (52.8%) and routed (at most 65%) and the hand-off check run on it as on
 the other revisions.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+The derivative has not taped out, so it is where the block's power is recovered. Its locked
+goals are 10.5 mW of logic power (every cell but the SRAM macros) and 0.42 mW of leakage on
+the workload at SS. Its first release drew 11.32 mW of logic power with every standard cell
+LVT, 0.83 mW of it leakage. By our split of that figure (runs/power_compact.rst) the clock
+network takes 70% of the logic power, 3.28 mW in the tree and 4.58 mW in the registers' clock
+pins, and the registers, buffers and inverters leak half of the 0.83 mW.
+
+The RTL is shared by the four designs and stays frozen, so the registers keep their clocks and
+their clock pins keep toggling. What the layout can change without moving a cell is a cell's
+threshold voltage. The kit's RVT cells have the LVT cells' footprints, pins and metal and differ
+only in their implant layers. In the kit's SS libraries they leak 6.8 times less than their LVT
+twins, and their internal power is 6% to 9% lower at the slews of a register's clock pin and of
+a tree buffer.
+
+From the breakdown, a swap of every cell but the clock trees' could take up to 0.69 mW of the
+leakage and 0.28 to 0.40 mW of the registers' clock pin power, which together exceed the
+0.82 mW that the logic goal asks for. The paths that must stay LVT for setup set how much of
+that is kept. The recovered layout saved 0.59 mW of leakage and 0.46 mW of internal power
+(runs/power_compact.rst).
+
+The recovery stage (compact/power.tcl) reads the final stage's layout and SPEF and times both
+modes at both corners:
+
+- Every standard cell with an RVT twin is swapped to it, except the 400 buffers and gates of
+  the clock trees and the 325 cells that dont_touch holds, which are the scan-enable tree's.
+- Along each setup path under the guard band, the swapped cells with the longest stage delay
+  go back to LVT first, then the capturing register, until the end meets the guard band. The
+  rounds repeat until no end is under it.
+- A hold path under 5 ps, or under its starting slack where that is less, gives back its
+  capturing register, whose RVT hold time is longer. A swap only slows the launch, so no other
+  cell needs to go back for hold.
+- A data pin over 115 ps gives back the driver of its net.
+- The stage stops with an error when an end, a hold path or a pin still misses its aim, or when
+  a cell changed in any other way than its threshold voltage. The layout keeps the start's
+  wires, fill and extraction.
+
+The constraints already hold 35 ps of setup uncertainty and 5% OCV on cells and wires. The guard
+band of 20 ps on top covers the difference between the stage's timer on the flow's extraction
+and the sign-off's timer on its own. On this layout the two read the worst setup path 20.8 ps
+apart before the recovery and 3.0 ps apart after it, the sign-off higher both times. The
+difference changes from path to path, so the guard band holds the largest seen here. It costs
+1,102 cells that stay LVT and 0.017 mW of logic power, 0.009 mW of it leakage, measured by one
+run of the stage without it. Hold keeps 5 ps, half its uncertainty, and data transition keeps
+5 ps under its limit. On the speed grade the stage's timer and the sign-off agreed within
+0.2 ps on the worst hold path at FF and on the worst data transition.
+
+The clock trees keep their LVT cells. They leak 0.018 mW, and RVT buffers would save about
+0.09 mW of the trees' 1.34 mW of internal power. They would also slow every clock arrival and
+weaken every tree net, where the clock pins reach 84.5 ps of the 90 ps limit at SS, and the
+tree's balance and the SRAM branch's 40 ps lead at FF (Clock plan and hold) were set with LVT
+delays. The registers are swapped, so the leaves now load RVT clock pins. The clock slew check
+reads the same worst pin, 84.5 ps at the ``clk_reg`` root, and the sign-off's skew is given in
+the run record.
+
+No step beyond the swap changes the dynamic power. The registers' clock pins are the largest
+item and follow from the frozen RTL. The trees' switching power (1.92 mW) is their wires and
+the clock pins' capacitance, which no sizing takes away, and smaller tree buffers would spend
+the slew margin and move cells and wires for part of the trees' internal power. The hold
+buffers draw 0.003 mW. The swap alone meets both goals.
+
+The kit's deck has one rule between threshold-voltage layers, that LVT, SLVT and SRAMVT do not
+overlap (VT.AUX.2), and no width or spacing rule on them, so an RVT cell between LVT neighbours
+brings no rule of its own. The whole-die diagnostic ran on the recovered layout (run record).
 
 Pin repair
 ----------

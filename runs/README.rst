@@ -64,6 +64,11 @@ pin repair 1 GHz     repair         +25.0      0        +10.0       not run    0
 release 1.3 base     sign-off       +101.9     0        +14.8       not run    0     9,042
 release 1.3 ECO      sign-off       +102.4     0        +9.8        not run    0     9,087
 release 1.3 1 GHz    sign-off       +31.8      0        +9.8        not run    0     9,087
+compact RVT 1        power recovery +8.0       0        +17.0       not run    n/a   failed
+compact RVT 2        power recovery +20.2      0        +17.0       not run    n/a   9,028
+compact RVT 2        sign-off       +23.2      0        +16.4       not run    0     8,901
+compact no guard     power recovery +0.1       0        +17.0       not run    n/a   9,028
+compact no guard     sign-off       +3.0       0        +16.4       not run    n/a   8,901
 ==================== ============== ========== ======== =========== ========== ===== ==============
 
 The area of the sign-off rows is the sign-off's cell area, without taps. The ECO rows give the
@@ -103,6 +108,12 @@ Records:
 - pin_repair_p4.rst: every rule of the DRC deck over the whole die of each shipped layout
   before and after the pin repair, the cause of the V0 enclosure markers, the repair, the nets
   it rerouted, the timing before and after, and the sign-off's further DRC draws
+- power_compact.rst: the compact derivative's power by group, unit, cell type and threshold
+  voltage before and after its power recovery, at SS by the sign-off and at SS and TT by our
+  estimate, the recovery stage's runs, the guard band's cost, the timing and drop before and
+  after, and the whole-die DRC diagnostic of the recovered layout
+- latchup_case.rst: the DRC diagnostic's latch-up rule shown firing on a copy of the compact
+  layout without the taps of one corner, and silent on the layout itself
 
 final_p4.png is the layout picture of the closing layout (run 5), and congestion_p4.png its
 congestion map (closing_p4.rst, Pictures). place_p8.png shows the first placement.
@@ -119,4 +130,9 @@ four SIGNOFF PASS against the release bars. The "pin repair" rows are the repair
 report after rerouting (the base, ECO and speed grade at their own rules), with the router's
 violations left in the DRC column, and the "release 1.3" rows are the base's, the ECO
 revision's and the speed grade's sign-off in ``make signoff SIGNOFF_FLAGS=--release`` on a
-fresh clone of 417bc08.
+fresh clone of 417bc08. The "compact RVT" rows are the compact derivative's power recovery stage
+on the layout of O5 (own timing at SS, hold at FF): the first stopped after eight rounds with
+13 ends under its 20 ps guard band, the second is the shipped one, and "compact no guard" is
+one run without the guard band that measured its cost (power_compact.rst). Their area is that
+of O5, since the swaps keep every footprint. The sign-off rows of the no-guard run ran only
+the power and slack groups.

@@ -263,6 +263,27 @@ leakage                    0.823      0.234      0.085      0.021
 At TT the recovery saves 0.37 mW of logic, 2.9%, since TT leaks a tenth of what SS does and the
 internal power falls as at SS.
 
+By unit (the table's own rows, so "top" holds the flattened logic and the clock trees):
+
+=================== ========== ========== ========== ==========
+unit (mW)           SS before  SS after   TT before  TT after
+=================== ========== ========== ========== ==========
+top                 6.250      5.634      7.060      6.885
+u_sc_engine         3.173      2.885      3.472      3.348
+u_list_unit         0.532      0.475      0.614      0.593
+u_rate_recovery     0.490      0.446      0.568      0.552
+u_result_out        0.277      0.254      0.320      0.311
+u_retry_ctrl        0.245      0.223      0.289      0.281
+u_traceback         0.222      0.203      0.264      0.256
+u_frozen_set        0.207      0.189      0.245      0.238
+u_llr_in            0.078      0.071      0.092      0.089
+u_cfg_cdc           0.051      0.046      0.060      0.059
+four others         0.010      0.008      0.010      0.009
+=================== ========== ========== ========== ==========
+
+The SS columns are the sign-off's tables, the TT columns our estimate's; both hold the macros'
+own nets but not their fixed figures.
+
 Timing, transition and drop, sign-off before (release 1.3) and after:
 
 =================================== ========== ==========
@@ -272,6 +293,8 @@ setup, func, SS (ps)                +99.0      +23.2
 setup, func, TT (ps)                +252.4     +197.9
 setup, func, FF (ps)                +307.9     +275.8
 setup, shift, SS (ps)               +4,594.6   +4,560.6
+setup, shift, TT (ps)               +4,627.7   +4,609.7
+setup, shift, FF (ps)               +4,645.6   +4,635.9
 hold, both modes, SS (ps)           +30.9      +45.2
 hold, both modes, TT (ps)           +16.9      +28.2
 hold, both modes, FF (ps)           +8.9       +16.4
