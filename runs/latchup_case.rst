@@ -88,6 +88,31 @@ boundary, most likely on a full disk, which stood at 99% ten minutes later. The 
 now removes each window's GDS once its deck has finished, since the windows of the four
 layouts take 6.5 GB of the shared disk.
 
+On the recovered layout
+-----------------------
+
+The target now reads the compact derivative's shipped layout, the power recovery's
+(build/flow/compact/power/results), whose cells are 85.8% RVT and whose taps and places are
+those above. ``make drc-diagnostic-latchup-case DRC_JOBS=3`` on it, from commit d13650a's
+tree, removed the same 703 taps and gave the same result in 29 min 48 s:
+
+====== ============ ========= ==========================
+window without taps with taps time without / with (min)
+====== ============ ========= ==========================
+0      2            0         6.1 / 5.1
+1      0            0         8.7 / 7.7
+4      0            0         3.6 / 3.2
+5      0            0         11.2 / 11.1
+====== ============ ========= ==========================
+
+::
+
+    DRC MARKERS compact: 258 rules run, 31558 stock markers, 2 beyond stock
+    DRC MARKERS compact: 258 rules run, 31426 stock markers, 0 beyond stock
+    LATCHUP CASE PASS
+
+The markers and their places are those of the run above, one for one.
+
 What this shows
 ---------------
 
@@ -113,4 +138,4 @@ What this does not show
   run was not made, because the deck did not finish on a whole die in release 1.3.
 - One region of one layout was run, at a corner where the die edge closes two sides. A
   region inside the die needs about 100 x 90 um without taps and twelve windows, and was not
-  run. Neither the sign-off's DRC nor the recovered compact layout was run here.
+  run. The sign-off's DRC was not run on the copy.

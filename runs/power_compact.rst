@@ -315,6 +315,22 @@ stage without it (own folder, sign-off ``--only power,slack`` with its own ``--o
 59,128 cells RVT and 3.0 ps of setup at SS, with 10.207 mW of logic and 0.226 mW of leakage,
 0.017 mW and 0.009 mW under the kept layout.
 
+DRC of the recovered layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A swap puts RVT cells, which have no threshold-voltage implant layer, beside LVT cells, which
+have one. The kit's deck has one rule between those layers, that LVT, SLVT and SRAMVT do not
+overlap, and the swap cannot make them overlap. ``make drc-diagnostic DRC_LAYOUTS=compact
+DRC_JOBS=6`` ran every rule of the deck over the recovered layout's whole die in 20 windows in
+28 minutes::
+
+    DRC MARKERS compact: 258 rules run, 140512 stock markers, 0 beyond stock
+
+Each rule's count equals that of release 1.3's whole-die run of the compact derivative
+(pin_repair_p4.rst), so the swap added no marker of any rule. The sign-off's DRC passed on its
+own draw (the ``--record`` run) and on ``--seed 2`` and ``--seed 3``, each with its own
+``--out``. The latch-up case ran on this layout as well (latchup_case.rst).
+
 Commands and times
 ------------------
 
