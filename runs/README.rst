@@ -69,6 +69,10 @@ compact RVT 2        power recovery +20.2      0        +17.0       not run    n
 compact RVT 2        sign-off       +23.2      0        +16.4       not run    0     8,901
 compact no guard     power recovery +0.1       0        +17.0       not run    n/a   9,028
 compact no guard     sign-off       +3.0       0        +16.4       not run    n/a   8,901
+release 1.4 base     sign-off       +101.9     0        +14.8       not run    0     9,042
+release 1.4 ECO      sign-off       +102.4     0        +9.8        not run    0     9,087
+release 1.4 1 GHz    sign-off       +31.8      0        +9.8        not run    0     9,087
+release 1.4 compact  sign-off       +23.2      0        +16.4       not run    0     8,901
 ==================== ============== ========== ======== =========== ========== ===== ==============
 
 The area of the sign-off rows is the sign-off's cell area, without taps. The ECO rows give the
@@ -135,4 +139,6 @@ on the layout of O5 (own timing at SS, hold at FF): the first stopped after eigh
 13 ends under its 20 ps guard band, the second is the shipped one, and "compact no guard" is
 one run without the guard band that measured its cost (power_compact.rst). Their area is that
 of O5, since the swaps keep every footprint. The sign-off rows of the no-guard run ran only
-the power and slack groups.
+the power and slack groups. The "release 1.4" rows are the four designs' sign-off in ``make signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone of d13650a, which rebuilt the compact derivative's
+recovered layout byte for byte.

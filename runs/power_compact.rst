@@ -315,6 +315,22 @@ stage without it (own folder, sign-off ``--only power,slack`` with its own ``--o
 59,128 cells RVT and 3.0 ps of setup at SS, with 10.207 mW of logic and 0.226 mW of leakage,
 0.017 mW and 0.009 mW under the kept layout.
 
+Release 1.4 sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of d13650a rebuilt the compact
+derivative from the base's synthesized netlist through the recovery, to the same DEF byte for
+byte, and its sign-off passed against the release bars. Lines of its report::
+
+    goals logic_power_mw      10.224 (at most 10.5)
+    goals leakage_power_mw    0.23503 (at most 0.42)
+    power total               34.04 mW on the run test=workload, mode func, corner SS
+    power annotated           100 % (at least 95), of 286251 pins
+    equiv registers           7377 of 7377 registers' next states proved equal to the synthesised netlist
+    frozen ports              0 changes
+    frozen pin_order          0 changes
+    SIGNOFF PASS asity_pdec_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 DRC of the recovered layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
