@@ -250,3 +250,27 @@ data. Its faults follow, with the fix taken into the specification and the run t
      - low
      - Text corrected.
      - none needed
+
+A later finding concerned the hand-off views rather than the design. It is kept here with its
+fix and the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Each revision's Liberty views modelled the functional mode at SS and FF only. A chip
+       that times its scan shift, or reports typical figures, had no view of the block for
+       either, and would have to time the block flat.
+     - medium
+     - Every revision's hand-off also holds timing models of the shift mode at SS and FF and
+       of the functional mode at TT, each written from its mode's constraints at its corner
+       alone (doc/integration.rst, Hand-off views).
+     - ``make check-handoff`` reads each view back against the flat block in its own mode and
+       corner; ``make check-handoff-fails`` includes lowered hold arcs in the shift SS and TT
+       views
