@@ -41,7 +41,10 @@ asity_pdec: 30 passed`, `SIGNOFF PASS asity_pdec_eco: 30 passed`, `SIGNOFF PASS 
 30 passed` and `SIGNOFF PASS asity_pdec_compact: 30 passed`, in 78 minutes on 8 threads. Its
 recovered compact layout equals, byte for byte, the one on which the DRC diagnostic and the
 latch-up case ran. `.ci/run` on a fresh clone of the same commit with an empty HOME passed in
-11.4 minutes. Later commits change documents only.
+11.4 minutes. Later commits change documents only. Release 1.4 is commit 61f896b, and `make
+signoff SIGNOFF_FLAGS=--release` on a fresh clone of it gave the same four verdicts in 79
+minutes, with every own check passing and the same compact layout, and `.ci/run` on a fresh
+clone of it passed in 11.6 minutes.
 
 Release 1.4 recovers the compact derivative's power, as its locked limits now ask (10.5 mW of
 logic, every cell but the SRAM macros, and 0.42 mW of leakage at SS on the workload). Release
