@@ -13,6 +13,8 @@ SEED ?= 1
 PLUSARGS ?=
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+# Every mode that the sign-off times, each with its constraints file of the same name.
+MODES := func shift capture atspeed
 
 FLOW_DIR := build/flow/p$(P)
 RESULTS := $(FLOW_DIR)/results
@@ -231,9 +233,11 @@ check-hold-share-fails: $(BASE_FINAL)/final.def
 
 .PHONY: breakdown check-breakdown-fails check-hold-share check-hold-share-fails
 
-OWN_CHECKS := check-scan-shift sim-four-state check-clock-slew check-vt check-utilisation check-integration check-handoff
+OWN_CHECKS := check-scan-shift sim-four-state check-clock-slew check-vt check-utilisation check-integration check-handoff \
+    test-mode-timing
 OWN_CHECKS_FAIL := check-scan-shift-fails check-four-state-fails check-clock-slew-fails check-vt-fails \
-    check-utilisation-fails check-integration-fails check-breakdown-fails check-hold-share-fails check-handoff-fails
+    check-utilisation-fails check-integration-fails check-breakdown-fails check-hold-share-fails check-handoff-fails \
+    test-mode-timing-fails
 .PHONY: $(OWN_CHECKS) $(OWN_CHECKS_FAIL)
 
 # SIGN-OFF
@@ -305,3 +309,4 @@ ci-flow: place check-floorplan check-floorplan-fails check-outline-fails early e
 
 include compact/checks.mk
 include compact/power_report.mk
+include test_modes.mk

@@ -2,7 +2,7 @@
 # The checks read the compact's shipped results and its patched constraints, so COMPACT_DIR may name another build.
 COMPACT_DIR ?= build/flow/compact
 COMPACT_FINAL ?= $(COMPACT_DIR)/power/results
-COMPACT_SDC = $(COMPACT_DIR)/func.sdc $(COMPACT_DIR)/shift.sdc
+COMPACT_SDC = $(foreach mode,$(MODES),$(COMPACT_DIR)/$(mode).sdc)
 COMPACT_CHECK_DIR = $(COMPACT_DIR)/checks
 
 # RVT VIEWS
@@ -18,7 +18,8 @@ $(KIT_MODELS_RVT): $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) s
 include tools/compact_checks.mk
 
 COMPACT_CHECKS := compact-check-floorplan compact-equivalence compact-check-scan-shift compact-four-state compact-check-clock-slew \
-    compact-check-vt compact-check-hold-share compact-check-utilisation compact-check-integration compact-check-handoff
+    compact-check-vt compact-check-hold-share compact-check-utilisation compact-check-integration compact-check-handoff \
+    compact-test-mode-timing
 COMPACT_CHECKS_FAIL := compact-check-floorplan-fails compact-equivalence-fails compact-check-scan-shift-fails compact-four-state-fails \
     compact-check-clock-slew-fails compact-check-vt-fails compact-check-hold-share-fails \
     compact-check-utilisation-fails compact-check-integration-fails compact-check-handoff-fails
@@ -113,7 +114,7 @@ compact-checks-fails: $(COMPACT_CHECKS_FAIL)
 
 # SIGN-OFF
 # The frozen table starts from the base's final DEF, so the base is built first.
-compact-signoff: compact-gds $(RAM_LIB) $(RESULTS)/final.odb
+compact-signoff: compact-gds $(RAM_LIB) $(RESULTS)/final.odb $(COMPACT_SDC)
 	@status=0; \
 	$(MAKE) --no-print-directory compact-checks || status=1; \
 	signoff run signoff/asity_pdec_compact.toml -D compact=$(COMPACT_DIR) $(SIGNOFF_FLAGS) || status=1; \

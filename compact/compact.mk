@@ -109,7 +109,7 @@ compact-check-floorplan-fails: $(COMPACT_RESULTS)/place.odb $(RESULTS)/floorplan
 
 # EARLY SIGN-OFF
 # The constraints and taps of the compact's placement, in a folder of its own beside a whole run's.
-compact-early: $(COMPACT_RESULTS)/place.odb $(COMPACT_FUNC_SDC) $(COMPACT_SHIFT_SDC) $(RAM_LIB)
+compact-early: $(COMPACT_RESULTS)/place.odb $(COMPACT_SDC) $(RAM_LIB)
 	signoff run signoff/asity_pdec_compact.toml --early $(COMPACT_RESULTS)/place.def --out $(COMPACT_DIR)/early
 
 # PICTURES

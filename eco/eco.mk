@@ -8,6 +8,7 @@ ECO_FINAL := $(ECO_DIR)/repair/results
 ECO_REPORTS := $(ECO_DIR)/reports
 ECO_LOGS := $(ECO_DIR)/logs
 ECO_SDC := $(ECO_DIR)/func.sdc $(ECO_DIR)/shift.sdc
+ECO_TEST_SDC := $(ECO_DIR)/capture.sdc $(ECO_DIR)/atspeed.sdc
 ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(ECO_THREADS)
 
 include tools/eco.mk
@@ -113,7 +114,7 @@ eco-check-hold-share-fails: $(ECO_FINAL)/final.odb
 
 eco-check-clock-slew: $(ECO_FINAL)/final.odb $(ECO_SDC)
 	@mkdir -p $(ECO_CHECK_DIR)/clock_slew
-	@status=0; for mode in func shift; do for corner in ss ff; do \
+	@status=0; for mode in $(MODES); do for corner in ss tt ff; do \
 	    $(SLEW_ENV) CORNER=$$corner MODE=$$mode SDC_FILE=$(ECO_DIR)/$$mode.sdc DEF=$(ECO_FINAL)/final.def \
 	        REPORT=$(ECO_CHECK_DIR)/clock_slew/$${mode}_$$corner.rpt $(LAYOUT) -exit scripts/clock_slew.tcl > $(ECO_CHECK_DIR)/clock_slew/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep '^CLOCK_SLEW' $(ECO_CHECK_DIR)/clock_slew/$${mode}_$$corner.log \
@@ -129,7 +130,7 @@ eco-check-handoff:
 eco-checks:
 	@status=0; \
 	for check in eco-check-changes eco-check-hold-share eco-check-clock-slew eco-check-vt eco-equivalence \
-	    eco-check-scan-shift eco-four-state eco-check-handoff; do \
+	    eco-check-scan-shift eco-four-state eco-check-handoff eco-test-mode-timing; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
 	exit $$status
 
@@ -137,7 +138,7 @@ eco-checks-fails: eco-check-changes-fails eco-check-hold-share-fails
 
 # SIGN-OFF
 # The ECO's own checks and the sign-off command run even when one fails, and the target fails at the end.
-eco-signoff: eco-gds
+eco-signoff: eco-gds $(ECO_TEST_SDC)
 	@status=0; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	signoff run signoff/asity_pdec_eco.toml $(SIGNOFF_FLAGS) || status=1; \

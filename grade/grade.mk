@@ -7,6 +7,7 @@ GRADE_FINAL := $(GRADE_DIR)/repair/results
 GRADE_REPORTS := $(GRADE_DIR)/reports
 GRADE_LOGS := $(GRADE_DIR)/logs
 GRADE_SDC := $(GRADE_DIR)/func.sdc $(GRADE_DIR)/shift.sdc
+GRADE_TEST_SDC := $(GRADE_DIR)/capture.sdc $(GRADE_DIR)/atspeed.sdc
 GRADE_THREADS ?= 4
 GRADE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(GRADE_THREADS)
 SLVT_LIBS := $(foreach group,INVBUF_SLVT_SS_nldm_220122.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz \
@@ -20,9 +21,9 @@ include tools/grade.mk
         grade-check-vt grade-check-vt-fails grade-check-handoff grade-signoff
 
 # CONSTRAINTS
-$(GRADE_DIR)/func.sdc: $(ECO_DIR)/func.sdc grade/func.sdc.patch FORCE
+$(addprefix $(GRADE_DIR)/,func.sdc capture.sdc atspeed.sdc): $(GRADE_DIR)/%.sdc: $(ECO_DIR)/%.sdc grade/%.sdc.patch FORCE
 	@mkdir -p $(@D)
-	@patch -s -o - $(ECO_DIR)/func.sdc grade/func.sdc.patch > $@.new
+	@patch -s -o - $(ECO_DIR)/$*.sdc grade/$*.sdc.patch > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(GRADE_DIR)/shift.sdc: $(ECO_DIR)/shift.sdc FORCE
@@ -67,7 +68,7 @@ grade-check-hold-share: $(GRADE_FINAL)/final.odb
 
 grade-check-clock-slew: $(GRADE_FINAL)/final.odb $(GRADE_SDC)
 	@mkdir -p $(GRADE_CHECK_DIR)/clock_slew
-	@status=0; for mode in func shift; do for corner in ss ff; do \
+	@status=0; for mode in $(MODES); do for corner in ss tt ff; do \
 	    $(SLEW_ENV) SLVT_VIEWS=1 CORNER=$$corner MODE=$$mode SDC_FILE=$(GRADE_DIR)/$$mode.sdc DEF=$(GRADE_FINAL)/final.def \
 	        REPORT=$(GRADE_CHECK_DIR)/clock_slew/$${mode}_$$corner.rpt $(LAYOUT) -exit scripts/clock_slew.tcl \
 	        > $(GRADE_CHECK_DIR)/clock_slew/$${mode}_$$corner.log 2>&1 || status=1; \
@@ -89,14 +90,14 @@ grade-check-handoff:
 grade-checks:
 	@status=0; \
 	for check in grade-changes grade-check-hold-share grade-check-clock-slew grade-check-vt grade-equivalence \
-	    grade-check-scan-shift grade-four-state grade-check-handoff; do \
+	    grade-check-scan-shift grade-four-state grade-check-handoff grade-test-mode-timing; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
 	exit $$status
 
 grade-checks-fails: grade-check-vt-fails
 
 # SIGN-OFF
-grade-signoff: grade-gds
+grade-signoff: grade-gds $(GRADE_TEST_SDC)
 	@status=0; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	signoff run signoff/asity_pdec_1g.toml $(SIGNOFF_FLAGS) || status=1; \

@@ -8,7 +8,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_lef $platform/lef/fakeram7_256x32.lef
-set flavour [dict get {ss SS ff FF} $corner]
+set flavour [dict get {ss SS tt TT ff FF} $corner]
 set lib_dir $platform/lib/NLDM
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_LVT_${flavour}_nldm_220122.lib.gz
 read_liberty $lib_dir/asap7sc7p5t_SIMPLE_LVT_${flavour}_nldm_211120.lib.gz

@@ -20,20 +20,22 @@ max_slew_ns = 0.18
 name = ["*"]
 uncertainty_ns = [0.005, 0.035]
 
+# The decoder clock runs at its functional period in the at-speed capture mode (launch off capture).
 [[timing.clock]]
 name = ["clk_dec"]
-modes = ["func"]
+modes = ["func", "atspeed"]
 period_ns = 1.111
 
 [[timing.clock]]
 name = ["clk_reg"]
-modes = ["func"]
+modes = ["func", "atspeed"]
 period_ns = 10.0
 uncertainty_ns = [0.005, 0.3]
 
+# Scan shift and stuck-at capture take both clocks from the tester at 10 ns.
 [[timing.clock]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.005, 0.3]
 
@@ -43,15 +45,16 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# The neighbours' budgets hold in the at-speed capture mode too.
 [[timing.port]]
 name = ["llr_*"]
-modes = ["func"]
+modes = ["func", "atspeed"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = ["res_*"]
-modes = ["func"]
+modes = ["func", "atspeed"]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]

@@ -30,20 +30,35 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "atspeed"
+sdc = ["constraints/atspeed.sdc"]
+
 # PORTS
-# The scan ports carry no data in the functional mode and take the LLR port's budget there.
+# The scan ports carry no data in the functional and at-speed modes and take the LLR port's budget there.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["func"]
+modes = ["func", "atspeed"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.55]
 
-# In shift every port is timed against the tester's 10 ns clocks with 2 ns each way.
+# In shift and stuck-at capture every port is timed against the tester's 10 ns clocks with 2 ns each way.
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# The register port keeps its functional budget in at-speed capture, where its clock is held.
+[[timing.port]]
+name = ["reg_*"]
+modes = ["atspeed"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
 
 # MACROS
 [[macro]]
@@ -116,13 +131,13 @@ sources.VSS = [
 ]
 
 # CROSSINGS
-# Test modes first. In shift both clocks come from the tester in phase and the reset synchronisers are
-# bypassed, so the resets are plain inputs of their domains there.
+# Test modes first. In each of them scan_mode bypasses the reset synchronisers, so the resets are plain inputs
+# of their domains, and the tester holds them inactive.
 [[crossing]]
 scheme = "other"
 from = ["rst_dec_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in shift the tester holds both resets inactive and the synchronisers are bypassed by scan_mode"
+modes = ["shift", "capture", "atspeed"]
+reason = "in the test modes the tester holds both resets inactive and the synchronisers are bypassed by scan_mode"
 
 [[crossing]]
 scheme = "reset"
