@@ -107,11 +107,11 @@ compact-four-state-fails: $(COMPACT_SIM_DIR)/four_state.f
 	@grep 'FOUR_STATE FAIL' $(COMPACT_SIM_DIR)/cut_ack.log
 
 # COMPACT CLOCK SLEW
-# Every pin of both clock trees, at both corners in both modes, read with the compact's constraints.
+# Every pin of both clock trees, at each corner in each mode, read with the compact's constraints.
 COMPACT_SLEW_DIR = $(COMPACT_CHECK_DIR)/clock_slew
 compact-check-clock-slew: $(COMPACT_FINAL)/final.odb $(COMPACT_SDC)
 	@mkdir -p $(COMPACT_SLEW_DIR)
-	@status=0; for mode in func shift; do for corner in ss ff; do \
+	@status=0; for mode in $(MODES); do for corner in ss tt ff; do \
 	    $(SLEW_ENV) RVT_VIEWS=1 CORNER=$$corner MODE=$$mode SDC_FILE=$(COMPACT_DIR)/$$mode.sdc DEF=$(COMPACT_FINAL)/final.def \
 	        REPORT=$(COMPACT_SLEW_DIR)/$${mode}_$$corner.rpt $(LAYOUT) -exit scripts/clock_slew.tcl \
 	        > $(COMPACT_SLEW_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \

@@ -146,7 +146,7 @@ SLEW_DIR = $(FLOW_DIR)/checks/clock_slew
 SLEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) LIMIT_PS=$(CLOCK_SLEW_PS)
 check-clock-slew: $(BASE_FINAL)/final.odb
 	@mkdir -p $(SLEW_DIR)
-	@status=0; for mode in func shift; do for corner in ss ff; do \
+	@status=0; for mode in $(MODES); do for corner in ss tt ff; do \
 	    $(SLEW_ENV) CORNER=$$corner MODE=$$mode SDC_FILE=constraints/$$mode.sdc DEF=$(BASE_FINAL)/final.def \
 	        REPORT=$(SLEW_DIR)/$${mode}_$$corner.rpt $(LAYOUT) -exit scripts/clock_slew.tcl \
 	        > $(SLEW_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
@@ -172,10 +172,10 @@ tools-check:
 
 # HAND-OFF VIEWS
 # Each revision's views come from its own final database and constraints, into build/handoff/REVISION. The
-# Liberty views model the functional mode at SS, TT and FF and the shift mode at SS and FF, each written in a
-# session of its own from the mode's constraints without their set_driving_cell lines. The speed grade's layout
-# holds SLVT cells, and the compact's RVT cells after its power recovery, so their sessions and checks
-# also read those views.
+# Liberty views model the functional mode at SS, TT and FF and the shift, capture and at-speed modes at SS and
+# FF, each written in a session of its own from the mode's constraints without their set_driving_cell lines.
+# The speed grade's layout holds SLVT cells, and the compact's RVT cells after its power recovery, so their
+# sessions and checks also read those views.
 # The compact's views name the block asity_pdec_compact, so that a chip can hold it beside a released revision,
 # while its layout and sign-off keep asity_pdec. The timing model's writer names the Liberty cell, and a script
 # renames the other views after the sessions and prefixes the layout's own GDS cells (vias).
@@ -188,16 +188,22 @@ VIEW_NAME := asity_pdec
 VIEW_RESULTS := $(BASE_FINAL)
 VIEW_FUNC_SDC := $(FUNC_SDC)
 VIEW_SHIFT_SDC := $(SHIFT_SDC)
+VIEW_CAPTURE_SDC := constraints/capture.sdc
+VIEW_ATSPEED_SDC := constraints/atspeed.sdc
 else ifeq ($(REVISION),eco)
 VIEW_NAME := asity_pdec_eco
 VIEW_RESULTS := $(FLOW_DIR)/eco/repair/results
 VIEW_FUNC_SDC := $(FLOW_DIR)/eco/func.sdc
 VIEW_SHIFT_SDC := $(FLOW_DIR)/eco/shift.sdc
+VIEW_CAPTURE_SDC := $(FLOW_DIR)/eco/capture.sdc
+VIEW_ATSPEED_SDC := $(FLOW_DIR)/eco/atspeed.sdc
 else ifeq ($(REVISION),1g)
 VIEW_NAME := asity_pdec_1g
 VIEW_RESULTS := $(FLOW_DIR)/grade/repair/results
 VIEW_FUNC_SDC := $(FLOW_DIR)/grade/func.sdc
 VIEW_SHIFT_SDC := $(FLOW_DIR)/grade/shift.sdc
+VIEW_CAPTURE_SDC := $(FLOW_DIR)/grade/capture.sdc
+VIEW_ATSPEED_SDC := $(FLOW_DIR)/grade/atspeed.sdc
 VIEW_SLVT := SLVT_VIEWS=1
 else ifeq ($(REVISION),compact)
 COMPACT_DIR ?= build/flow/compact
@@ -207,6 +213,8 @@ VIEW_BLOCK := asity_pdec_compact
 VIEW_RESULTS := $(COMPACT_FINAL)
 VIEW_FUNC_SDC := $(COMPACT_DIR)/func.sdc
 VIEW_SHIFT_SDC := $(COMPACT_DIR)/shift.sdc
+VIEW_CAPTURE_SDC := $(COMPACT_DIR)/capture.sdc
+VIEW_ATSPEED_SDC := $(COMPACT_DIR)/atspeed.sdc
 VIEW_RVT := RVT_VIEWS=1
 VIEW_RENAME_SCRIPT := scripts/rename_views.py
 VIEW_RENAME = python3 $(VIEW_RENAME_SCRIPT) --views $(HANDOFF_DIR) --name $(VIEW_NAME) --from asity_pdec --to $(VIEW_BLOCK) \
@@ -224,17 +232,26 @@ define view_session
 	    || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }
 endef
 
-handoff: $(VIEW_INPUTS) $(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC) flow/handoff.tcl $(VIEW_RENAME_SCRIPT)
+handoff: $(VIEW_INPUTS) $(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC) $(VIEW_CAPTURE_SDC) $(VIEW_ATSPEED_SDC) flow/handoff.tcl \
+         $(VIEW_RENAME_SCRIPT)
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	grep -v '^set_driving_cell' $(VIEW_FUNC_SDC) > $(HANDOFF_WORK)/func_views.sdc
 	grep -v '^set_driving_cell' $(VIEW_SHIFT_SDC) > $(HANDOFF_WORK)/shift_views.sdc
+	grep -v '^set_driving_cell' $(VIEW_CAPTURE_SDC) > $(HANDOFF_WORK)/capture_views.sdc
+	grep -v '^set_driving_cell' $(VIEW_ATSPEED_SDC) > $(HANDOFF_WORK)/atspeed_views.sdc
 	$(call view_session,ss,CORNER=ss VIEW=ss SDC_FILE=$(HANDOFF_WORK)/func_views.sdc)
 	$(call view_session,tt,CORNER=tt VIEW=tt SDC_FILE=$(HANDOFF_WORK)/func_views.sdc)
 	$(call view_session,ff,CORNER=ff VIEW=ff SDC_FILE=$(HANDOFF_WORK)/func_views.sdc)
 	$(call view_session,shift_ss,CORNER=ss VIEW=shift_ss SDC_FILE=$(HANDOFF_WORK)/shift_views.sdc)
 	$(call view_session,shift_ff,CORNER=ff VIEW=shift_ff SDC_FILE=$(HANDOFF_WORK)/shift_views.sdc)
+	$(call view_session,capture_ss,CORNER=ss VIEW=capture_ss SDC_FILE=$(HANDOFF_WORK)/capture_views.sdc)
+	$(call view_session,capture_ff,CORNER=ff VIEW=capture_ff SDC_FILE=$(HANDOFF_WORK)/capture_views.sdc)
+	$(call view_session,atspeed_ss,CORNER=ss VIEW=atspeed_ss SDC_FILE=$(HANDOFF_WORK)/atspeed_views.sdc)
+	$(call view_session,atspeed_ff,CORNER=ff VIEW=atspeed_ff SDC_FILE=$(HANDOFF_WORK)/atspeed_views.sdc)
 	$(call view_session,func,CORNER=ss MODE=func SDC_FILE=$(VIEW_FUNC_SDC))
 	$(call view_session,shift,CORNER=ss MODE=shift SDC_FILE=$(VIEW_SHIFT_SDC))
+	$(call view_session,capture,CORNER=ss MODE=capture SDC_FILE=$(VIEW_CAPTURE_SDC))
+	$(call view_session,atspeed,CORNER=ss MODE=atspeed SDC_FILE=$(VIEW_ATSPEED_SDC))
 	cp $(VIEW_RESULTS)/final.spef $(HANDOFF_DIR)/$(VIEW_NAME)_ss.spef
 	ln -f $(HANDOFF_DIR)/$(VIEW_NAME)_ss.spef $(HANDOFF_DIR)/$(VIEW_NAME)_tt.spef
 	ln -f $(HANDOFF_DIR)/$(VIEW_NAME)_ss.spef $(HANDOFF_DIR)/$(VIEW_NAME)_ff.spef
@@ -245,20 +262,43 @@ handoff: $(VIEW_INPUTS) $(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC) flow/handoff.tcl $(VI
 # HAND-OFF CHECK
 # The views are read back against the revision's DEF and the flat timing of its netlist and SPEF. The
 # failing cases pull a pin of the abstract off its edge, lower hold arcs of the functional view at SS and TT
-# and of the shift view at SS, and give the netlist an RVT cell that the base's sessions do not read.
+# and of the shift, capture and at-speed views at SS, leave two views out, and give the netlist an RVT cell
+# that the base's sessions do not read. The compact's outline and RVT views need pin and name cases of their
+# own (compact/checks.mk), which take the place of the pin and RVT cell cases. The speed grade has no cell case,
+# because its sessions read LEF views and the linker stops at the RVT cell (ORD-2013), so the check ends
+# before it can name the cell.
 HANDOFF_CHECK = $(VIEW_SLVT) $(VIEW_RVT) python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --name $(VIEW_NAME) --block $(VIEW_BLOCK) \
     --def $(VIEW_RESULTS)/final.def --layout '$(LAYOUT) -exit' --platform $(PLATFORM_DIR) --threads $(THREADS)
 check-handoff: handoff
 	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/check
 
-check-handoff-fails: handoff
+.PHONY: handoff-revision-cases
+ifeq ($(REVISION),compact)
+handoff-revision-cases: compact-handoff-cases
+else
+handoff-revision-cases: handoff
 	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/pin_moved --patch tests/cases/handoff_pin_moved.sed --patch-view .lef \
 	    --expect-failure "LEF pin edges equal the DEF's"
 	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/hold_lowered --patch tests/cases/handoff_hold_lowered.sed \
 	    --patch-view _ss.lib --expect-failure "ss hold arcs agree with flat timing"
-	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/shift_hold_lowered --patch tests/cases/handoff_hold_lowered.sed \
-	    --patch-view _shift_ss.lib --expect-failure "shift ss hold arcs agree with flat timing"
 	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/tt_hold_lowered --patch tests/cases/handoff_hold_lowered.sed \
 	    --patch-view _tt.lib --expect-failure "tt hold arcs agree with flat timing"
+ifneq ($(REVISION),1g)
 	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/rvt_cell --patch tests/cases/handoff_rvt_cell.sed \
 	    --patch-view .v --expect-failure "every cell links to a library cell"
+endif
+endif
+
+# The second --views replaces the first, so the missing case reads a copy of the views without two of them.
+check-handoff-fails: handoff handoff-revision-cases
+	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/shift_hold_lowered --patch tests/cases/handoff_hold_lowered.sed \
+	    --patch-view _shift_ss.lib --expect-failure "shift ss hold arcs agree with flat timing"
+	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/capture_hold_lowered --patch tests/cases/handoff_hold_lowered.sed \
+	    --patch-view _capture_ss.lib --expect-failure "capture ss hold arcs agree with flat timing"
+	$(HANDOFF_CHECK) --work $(HANDOFF_WORK)/atspeed_hold_lowered --patch tests/cases/handoff_hold_lowered.sed \
+	    --patch-view _atspeed_ss.lib --expect-failure "atspeed ss hold arcs agree with flat timing"
+	@rm -rf $(HANDOFF_WORK)/missing_views && mkdir -p $(HANDOFF_WORK)/missing_views
+	ln $(HANDOFF_DIR)/* $(HANDOFF_WORK)/missing_views/
+	rm $(HANDOFF_WORK)/missing_views/$(VIEW_NAME)_capture_ff.lib $(HANDOFF_WORK)/missing_views/$(VIEW_NAME)_atspeed.sdc
+	$(HANDOFF_CHECK) --views $(HANDOFF_WORK)/missing_views --work $(HANDOFF_WORK)/missing_view \
+	    --expect-failure "every view present"
