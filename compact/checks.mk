@@ -88,7 +88,7 @@ compact-check-handoff:
 	$(MAKE) --no-print-directory check-handoff REVISION=compact
 
 compact-check-handoff-fails:
-	$(MAKE) --no-print-directory compact-handoff-cases REVISION=compact
+	$(MAKE) --no-print-directory check-handoff-fails REVISION=compact
 
 ifeq ($(REVISION),compact)
 .PHONY: compact-handoff-cases

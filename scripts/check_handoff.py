@@ -11,8 +11,9 @@ import sys
 # Both sides come from the same timer and parasitics, so only the view's tables separate them. An optimistic
 # view hides misses at the top, so at any port arc its slack may exceed the flat block's by 1 ps at most. A
 # pessimistic view costs the top margin but no miss, so it may fall short by up to 1% of the port clock's
-# period (11.1 ps on clk_dec at 900 MHz and 10 ps at 1 GHz, 100 ps on clk_reg and on both clocks in the shift
-# mode), which is a third of the clock's setup uncertainty or less.
+# period, which is a third of the clock's setup uncertainty or less. That is 11.1 ps on clk_dec at 900 MHz
+# and 10 ps at 1 GHz in the functional and at-speed modes, and 100 ps on clk_reg and on both clocks in the
+# shift and capture modes.
 OPTIMISTIC_PS = 1.0
 PESSIMISTIC_SHARE = 0.01
 
@@ -20,10 +21,16 @@ PESSIMISTIC_SHARE = 0.01
 # Each Liberty view models one mode at one corner, and its file ends in its label. The SPEF files are one
 # extraction under the name of each corner.
 VIEWS = (("ss", "func", "ss"), ("tt", "func", "tt"), ("ff", "func", "ff"),
-         ("shift_ss", "shift", "ss"), ("shift_ff", "shift", "ff"))
+         ("shift_ss", "shift", "ss"), ("shift_ff", "shift", "ff"),
+         ("capture_ss", "capture", "ss"), ("capture_ff", "capture", "ff"),
+         ("atspeed_ss", "atspeed", "ss"), ("atspeed_ff", "atspeed", "ff"))
 CORNERS = ("ss", "tt", "ff")
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture", "atspeed")
 SESSION_TIMEOUT_S = 900
+
+
+class ViewsMissing(Exception):
+    pass
 
 
 class Check:
@@ -299,6 +306,8 @@ def check_annotation(check, lines, corner):
 # the false paths, which the view leaves out as the block does, but not the delay bounds that ignore the
 # clock latency, which no arc can hold. Both keep the 5% derates, which the top applies to the view as to any
 # other cell, but derates on the block's own cells reach only the flat netlist.
+# A false path that starts or ends at the block's own cells or pins (the capture mode's crossings) holds only
+# on the flat netlist, since the view has no such object.
 def commands(text):
     joined = re.sub(r"\\\n", " ", text)
     return [line.strip() for line in joined.splitlines() if line.strip() and not line.startswith("#")]
@@ -351,9 +360,13 @@ def port_context(sdc_text, related):
             found = re.match(r"set_clock_uncertainty\s+-setup\s+([\d.]+)\s+\{?(\S+?)\}?$", line)
             if found:
                 uncertainty[found.group(2)] = float(found.group(1))
-        elif word in ("set_propagated_clock", "set_case_analysis", "set_load", "set_false_path"):
+        elif word in ("set_propagated_clock", "set_case_analysis", "set_load"):
             flat.append(line)
             block.append(line)
+        elif word == "set_false_path":
+            flat.append(line)
+            if not re.search(r"\[get_(cells|pins)\b", line):
+                block.append(line)
         elif word == "set_timing_derate":
             flat.append(line)
             if "get_lib_cells" not in line:
@@ -367,9 +380,11 @@ def port_context(sdc_text, related):
         if port not in delayed and port not in names:
             for clock in names & set(periods):
                 delays.add(("set_input_delay", clock, port))
+    # Every delay is added, because without -add_delay a port's second clock (scan_en in the capture mode)
+    # would replace its first.
     clocks = {}
     for word, clock, port in sorted(delays):
-        line = "%s 0 -clock [get_clocks {%s}] [get_ports {%s}]" % (word, clock, port)
+        line = "%s 0 -clock [get_clocks {%s}] -add_delay [get_ports {%s}]" % (word, clock, port)
         flat.append(line)
         block.append(line)
         clocks[port] = min(periods[clock], clocks.get(port, periods[clock]))
@@ -494,6 +509,8 @@ def main():
                  + ["_%s.sdc" % m for m in MODES]}
         absent = [path for path in views.values() if not os.path.isfile(path) or os.path.getsize(path) == 0]
         check.expect("every view present", not absent, ", ".join(absent) if absent else "%d files" % len(views))
+        if absent:
+            raise ViewsMissing()
         if args.patch:
             patched = os.path.join(args.work, os.path.basename(views[args.patch_view]))
             with open(views[args.patch_view]) as source, open(patched, "w") as target:
@@ -549,6 +566,8 @@ def main():
         check_linked(check, linked)
         print("INFO the clock pins' tree latency and pulse width arcs (%s) are not compared" %
               ", ".join(sorted(periods)))
+    except ViewsMissing:
+        print("INFO the other checks need every view and did not run")
     except (RuntimeError, OSError, ValueError, subprocess.CalledProcessError) as error:
         print("FAIL the check could not run: %s" % error)
         print("%d passed, %d failed" % (check.passed, check.failed + 1))

@@ -17,6 +17,8 @@ TEXT_LINES = {
     ".v": [r"^module {old} \("],
     "_func.sdc": [r"^current_design {old}$"],
     "_shift.sdc": [r"^current_design {old}$"],
+    "_capture.sdc": [r"^current_design {old}$"],
+    "_atspeed.sdc": [r"^current_design {old}$"],
     "_ss.spef": [r'^\*DESIGN "{old}"$'],
     "_tt.spef": [r'^\*DESIGN "{old}"$'],
     "_ff.spef": [r'^\*DESIGN "{old}"$'],
