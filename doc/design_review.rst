@@ -274,3 +274,69 @@ fix and the check that covers it.
      - ``make check-handoff`` reads each view back against the flat block in its own mode and
        corner; ``make check-handoff-fails`` includes lowered hold arcs in the shift SS and TT
        views
+
+The two test modes, stuck-at capture (``capture``) and launch-off-capture (``atspeed``), change
+the constraints and limits of every level, so the change was reviewed in the same way, by one
+reviewer who had the requirements, the change and the block's specification, constraints and
+RTL as built. Its faults follow, with the fix taken into the specification (Test protocol) and
+the run that covers it. The capture figures are in runs/test_modes.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A stuck-at pattern makes the configuration request flop on ``clk_reg`` change on the
+       capture edge, while the first synchroniser flop on ``clk_dec`` must still take the old
+       value. With both clocks pulsing, the pattern holds only while the chip's ``clk_dec``
+       pin lags ``clk_reg`` by less than these paths' hold slack, and the port-arc views hide
+       the paths from the chip.
+     - high
+     - One domain pulses in each capture, never both. The crossings between the domains'
+       registers keep their bound of one decoder period without clock latency and lose only
+       their hold check in ``capture`` and ``atspeed``. The crossings' hold slack with both
+       domains pulsing is reported as the skew a chip would need otherwise.
+     - sign-off of ``capture`` at SS, TT and FF on all four designs; ``make
+       test-mode-timing`` and its revision targets report the both-pulsing hold slack, worst
+       58.1 ps (ECO revision and speed grade at FF), 63.1 ps (base) and 86.8 ps (compact); the
+       protocol in the specification and the integration notes
+   * - T2
+     - ``scan_en`` falls and the clock controller gives two ``clk_dec`` pulses 1.111 ns apart.
+       A free-running ``clk_reg`` edge at any phase of them changes the register domain and the
+       decoder-side synchroniser that samples it, so the expected values are unknown.
+     - high
+     - ``clk_reg`` is held from the last shift edge to the first unload edge in at-speed
+       test. The register domain is tested at its functional 10 ns by the stuck-at capture. The
+       at-speed constraints define ``clk_reg`` at 10 ns, so the register domain, its port and
+       the crossings are timed as in ``func``, and say so.
+     - sign-off of ``atspeed`` at SS, TT and FF on all four designs; the protocol in the
+       integration notes
+   * - T3
+     - The 1 GHz grade's limits gave 1.0 ns for ``func`` only, so its at-speed ``clk_dec``
+       would be judged at 1.111 ns and its at-speed views would screen 1 GHz parts at
+       900 MHz. A capture mode at 10 ns on a level without a capture entry fails against
+       1.111 ns.
+     - high
+     - Every level's limits name both modes, with ``clk_dec`` at its functional period in
+       ``atspeed`` (1.0 ns for the grade), both clocks at 10 ns in ``capture``, and the LLR and
+       result port budgets in ``atspeed``. The grade's at-speed constraints carry 1.0 ns and
+       bounds of 1,000 ps, as do its capture crossings.
+     - sign-off of every level in both modes against its own locked limits; the grade's
+       at-speed views (``make check-handoff REVISION=1g``)
+   * - T4
+     - ``scan_en`` is held by case analysis in every mode, so its change between shift and
+       capture, and the clock gate's test-enable check, are timed only by the project's own
+       run.
+     - medium
+     - The stuck-at capture constraints release ``scan_en`` with the tester's window of 0 to
+       2 ns against the mean arrival of ``clk_dec``, so its changes are timed at 10 ns at every
+       corner. The at-speed constraints hold it at 0, since it falls in slow cycles before the
+       launch.
+     - sign-off of ``capture`` at every corner; ``make test-mode-timing`` reports the worst
+       scan-enable setup and hold over all 7,373 scan flops and the gating check at the clock
+       gate's test enable, worst hold 78.4 ps (compact at FF) and 276.5 ps

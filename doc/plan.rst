@@ -21,7 +21,7 @@ top module          ``asity_pdec``, one flat level
 ECO revision        ``asity_pdec_eco``
 clocks              ``clk_dec`` (decoder, 1.111 ns), ``clk_reg`` (register port, 10 ns)
 resets              ``rst_dec_n``, ``rst_reg_n``
-modes               ``func``, ``shift``
+modes               ``func``, ``shift``, ``capture``, ``atspeed``
 parameter           ``P``, f/g units per path, 4 or 8
 =================== ==============================================================
 
@@ -309,19 +309,30 @@ of its flop vectors.
 Clocking and resets
 -------------------
 
-==================== ========== ================ =============== ==========
-clock                period     setup unc.       hold unc.       mode
-==================== ========== ================ =============== ==========
-``clk_dec``          1.111 ns   35 ps            5 ps            func
-``clk_reg``          10 ns      300 ps           5 ps            func
-both                 10 ns      300 ps           5 ps            shift
-==================== ========== ================ =============== ==========
+==================== ========== ================ =============== ================
+clock                period     setup unc.       hold unc.       modes
+==================== ========== ================ =============== ================
+``clk_dec``          1.111 ns   35 ps            5 ps            func, atspeed
+``clk_reg``          10 ns      300 ps           5 ps            func, atspeed
+both                 10 ns      300 ps           5 ps            shift, capture
+==================== ========== ================ =============== ================
 
-``clk_reg`` is asynchronous to ``clk_dec`` in ``func``. In ``shift`` both come from the
-tester in phase. The engine and list unit run on a clock gated by ``pdec_clock_gate`` that
-is off in attempt slots that the candidate does not need and between candidates, and on
-while the decoder reset is asserted, so that the gated registers see the reset. The SRAM
-clocks are ungated ``clk_dec``.
+The ECO revision, the speed grade and the compact derivative take 10 ps of hold uncertainty on
+both clocks in every mode. The speed grade runs ``clk_dec`` at 1.0 ns in ``func`` and
+``atspeed``, and its bounds of one decoder period are 1,000 ps, in ``capture`` too.
+
+``clk_reg`` is asynchronous to ``clk_dec`` in ``func``. The other three modes are the scan test
+(Test protocol):
+
+- ``shift`` loads and unloads the chains, with both clocks from the tester in phase.
+- ``capture`` is the stuck-at capture on the same tester clocks, one domain at a time.
+- ``atspeed`` is the transition test of the decoder domain. ``clk_dec`` comes from the chip's
+  test clock controller at its functional period, and ``clk_reg`` is held.
+
+The engine and list unit run on a clock gated by ``pdec_clock_gate`` that is off in attempt
+slots that the candidate does not need and between candidates, and on while the decoder reset
+is asserted, so that the gated registers see the reset. The SRAM clocks are ungated
+``clk_dec``.
 
 Each reset is asserted asynchronously and released through a two-stage synchroniser in its
 own domain. Every other register has no reset or a synchronous one, because the kit's scan
@@ -473,6 +484,100 @@ placement. The ``clk_reg`` flops head one chain and cross to ``clk_dec`` once th
 lockup latch. Reset synchroniser flops stay off the chains. Clock gates take ``scan_en`` as
 their test enable.
 
+Test protocol
+-------------
+
+We test the block through its chains, with ``scan_mode`` at 1 from the first shift edge to the
+last unload edge. A stuck-at pattern is loaded in ``shift``, captured in ``capture`` and unloaded
+in ``shift`` while the next pattern is loaded. A transition pattern of the decoder domain is
+loaded the same way. ``scan_en`` then falls during slow cycles, the chip's test clock controller
+gives ``clk_dec`` a launch pulse and a capture pulse at its functional period (``atspeed``), and
+the chains are unloaded. The register domain has no at-speed test. Its functional period equals
+the tester's, so the stuck-at capture already tests it at its own period.
+
+Test signals
+~~~~~~~~~~~~
+
+A held value is set by case analysis in the mode's constraints. A timed signal has the tester's
+budget of 2 ns each way against the mean clock arrival at the block's registers, with a minimum
+of 0. A functional budget is the one that ``func`` gives (integration notes, Port budgets).
+
+============================== ============ ======== ======== ============
+signal                         func         shift    capture  atspeed
+============================== ============ ======== ======== ============
+``scan_mode``                  held 0       held 1   held 1   held 1
+``scan_en``                    held 0       held 1   timed    held 0
+``rst_dec_n``, ``rst_reg_n``   asynchronous timed    held 1   held 1
+``scan_in``, ``scan_out``      LLR budget   timed    timed    LLR budget
+LLR, result and register ports functional   timed    timed    functional
+============================== ============ ======== ======== ============
+
+The scan ports carry no data in ``func`` and ``atspeed``, so they take the LLR port's budget there
+and no end is left untimed.
+
+``scan_en`` is left free in ``capture``, so its fall from shift to capture and its rise back are
+timed at the scan enable of every flop and at the test enable of the engine's clock gate (the
+gating check), at every corner. It reaches registers of both domains, and its window is given
+against the mean arrival of ``clk_dec``, whose domain holds the clock gate and all but the head
+of one chain. Every pin of both domains is timed against that one window. In ``atspeed`` it
+falls during slow cycles ahead of the launch, so it is held at 0 there and its timing is that of
+the capture mode. With ``scan_en`` low in both captures, the engine's clock gate passes a capture
+pulse only when its functional enable, a flop of the retry control loaded by the pattern, is
+high.
+
+Clock domains
+~~~~~~~~~~~~~
+
+Each capture pulses one domain, never both. If both pulsed, a crossing's launching flop and the
+first flop of its synchroniser would take the same edge, and the pattern would pass only while
+the skew between the two clock pins, which the chip's test clock controller sets, stayed within
+the crossings' hold slack. The block cannot promise that skew.
+
+- In ``capture`` the tester pulses either ``clk_dec`` or ``clk_reg``.
+- In ``atspeed`` ``clk_reg`` is held from the last shift edge to the first unload edge, so no
+  register-domain edge falls between the launch and the capture.
+
+The crossings therefore keep their functional bound in ``capture`` and ``atspeed``, one decoder
+period on the data path without clock latency, and lose only their hold check. In ``capture``
+the exception covers the paths between the two domains' registers only. Paths from the ports
+keep both checks, because the tester drives the ports in phase with both clocks. The crossings' hold slack with both
+domains pulsing is measured in the capture mode as well, as the skew that a chip would need to
+break the rule.
+
+The at-speed constraints still define ``clk_reg`` at its functional period, so that the register
+domain, its port and the crossings are timed exactly as in ``func``. A held clock can only relax
+these checks.
+
+Resets
+~~~~~~
+
+Under ``scan_mode`` both reset synchronisers are bypassed (``pdec_reset_sync`` passes the pin in
+place of its second stage), so each reset pin drives its domain's resets directly. In ``shift``
+the tester drives both as plain inputs of their domains, timed as above. In ``capture`` and
+``atspeed`` it holds both inactive, so every register's reset is constant there. The synchroniser
+flops are off the chains and their outputs are not selected under ``scan_mode``, so the scan test
+does not cover them.
+
+SRAMs
+~~~~~
+
+The macros are not on the chains, and their wrappers connect them straight to the functional
+logic, with no bypass and no test input. Their clocks are ungated ``clk_dec``, so they take every
+decoder edge of shift and of both captures. Nothing holds their enables under ``scan_en``, so
+during shift they are read and written at whatever addresses the shifting chains present. Their
+contents at a capture are therefore unknown, and their read data are unknown after any edge
+without a read.
+
+- Logic from a macro's read data to the next flops sees unknown values, so only its faults that
+  need no known read data can be detected.
+- Logic whose only loads are a macro's address, enable, mask or write data is observed only
+  through the macro's functional path: a write, a read of the same word on the next decoder
+  edge, and the capture of the read data on the edge after. The at-speed capture has two pulses
+  and cannot observe this logic. The stuck-at capture can only with patterns of at least three
+  decoder pulses.
+- The arrays themselves are covered by no scan pattern and need a memory test, which the block
+  does not provide. The register port gives no access to them, so only decoding reaches them.
+
 RTL freeze
 ----------
 
@@ -507,9 +612,9 @@ hold uncertainty, SS and FF          5 ps             10 ps
 data transition                      180 ps           120 ps
 ==================================== ================ ================
 
-Every other target is the base's: setup at SS with 35 ps of uncertainty and 5% OCV in both
-modes, 90 ps of clock transition, 3% of IR drop on each rail, the SLVT share and the port
-budgets. The ECO's constraints are the base's two mode files with these three lines changed,
+Every other target is the base's: setup at SS with 35 ps of uncertainty and 5% OCV in every
+mode, 90 ps of clock transition, 3% of IR drop on each rail, the SLVT share and the port
+budgets. The ECO's constraints are the base's four mode files with these three lines changed,
 kept as patches in eco/ that make applies to copies in the build folder.
 
 What stays
@@ -590,9 +695,9 @@ scan live, and to the RTL as the base's netlist is. Its sign-off configuration i
 same locked limits and keeps logic, ports, pins, pin order, outline and clock tree frozen
 against the base's final DEF. The 120 ps limit is read from its constraints by the sign-off's
 electrical check at every pin, corner and mode. The 10 ps of hold uncertainty is in its
-constraints too, and its configuration raises the decoder clock's bar to 10 ps. The locked
-entries for the register clock and for the shift mode bind first, so there the constraints
-alone carry the 10 ps.
+constraints too, and its configuration raises the decoder clock's bar to 10 ps in ``func`` and
+``atspeed``. The locked entries for the register clock and for the shift and capture modes bind
+first, so there the constraints alone carry the 10 ps.
 
 Speed grade
 -----------
@@ -612,15 +717,15 @@ clock crossings
 SRAM power, 64x64 / 256x32           1.2 / 1.0 mW     1.34 / 1.12 mW
 ==================================== ================ ================
 
-Every other rule is the ECO revision's: 10 ps of hold uncertainty on both clocks in both modes,
-120 ps of data transition, 90 ps of clock transition, the register clock and the shift mode at
-100 MHz, the port budgets in picoseconds, 3% of IR drop on each rail, at most 10% of the cell
+Every other rule is the ECO revision's: 10 ps of hold uncertainty on both clocks in every mode,
+120 ps of data transition, 90 ps of clock transition, the register clock and the shift and
+capture modes at 100 MHz, the port budgets in picoseconds, 3% of IR drop on each rail, at most 10% of the cell
 area in hold buffers and at most 28% of the cells in SLVT. The port budgets keep their
 picoseconds, so the block keeps 111 ps less of each decoder period behind an input or ahead of
 an output. The SRAM figures are the specification's scaled by 1000/900 and rounded up. The
-grade's constraints are the ECO revision's copies with one patch in grade/ for the functional
-mode (the period and the three bounds of one decoder period). The shift constraints are the
-ECO's unchanged.
+grade's constraints are the ECO revision's copies with patches in grade/. The functional and
+at-speed patches set the period and the bounds of one decoder period, and the capture patch
+sets the crossings' bound. The shift constraints are the ECO's unchanged.
 
 What changes
 ~~~~~~~~~~~~
@@ -683,7 +788,7 @@ Compact derivative
 The compact derivative ``asity_pdec_compact`` is a new layout of the frozen RTL, from the same
 synthesized netlist, for a chip that gives the decoder at most 85% of the released outline. It
 keeps the ports on the same edges in the same order, so that only the pin places move, and it
-is built to the ECO revision's rules from the start: 10 ps of hold uncertainty in both modes,
+is built to the ECO revision's rules from the start: 10 ps of hold uncertainty in every mode,
 120 ps of data transition and 90 ps on the clock trees. The released revisions keep their
 scripts, constraints and results. The derivative has its own floorplan, power grid and clock
 files in compact/ and its own build folder.
