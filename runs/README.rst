@@ -73,6 +73,12 @@ release 1.4 base     sign-off       +101.9     0        +14.8       not run    0
 release 1.4 ECO      sign-off       +102.4     0        +9.8        not run    0     9,087
 release 1.4 1 GHz    sign-off       +31.8      0        +9.8        not run    0     9,087
 release 1.4 compact  sign-off       +23.2      0        +16.4       not run    0     8,901
+test modes 1 base    timing         +101.9     0        -4.2        not run    n/a   9,042
+test modes 1 compact timing         +23.2      0        -0.1        not run    n/a   8,901
+test modes 2 base    timing         +101.9     0        +14.8       not run    n/a   9,042
+test modes 2 ECO     timing         +102.4     0        +9.8        not run    n/a   9,087
+test modes 2 1 GHz   timing         +31.8      0        +9.8        not run    n/a   9,087
+test modes 2 compact timing         +23.2      0        +16.4       not run    n/a   8,901
 ==================== ============== ========== ======== =========== ========== ===== ==============
 
 The area of the sign-off rows is the sign-off's cell area, without taps. The ECO rows give the
@@ -81,6 +87,9 @@ decoder clock at 1.0 ns. The ECO's overflow is that of its incremental global ro
 the router rerouted the nets around it (3), and the speed grade routes nothing. The compact
 rows time the derivative under the ECO revision's rules, its overflow is that of the final
 congestion report, and the probe is a smaller outline that was taken to global route only.
+The test-mode rows are the sign-off's timing and crossing groups alone (``--only``) on the
+release 1.4 layouts in all four modes, with the worst slack over every mode and corner, and the
+area of release 1.4's sign-off.
 
 Records:
 
@@ -118,6 +127,10 @@ Records:
   after, and the whole-die DRC diagnostic of the recovered layout
 - latchup_case.rst: the DRC diagnostic's latch-up rule shown firing on a copy of the compact
   layout without the taps of one corner, and silent on the layout itself
+- test_modes.rst: the four shipped layouts timed in the capture and at-speed modes, the first
+  capture constraints' scan-enable hold misses and their fix, the sign-off's slack by mode and
+  corner, the scan-enable, gating and both-pulsing crossing figures, clock-pin slew in every
+  mode and the new hand-off views
 
 final_p4.png is the layout picture of the closing layout (run 5), and congestion_p4.png its
 congestion map (closing_p4.rst, Pictures). place_p8.png shows the first placement.
