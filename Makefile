@@ -135,7 +135,7 @@ check-views: $(RAM_LIB)
 $(RAM_LIB): scripts/gen_sram_views.py $(LIB_DIR)/fakeram7_256x32.lib
 	python3 scripts/gen_sram_views.py --platform $(PLATFORM_DIR) --ram-lib $@
 
-early signoff signoff-function eco-signoff grade-signoff: $(RAM_LIB)
+early signoff signoff-function eco-signoff grade-signoff compact-early: $(RAM_LIB)
 
 # KIT CELL MODELS
 # The kit ships RVT models only. The LVT netlist runs on a copy renamed to LVT, without the clock gates, whose

@@ -2,7 +2,6 @@
 # The checks read the compact's shipped results and its patched constraints, so COMPACT_DIR may name another build.
 COMPACT_DIR ?= build/flow/compact
 COMPACT_FINAL ?= $(COMPACT_DIR)/power/results
-COMPACT_SDC = $(foreach mode,$(MODES),$(COMPACT_DIR)/$(mode).sdc)
 COMPACT_CHECK_DIR = $(COMPACT_DIR)/checks
 
 # RVT VIEWS

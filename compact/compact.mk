@@ -10,6 +10,7 @@ COMPACT_REPORTS = $(COMPACT_DIR)/reports
 COMPACT_LOGS = $(COMPACT_DIR)/logs
 COMPACT_FUNC_SDC = $(COMPACT_DIR)/func.sdc
 COMPACT_SHIFT_SDC = $(COMPACT_DIR)/shift.sdc
+COMPACT_SDC = $(foreach mode,$(MODES),$(COMPACT_DIR)/$(mode).sdc)
 
 # SETTINGS
 # The die takes at most 85% of the released outline's 27,330 um2, which is 19.5 um2 under the specification's
