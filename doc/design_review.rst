@@ -303,8 +303,10 @@ the run that covers it. The capture figures are in runs/test_modes.rst.
        domains pulsing is reported as the skew a chip would need otherwise.
      - sign-off of ``capture`` at SS, TT and FF on all four designs; ``make
        test-mode-timing`` and its revision targets report the both-pulsing hold slack, worst
-       58.1 ps (ECO revision and speed grade at FF), 63.1 ps (base) and 86.8 ps (compact); the
-       protocol in the specification and the integration notes
+       58.1 ps (ECO revision and speed grade at FF), 63.1 ps (base) and 86.8 ps (compact); in
+       the base these equal the shift mode's hold on the same paths, where both clocks pulse
+       together and hold is checked at every corner; the protocol in the specification and the
+       integration notes
    * - T2
      - ``scan_en`` falls and the clock controller gives two ``clk_dec`` pulses 1.111 ns apart.
        A free-running ``clk_reg`` edge at any phase of them changes the register domain and the

@@ -297,6 +297,9 @@ at-speed SS views and leaves two views out, and each case fails as it should.
 Not checked
 -----------
 
+- The sign-off lists no gating item of its own. The clock gate's test enable is timed there as the
+  setup and hold check of the gate's SE pin, inside the capture mode's setup and hold items, and
+  the figures of that pin alone are our session's.
 - The hold check of the crossings is not made in the test modes. The protocol's domain rule and
   the held ``clk_reg`` are conditions on the tester and the chip's test clock controller, which
   no check of the block can see.

@@ -30,43 +30,40 @@ of the plan is doc/design_review.rst, the test plan is doc/verification.rst and 
 chip integration are doc/integration.rst. The RTL is frozen at commit 6b408d6 (doc/plan.rst,
 RTL freeze).
 
-**Release 1.4.** This is release 1.4 of all four designs, and each gives SIGNOFF PASS. Its
-figures come from commit d13650a: `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of it,
-with an empty build folder and an empty HOME, rebuilt the base to GDS and repaired it, the ECO
-revision from the repaired base, the speed grade from the repaired ECO revision and the compact
-derivative from the base's synthesized netlist through its power recovery, passed every own
-check of all four (the hand-off views of each rebuilt and read back, 53 checks each, and the
-integration tables unchanged), and judged each against the release bars: `SIGNOFF PASS
-asity_pdec: 30 passed`, `SIGNOFF PASS asity_pdec_eco: 30 passed`, `SIGNOFF PASS asity_pdec_1g:
-30 passed` and `SIGNOFF PASS asity_pdec_compact: 30 passed`, in 78 minutes on 8 threads. Its
-recovered compact layout equals, byte for byte, the one on which the DRC diagnostic and the
-latch-up case ran. `.ci/run` on a fresh clone of the same commit with an empty HOME passed in
-11.4 minutes. Later commits change documents only. Release 1.4 is commit 61f896b, and `make
-signoff SIGNOFF_FLAGS=--release` on a fresh clone of it gave the same four verdicts in 79
-minutes, with every own check passing and the same compact layout, and `.ci/run` on a fresh
-clone of it passed in 11.6 minutes.
+**Release 1.5.** This is release 1.5 of all four designs, and each gives SIGNOFF PASS in four
+modes. Its figures come from commit 6d89ff8: `make signoff SIGNOFF_FLAGS=--release` on a fresh clone
+of it, with an empty build folder and an empty HOME, rebuilt the base to GDS and repaired it, the
+ECO revision from the repaired base, the speed grade from the repaired ECO revision and the compact
+derivative from the base's synthesized netlist through its power recovery, passed every own check
+of all four (the hand-off views of each rebuilt and read back, 85 checks each, the integration
+tables unchanged, and the capture mode's scan-enable and crossing report), and judged each against
+the release bars: `SIGNOFF PASS asity_pdec: 30 passed`, `SIGNOFF PASS asity_pdec_eco: 30 passed`,
+`SIGNOFF PASS asity_pdec_1g: 30 passed` and `SIGNOFF PASS asity_pdec_compact: 30 passed`, in
+95 minutes on 8 threads. Its four layouts equal release 1.4's byte for byte. `.ci/run` on a
+fresh clone of the same commit failed at the compact's early sign-off, whose list of mode
+constraints make read before it was set, so that a fresh build lacked the shift, capture and
+at-speed copies. Commit 5d11d08 sets the list first and changes the prerequisites of no target
+that `make signoff` runs, and `.ci/run` on a fresh clone of it with an empty HOME passed in 14 minutes.
 
-Release 1.4 recovers the compact derivative's power, as its locked limits now ask (10.5 mW of
-logic, every cell but the SRAM macros, and 0.42 mW of leakage at SS on the workload). Release
-1.3's compact drew 11.32 mW of logic, 70% of it in the clock network and 4.58 mW at the
-registers' clock pins alone by our split, with 0.829 mW of leakage from its all-LVT cells. The
-RTL is shared and frozen, so the registers keep their clocks. A new stage after the compact's
-final route (compact/power.tcl) swaps every cell but the clock trees' and the scan-enable
-tree's to its RVT twin, which has the same footprint, pins and metal, and gives cells back to
-LVT where setup would fall under a 20 ps guard band over the constraints' 35 ps uncertainty
-and 5% OCV, where hold would fall under 5 ps, or where a data pin would pass 115 ps. No cell
-moves and no wire changes. 58,026 of 67,613 cells are RVT, leakage falls by 0.59 mW and internal
-power by 0.46 mW, and setup at SS goes from +99.0 to +23.2 ps while hold at FF gains from +8.9
-to +16.4 ps. The clock trees keep their LVT cells, since their pins stand at 84.5 ps of the
-90 ps slew limit and their balance and the SRAM branch's lead were set with LVT delays, and no
-step beyond the swap was needed (doc/plan.rst, Power recovery). The whole-die DRC diagnostic
-on the recovered layout, now run by `make drc-diagnostic` itself, finds each rule's count of
-release 1.3 and nothing beyond the stock classes, and a copy without the taps of one corner
-shows the diagnostic's latch-up rule firing (runs/latchup_case.rst). Each revision's hand-off
-now also has timing models of the shift mode at SS and FF and of the functional mode at TT,
-each read back against the flat block in its own mode and corner (doc/integration.rst,
-Hand-off views). The base, the ECO revision and the speed grade keep their layouts, and no pin
-moved.
+Release 1.5 adds the scan test's capture modes, which the locked limits of every level now name.
+A chip's test sign-off times capture, and until now only shift was constrained. The stuck-at
+capture mode `capture` runs on the tester's 10 ns clocks with `scan_en` released, so its change
+between shift and capture is timed at all 7,373 scan flops and at the engine clock gate's test
+enable. The at-speed mode `atspeed` is the launch-off-capture test of the decoder domain at its
+functional period (1.0 ns in the speed grade), with `clk_reg` held. The protocol pulses one clock
+domain in each capture, so the crossings keep their bound and lose only their hold check there
+(doc/plan.rst, Test protocol; doc/integration.rst, Scan). The first capture constraints timed
+`scan_en` against both clocks' mean arrivals, and the earlier `clk_reg` window missed hold at
+decoder flops by 4.2 ps at FF. That constraint was at fault, and `scan_en` now has the one window
+against `clk_dec`, which the integration notes state (runs/test_modes.rst). No layout changed and
+no pin moved. Every revision's hand-off now also has timing models of both new modes at SS and
+FF, each read back against the flat block in its own mode and corner, and the own clock-slew
+check reads every clock-tree pin in all four modes at SS, TT and FF.
+
+Release 1.4 (commit 61f896b) recovered the compact derivative's power to its locked goals by an
+in-place swap to RVT after its final route (runs/power_compact.rst), and added the hand-off
+views of the shift mode and of the functional mode at TT, with figures from the clean checkout
+of commit d13650a.
 
 Release 1.3 (commit 338215f) repaired the M1 wires that the router drew across cells' pins in
 the base, the ECO revision and the speed grade (eco/pin_repair.tcl, runs/pin_repair_p4.rst),
@@ -85,9 +82,10 @@ Base revision).
 ## Targets and results
 
 Figures are the sign-off's and the own checks' from `make signoff SIGNOFF_FLAGS=--release` on
-the clean checkout of commit d13650a, which rebuilt all four designs. The base's, the ECO
-revision's and the speed grade's equal release 1.3's. The compact derivative's are those of its
-recovered layout, with release 1.3's in the record of the recovery (runs/power_compact.rst).
+the clean checkout of commit 6d89ff8, which rebuilt all four designs to release 1.4's layouts. The
+compact derivative's are those of its recovered layout, with release 1.3's in the record of the
+recovery (runs/power_compact.rst). The test modes' figures by mode and corner are in
+runs/test_modes.rst.
 The earlier records are in runs/closing_p4.rst, runs/eco_p4.rst, runs/grade_p4.rst,
 runs/compact_p4.rst and runs/pin_repair_p4.rst. Figures that rest on the SRAMs' typical-only
 views are estimates.
@@ -95,10 +93,15 @@ views are estimates.
 | target | limit, base | limit, ECO | limit, 1g | asity_pdec | asity_pdec_eco | asity_pdec_1g | limit, compact | asity_pdec_compact |
 |---|---|---|---|---|---|---|---|---|
 | clk_dec period | 1.111 ns | 1.111 ns | 1.000 ns | 1.111 ns | 1.111 ns | 1.000 ns | 1.111 ns | 1.111 ns |
-| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 0 ps | 0 ps | 0 ps | +101.9 ps | +102.4 ps | +31.8 ps | 0 ps | +23.2 ps |
-| hold at SS / FF, both modes | 0 ps with 5 ps uncertainty | 0 ps with 10 ps | 0 ps with 10 ps | +27.2 / +14.8 ps | +22.3 / +9.8 ps | +22.3 / +9.8 ps | 0 ps with 10 ps | +45.2 / +16.4 ps |
+| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty, func | 0 ps | 0 ps | 0 ps | +101.9 ps | +102.4 ps | +31.8 ps | 0 ps | +23.2 ps |
+| hold at SS / FF, func and shift | 0 ps with 5 ps uncertainty | 0 ps with 10 ps | 0 ps with 10 ps | +27.2 / +14.8 ps | +22.3 / +9.8 ps | +22.3 / +9.8 ps | 0 ps with 10 ps | +45.2 / +16.4 ps |
+| setup at SS, capture (10 ns, crossings bound to one decoder period) | 0 ps | 0 ps | 0 ps | +494.0 ps | +494.2 ps | +383.2 ps | 0 ps | +39.1 ps |
+| setup at SS, atspeed (functional period) | 0 ps | 0 ps | 0 ps | +101.9 ps | +102.4 ps | +31.8 ps | 0 ps | +23.2 ps |
+| hold at SS / FF, capture and atspeed | 0 ps with 5 ps uncertainty | 0 ps with 10 ps | 0 ps with 10 ps | +27.2 / +14.8 ps | +22.3 / +9.8 ps | +22.3 / +9.8 ps | 0 ps with 10 ps | +45.2 / +16.4 ps |
+| scan-enable hold at the flops / the clock gate's test enable, capture, FF (own report) | 0 ps | 0 ps | 0 ps | +95.6 / +304.0 ps | +90.6 / +299.1 ps | +90.6 / +299.1 ps | 0 ps | +78.4 / +276.5 ps |
+| crossings' hold with both domains pulsing, capture, SS / FF (own report, the skew a chip would need) | not a limit | not a limit | not a limit | 146.7 / 63.1 ps | 141.7 / 58.1 ps | 141.7 / 58.1 ps | not a limit | 191.7 / 86.8 ps |
 | data transition, every pin, SS / TT / FF | 180 ps | 120 ps | 120 ps | 160.2 / 104.2 / 75.3 ps | 110.7 / 76.3 / 65.6 ps | 110.7 / 76.3 / 65.6 ps | 120 ps | 112.9 / 73.1 / 65.7 ps |
-| clock transition, every clock-tree pin, SS / FF (own check) | 90 ps | 90 ps | 90 ps | 85.8 / 58.3 ps | 85.8 / 58.3 ps | 85.8 / 58.3 ps | 90 ps | 84.5 / 63.1 ps |
+| clock transition, every clock-tree pin, every mode, SS / TT / FF (own check) | 90 ps | 90 ps | 90 ps | 85.83 / 60.34 / 58.34 ps | 85.83 / 60.36 / 58.35 ps | 85.83 / 60.36 / 58.35 ps | 90 ps | 84.53 / 66.44 / 63.06 ps |
 | hold buffers, share of cell area (own check) | none | 10% | 10% | 7.21% | 7.17% | 7.17% | 10% | 0.42% (533 cells, base 9,525) |
 | cells changed against the start (own check) | none | under 4% added, removed or moved | reported | | 627 added, 1 moved, 6 resized (5 in place), 0.89% | 218 swapped to SLVT in place, none added, removed, moved or resized, 0.00% | none | new layout |
 | nets rerouted against the start (sign-off's frozen check) | not limited | not limited | not limited | 65, by the pin repair | 18,220 | 0 | not limited | new layout |
@@ -120,13 +123,13 @@ its limits state. Its port budgets keep their picoseconds.
 
 ## Closed and open
 
-Closed, in the clean-checkout run of d13650a (Release 1.4, above):
+Closed, in the clean-checkout run of 6d89ff8 (Release 1.5, above):
 - specification, reference model (checked against an independent NR encoder chain), full RTL
   and the self-checking testbench: 12 runs pass, coverage passes, mutants 28 of 30 and 17 of
   20 caught,
 - the base revision: synthesis, scan (16 chains), clock trees, a scan-enable tree built after
   the last hold repair, routing on M1 to M7, the pin repair, GDS, and every sign-off check
-  (equivalence, the RTL match, gate-level simulation, crossings, timing in both modes at every
+  (equivalence, the RTL match, gate-level simulation, crossings, timing in all four modes at every
   corner, electrical, clocks, DRC, LVS, grid, IR drop, power, placement, routing, macros, and the
   frozen check of the repair against the final stage's DEF: netlist, cells and fill, clock
   tree, ports, pins, pin order, outline and the layers V7 to M9 unchanged, 65 nets rerouted),
@@ -145,9 +148,14 @@ Closed, in the clean-checkout run of d13650a (Release 1.4, above):
   of ports and pin order against the base's final DEF, the locked area goal, both locked power
   goals after the power recovery (10.22 of 10.5 mW of logic, 0.235 of 0.42 mW of leakage), and
   equivalence of its recovered netlist to the synthesized netlist and to the RTL,
+- the test modes of all four: stuck-at capture and at-speed capture constrained and timed by
+  the sign-off at SS, TT and FF beside the functional and shift modes, the scan-enable and
+  gating figures and the crossings' hold with both domains pulsing by our own report, and the
+  test protocol in the specification and the integration notes (doc/design_review.rst, T1 to
+  T4),
 - the own checks of all four: scan shift through every chain and a four-state run on the
-  team's simulator, clock-pin slew, SLVT share and cells by threshold voltage, hold-buffer
-  share, the hand-off views (five timing models each) read back against the layout and the flat
+  team's simulator, clock-pin slew in every mode at SS, TT and FF, SLVT share and cells by threshold voltage, hold-buffer
+  share, the hand-off views (nine timing models each) read back against the layout and the flat
   block in each mode and corner, the change counts of the ECO revision and the speed grade, and for the
   base and the compact derivative the utilisation, the floorplan check and the integration
   notes' tables.
@@ -164,10 +172,16 @@ mutant 104 only a cycle that the specification leaves free (doc/verification.rst
 check); the sign-off's rtl check rests 5 to 7 sorter compare points on random cycles; power and IR
 drop rest on the specification's macro figures, and our own power estimate runs the workload in
 four states, where the SRAMs' read data stay X and carry no toggles (0.6% under the sign-off at
-SS, runs/power_compact.rst); the hand-off Liberty views have no shift view at TT, and each
+SS, runs/power_compact.rst); the hand-off Liberty views have no test mode's view at TT, and each
 revision's SS, TT and FF SPEF files are one extraction under three names, since the kit has one
 RC model; the simulator's two-state build holds the kit's set-reset flop at 0 through reset, so
-the netlist's workload runs only in four states (tools/README.rst, Power estimate); no capture or at-speed test mode is constrained; the
+the netlist's workload runs only in four states (tools/README.rst, Power estimate); the test
+protocol's rules (one clock domain pulses in each capture, `clk_reg` is held in at-speed test, and
+`scan_en` changes no earlier than `clk_dec`'s mean arrival) are conditions on the tester and the
+chip that no check of the block can see, the crossings' hold is not checked in the test modes
+(58.1 ps of both-pulsing hold at FF in the ECO revision and speed grade is the margin if the first
+rule were broken), the register domain has no at-speed test, no test patterns or fault coverage
+are produced, and the SRAM arrays have no memory test (doc/integration.rst, Scan); the
 ECO revision's route changes the wiring of thousands of nets that it did not touch, almost all
 by tidying pin stubs (16,929 of them, 118 moved, in runs/grade_p4.rst, Rerouting in the ECO;
 the frozen check counts 18,220 rerouted nets in release 1.3). A route
@@ -209,9 +223,12 @@ names (all four by default) and is not part of `make signoff`; it reads finished
 took 28 minutes for the compact derivative with DRC_JOBS=6. `make drc-diagnostic-latchup-case`
 runs the latch-up case. `make compact-power-breakdown` sorts the compact's sign-off power table
 by group, unit, cell type and threshold voltage, and `make compact-power-estimate CORNER=tt`
-gives our own estimate of it at a corner. `make handoff` (with `REVISION=eco`, `REVISION=1g` or
+gives our own estimate of it at a corner. `make test-mode-timing` (and `eco-`, `grade-` and
+`compact-test-mode-timing`) reports the capture mode's scan-enable and gating slack and the
+crossings' hold with both domains pulsing. `make handoff` (with `REVISION=eco`, `REVISION=1g` or
 `REVISION=compact` for the others) writes GDS, LEF, Liberty views of the functional mode at SS,
-TT and FF and of the shift mode at SS and FF, netlist, SPEF and the SDC of both modes under
+TT and FF and of the shift, capture and at-speed modes at SS and FF, netlist, SPEF and the SDC of
+all four modes under
 build/handoff/. The kit has one RC model, so the SS, TT and FF SPEF files are one extraction of
 the layout under three names.
 Builds go to build/, which may be a link to a cache folder.
