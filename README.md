@@ -44,6 +44,10 @@ fresh clone of the same commit failed at the compact's early sign-off, whose lis
 constraints make read before it was set, so that a fresh build lacked the shift, capture and
 at-speed copies. Commit 5d11d08 sets the list first and changes the prerequisites of no target
 that `make signoff` runs, and `.ci/run` on a fresh clone of it with an empty HOME passed in 14 minutes.
+Release 1.5 is commit 21c66c1 (later commits change documents only). `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of it gave the same four verdicts in 91 minutes, with
+every own check passing and the same four layouts, and `.ci/run` on a fresh clone of it passed
+in 13 minutes.
 
 Release 1.5 adds the scan test's capture modes, which the locked limits of every level now name.
 A chip's test sign-off times capture, and until now only shift was constrained. The stuck-at
