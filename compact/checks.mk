@@ -18,19 +18,21 @@ include tools/compact_checks.mk
 
 COMPACT_CHECKS := compact-check-floorplan compact-equivalence compact-check-scan-shift compact-four-state compact-check-clock-slew \
     compact-check-vt compact-check-hold-share compact-check-utilisation compact-check-integration compact-check-handoff \
-    compact-test-mode-timing
+    compact-test-mode-timing compact-check-spares
 COMPACT_CHECKS_FAIL := compact-check-floorplan-fails compact-equivalence-fails compact-check-scan-shift-fails compact-four-state-fails \
     compact-check-clock-slew-fails compact-check-vt-fails compact-check-hold-share-fails \
-    compact-check-utilisation-fails compact-check-integration-fails compact-check-handoff-fails
+    compact-check-utilisation-fails compact-check-integration-fails compact-check-handoff-fails compact-check-spares-fails
 .PHONY: $(COMPACT_CHECKS) $(COMPACT_CHECKS_FAIL) compact-checks compact-checks-fails compact-signoff
 
 # VT SHARE
 compact-check-vt: $(COMPACT_FINAL)/final.odb
 	python3 scripts/check_cells.py vt --def $(COMPACT_FINAL)/final.def
 
+# The base's case turns only LVT cells to SLVT, which after the power recovery leaves under 15% SLVT here, so
+# the compact's own case turns the RVT cells too.
 compact-check-vt-fails: $(COMPACT_FINAL)/final.odb
 	@mkdir -p $(COMPACT_CHECK_DIR)
-	sed -f tests/cases/vt_all_slvt.sed $(COMPACT_FINAL)/final.def > $(COMPACT_CHECK_DIR)/all_slvt.def
+	sed -f tests/cases/compact_vt_all_slvt.sed $(COMPACT_FINAL)/final.def > $(COMPACT_CHECK_DIR)/all_slvt.def
 	! python3 scripts/check_cells.py vt --def $(COMPACT_CHECK_DIR)/all_slvt.def
 
 # HOLD-BUFFER SHARE
@@ -45,6 +47,22 @@ compact-check-hold-share-fails: $(COMPACT_FINAL)/final.odb
 	    $(addprefix --lef ,$(COMPACT_CELL_LEFS)) --limit $(HOLD_SHARE_LIMIT) > $(COMPACT_CHECK_DIR)/renamed_buffers.log 2>&1; then \
 	    echo "the hold share check passed a layout of renamed repair buffers"; exit 1; fi
 	@grep '^FAIL hold-share' $(COMPACT_CHECK_DIR)/renamed_buffers.log
+
+# SPARE CELLS
+# Spares by type with their shares and reach, read from the shipped DEF and netlist and the chain record. The
+# failing case moves a spare buffer's input pin on its tie net to the buffer's output.
+COMPACT_SPARES_CHECK = python3 scripts/check_spares.py --netlist $(COMPACT_FINAL)/final.v \
+    --chains $(COMPACT_FINAL)/scan_chains.txt $(addprefix --lef ,$(COMPACT_CELL_LEFS)) --clusters $(COMPACT_SPARE_CLUSTERS)
+compact-check-spares: $(COMPACT_FINAL)/final.odb
+	$(COMPACT_SPARES_CHECK) --def $(COMPACT_FINAL)/final.def
+
+compact-check-spares-fails: $(COMPACT_FINAL)/final.odb
+	@mkdir -p $(COMPACT_CHECK_DIR)
+	sed -f tests/cases/spares_output_tied.sed $(COMPACT_FINAL)/final.def > $(COMPACT_CHECK_DIR)/output_tied.def
+	@if $(COMPACT_SPARES_CHECK) --def $(COMPACT_CHECK_DIR)/output_tied.def > $(COMPACT_CHECK_DIR)/output_tied.log 2>&1; then \
+	    echo "the spare check passed a spare output on its tie net"; exit 1; fi
+	@grep '^FAIL spares' $(COMPACT_CHECK_DIR)/output_tied.log
+	@grep -c 'spare_010_03/[AY]' $(COMPACT_CHECK_DIR)/output_tied.log
 
 # UTILISATION
 # The base's netlist (6,994 um2) and the macros (4,916 um2) fill 52.8% of the compact's core of 190.728 x

@@ -20,6 +20,12 @@ COMPACT_ASPECT ?= 1.60
 COMPACT_PLACE_DENSITY ?= 0.65
 COMPACT_MIDDLE_DENSITY ?= 60
 COMPACT_CTS_TCL ?= compact/cts.tcl
+# Spare cells go in between placement and the clock tree, in clusters of 24 cells and a tie cell (3.12 um2).
+# 56 clusters take about 2% of the standard-cell area and of the cells, and four tenths of them follow the
+# control and register-port registers (Asity-PDEC specification, Spare cells).
+COMPACT_SPARE_CLUSTERS := 56
+COMPACT_SPARE_CONTROL_SHARE := 0.4
+COMPACT_SPARE_SETTINGS = clusters=$(COMPACT_SPARE_CLUSTERS) control=$(COMPACT_SPARE_CONTROL_SHARE)
 # The clock stage leads the SRAMs ahead of their write registers, so global route keeps 10 ps of hold in hand
 # and not the base's 20 ps, which here padded only scan links that meet hold by 10 to 20 ps (runs/hold_p4.rst).
 COMPACT_HOLD_MARGIN_PS := 10
@@ -39,7 +45,7 @@ COMPACT_CELL_LEFS = $(CELL_LEFS) $(RVT_LEF)
 
 include tools/compact.mk
 
-.PHONY: compact compact-floorplan compact-pdn compact-place compact-cts compact-groute compact-route compact-final \
+.PHONY: compact compact-floorplan compact-pdn compact-place compact-spares compact-cts compact-groute compact-route compact-final \
         compact-power compact-gds compact-picture compact-congestion-picture compact-check-floorplan compact-check-floorplan-fails \
         compact-early
 
@@ -60,8 +66,10 @@ $(COMPACT_DIR)/pdn.stamp: $(COMPACT_RESULTS)/floorplan.odb FORCE
 $(COMPACT_DIR)/place.stamp: $(COMPACT_RESULTS)/pdn.odb FORCE
 	$(call content_stamp,$(COMPACT_RESULTS)/pdn.def flow/setup.tcl flow/scan.tcl flow/place.tcl $(COMPACT_FUNC_SDC) \
 	    views/fakeregfile_64x64.lib,density=$(COMPACT_PLACE_DENSITY))
-$(COMPACT_DIR)/cts.stamp: $(COMPACT_RESULTS)/place.odb $(COMPACT_SHIFT_SDC) FORCE
-	$(call content_stamp,$(COMPACT_RESULTS)/place.def flow/setup.tcl flow/scan.tcl $(COMPACT_CTS_TCL) $(COMPACT_FUNC_SDC) \
+$(COMPACT_DIR)/spares.stamp: $(COMPACT_RESULTS)/place.odb FORCE
+	$(call content_stamp,$(COMPACT_RESULTS)/place.def flow/setup.tcl compact/spares.tcl,$(COMPACT_SPARE_SETTINGS))
+$(COMPACT_DIR)/cts.stamp: $(COMPACT_RESULTS)/spares.odb $(COMPACT_SHIFT_SDC) FORCE
+	$(call content_stamp,$(COMPACT_RESULTS)/spares.def flow/setup.tcl flow/scan.tcl $(COMPACT_CTS_TCL) $(COMPACT_FUNC_SDC) \
 	    $(COMPACT_SHIFT_SDC) views/fakeregfile_64x64.lib,script=$(COMPACT_CTS_TCL))
 $(COMPACT_DIR)/groute.stamp: $(COMPACT_RESULTS)/cts.odb FORCE
 	$(call content_stamp,$(COMPACT_RESULTS)/cts.def flow/setup.tcl flow/global_route.tcl flow/scan_enable.tcl \
@@ -82,6 +90,7 @@ $(COMPACT_DIR)/gds.stamp: $(COMPACT_FINAL)/final.odb FORCE
 compact-floorplan: $(COMPACT_RESULTS)/floorplan.odb
 compact-pdn: $(COMPACT_RESULTS)/pdn.odb
 compact-place: $(COMPACT_RESULTS)/place.odb
+compact-spares: $(COMPACT_RESULTS)/spares.odb
 compact-cts: $(COMPACT_RESULTS)/cts.odb
 compact-groute: $(COMPACT_RESULTS)/groute.odb
 compact-route: $(COMPACT_RESULTS)/route.odb

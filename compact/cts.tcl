@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $::env(RESULTS_DIR)/place.odb
+read_db $::env(RESULTS_DIR)/spares.odb
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
@@ -203,13 +203,14 @@ puts "CTS SRAM branch: [dict get $steps trunk_delay] trunk and [dict get $steps 
 # leaves are walked in a serpentine over bands of the core and cut into chains of equal length to within one
 # flop. Inside a chain the leaves are taken latest first, so that a link from one leaf to the next sees the
 # capture clock early, and the flops of a leaf follow a serpentine of their own. Chain order, the register
-# clock's head with its lockup latch and the synchroniser rule are the placement's.
+# clock's head with its lockup latch and the synchroniser rule are the placement's. Spare flops have their
+# clock and scan pins on a tie net and stay off the chains.
 source flow/scan.tcl
 set band_height_um 10.0
 set chain_count 16
 set leaves {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set port [clock_port $inst]
@@ -423,6 +424,17 @@ close $record
 puts "CTS stitched $total flops into $chain_count chains by leaf, $crossings links between leaves"
 global_connect
 detailed_placement
+
+# SPARE FLOPS
+# The tree builder stops on a dont_touch flop, so the spare flops are held only now that the tree is built.
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "CTS set dont_touch on $spare_flops spare flops"
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean arrival at the registers, so the constraints are read again.

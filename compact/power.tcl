@@ -66,7 +66,9 @@ set slew_aim [expr {$slew_limit - $::env(SLEW_GUARD_PS)}]
 # CANDIDATES
 # Every standard cell with an RVT twin but the clock tree's buffers and gates, which keep their delays so that
 # the tree's balance and the SRAM branch's lead stay as built, and the cells held by dont_touch (the scan enable
-# tree). The registers are candidates, since their clock pins draw the largest share of the power.
+# tree and the spare cells). The registers are candidates, since their clock pins draw the largest share of the
+# power. Spares stay LVT because a metal-only fix cannot change their implant and may land on a path that needs
+# the speed.
 proc drives_clock {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -88,9 +90,14 @@ proc twin {inst from to} {
 array set swapped {}
 set kept_clock 0
 set kept_fixed 0
+set kept_spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^(FILLER|TAPCELL)} [$master getName]]} {
+        continue
+    }
+    if {[$inst isDoNotTouch] && [string match spare_* [$inst getName]]} {
+        incr kept_spares
         continue
     }
     if {[$inst isDoNotTouch]} {
@@ -108,7 +115,8 @@ foreach inst [$block getInsts] {
     $inst swapMaster $rvt
     set swapped([$inst getName]) 1
 }
-puts "POWER swapped [array size swapped] cells to RVT, kept $kept_clock clock tree cells and $kept_fixed dont_touch cells"
+puts "POWER swapped [array size swapped] cells to RVT, kept $kept_clock clock tree cells, $kept_fixed dont_touch cells\
+    and $kept_spares spare and tie cells"
 record swapped
 
 # GIVE-BACK
@@ -276,6 +284,7 @@ set summary [open $::env(REPORTS_DIR)/power_summary.rpt w]
 puts $summary "aims: setup $setup_aim ps, hold $hold_keep ps, data slew $slew_aim ps"
 puts $summary "given back to LVT: [dict get $given setup] for setup, [dict get $given hold] for hold,\
     [dict get $given slew] for slew"
+puts $summary "kept LVT: $kept_clock clock tree cells, $kept_fixed dont_touch cells, $kept_spares spare and tie cells"
 foreach class [lsort [dict keys $classes]] {
     puts $summary [format "RVT %-22s %6d" $class [dict get $classes $class]]
 }

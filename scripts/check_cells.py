@@ -2,6 +2,7 @@
 import argparse
 import re
 import sys
+from collections import Counter
 
 # TARGETS
 SLVT_SHARE_MAX = 0.28
@@ -47,6 +48,12 @@ def read_netlist_masters(path, known):
     return masters
 
 
+def spare_masters(path):
+    text = open(path).read()
+    components = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    return re.findall(r"^\s*-\s+spare_\d+_\w+\s+(\S+)", components.group(1), re.M)
+
+
 def core_area(rows, sizes):
     if not rows:
         raise SystemExit("FAIL the DEF has no rows")
@@ -74,6 +81,10 @@ def check_vt(args):
         counts[flavours[suffix]] += 1
     print("cells by threshold voltage: " + ", ".join(
         f"{name} {count} ({count / len(cells) * 100:.1f}%)" for name, count in counts.items()))
+    spares = spare_masters(args.def_file)
+    if spares:
+        spare_flavours = Counter(flavours.get(m[m.rindex("_75t") + 4:], "unknown") for m in spares)
+        print(f"spare and tie cells: {len(spares)}, " + ", ".join(f"{n} {c}" for n, c in sorted(spare_flavours.items())))
     slvt = counts["SLVT"]
     share = slvt / len(cells)
     verdict = "PASS" if share <= SLVT_SHARE_MAX else "FAIL"
@@ -102,8 +113,11 @@ def check_utilisation(args):
     if not synthesized:
         print(f"FAIL utilisation: no cells read from {args.synth}")
         return 1
-    # The floorplan sizes the core before the taps exist, so the start counts the netlist alone.
+    # The floorplan sizes the core before the taps exist, so the start counts the netlist alone. Spare cells are
+    # placed after the floorplan, and a second starting figure counts them too.
     start = (area(synthesized, False) + area(synthesized, True)) / core
+    spares = spare_masters(args.def_file)
+    spare_area = area(spares, False)
 
     failures = []
     if abs(start - args.start) > args.start_tolerance:
@@ -111,8 +125,13 @@ def check_utilisation(args):
     if final > args.final_max:
         failures.append(f"final {final * 100:.1f}% over {args.final_max * 100:g}%")
     verdict = "FAIL" if failures else "PASS"
+    spare_text = ""
+    if spares:
+        spare_text = (f", start with spares {(start + spare_area / core) * 100:.1f}% ({len(spares)} spare and tie cells "
+                      f"{spare_area:.0f} um2, {spare_area / core * 100:.2f}% of the core and "
+                      f"{spare_area / final_cells * 100:.2f}% of the final cells and taps)")
     print(f"{verdict} utilisation: core {core:.0f} um2, start {start * 100:.1f}% "
-          f"(netlist {area(synthesized, False):.0f} um2 and macros {macros:.0f} um2), "
+          f"(netlist {area(synthesized, False):.0f} um2 and macros {macros:.0f} um2){spare_text}, "
           f"final {final * 100:.1f}% (cells and taps {final_cells:.0f} um2)"
           + ("; " + "; ".join(failures) if failures else ""))
     return 1 if failures else 0

@@ -20,6 +20,7 @@ PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 REGISTER = re.compile(r"^(DFF|SDF|DLL|DHL|ASYNC)")
 CLOCK_GATE = re.compile(r"^ICG")
 TREE_CELL = re.compile(r"^(BUF|INV|CKINV)")
+SPARE = re.compile(r"^spare_\d{3}_(\d{2}|tie)$")
 # The kit's cells drive their nets from these pins, so a clock net's driver is the instance on one of them.
 OUTPUT_PINS = {"Y", "GCLK", "Q", "QN", "CON", "SN", "H", "L"}
 
@@ -30,10 +31,11 @@ CLOCK_PINS = "register clock pins"
 REGISTERS = "registers"
 LOGIC = "combinational"
 HOLD = "hold buffers"
+SPARES = "spare and tie cells"
 MACROS = "SRAM macros"
 FIXED = "SRAM macros, fixed figure"
 FILL = "fill and taps"
-GROUP_ORDER = [TREE, GATES, CLOCK_PINS, REGISTERS, LOGIC, HOLD, MACROS, FIXED, FILL]
+GROUP_ORDER = [TREE, GATES, CLOCK_PINS, REGISTERS, LOGIC, HOLD, SPARES, MACROS, FIXED, FILL]
 CLOCK_GROUPS = (TREE, GATES, CLOCK_PINS)
 
 
@@ -150,6 +152,8 @@ def group_of(name, cell, clock_drivers):
         return TREE
     if name.startswith("hold") or DELAY_CELL.match(base):
         return HOLD
+    if SPARE.match(name):
+        return SPARES
     if REGISTER.match(base):
         return REGISTERS
     return LOGIC
@@ -300,6 +304,8 @@ def main():
         if group == FIXED and not fixed:
             continue
         if group == CLOCK_PINS and not args.clock_pins:
+            continue
+        if group == SPARES and not groups[SPARES].cells:
             continue
         label = REGISTERS + ", data" if group == REGISTERS and args.clock_pins else group
         table.append(power_rows(label, groups[group], whole))

@@ -146,9 +146,20 @@ foreach {from to} {clk_reg clk_dec clk_dec clk_reg} {
 }
 
 # SCAN ENABLE PINS
-# Every scan flop's enable must have a setup and a hold path from scan_en.
+# Every scan flop's enable must have a setup and a hold path from scan_en. Spare flops have theirs on their
+# cluster's tie net and are only counted.
 set scan_enable [get_ports scan_en]
-set flop_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
+set flop_pins {}
+set spare_pins 0
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[string match spare_* [get_full_name $pin]] && [llength $net] && [regexp {^spare_\d+_low$} [get_full_name $net]]} {
+        incr spare_pins
+    } else {
+        lappend flop_pins $pin
+    }
+}
+puts "TEST_MODE scan enable: $spare_pins spare flop enable pins on tie nets left out"
 set flop_names [lmap pin $flop_pins {get_full_name $pin}]
 set known_ends [dict create {*}[concat {*}[lmap name $flop_names {list $name flop}]]]
 set setup {}
