@@ -23,6 +23,12 @@ $(COMPACT_RESULTS)/place.odb: $(COMPACT_DIR)/place.stamp
 	    || { tail -20 $(COMPACT_LOGS)/place.log; exit 1; }
 	@cat $(COMPACT_REPORTS)/place_slack.rpt
 
+$(COMPACT_RESULTS)/spares.odb: $(COMPACT_DIR)/spares.stamp
+	$(COMPACT_ENV) SPARE_CLUSTERS=$(COMPACT_SPARE_CLUSTERS) SPARE_CONTROL_SHARE=$(COMPACT_SPARE_CONTROL_SHARE) \
+	    $(LAYOUT) -exit compact/spares.tcl > $(COMPACT_LOGS)/spares.log 2>&1 \
+	    || { tail -20 $(COMPACT_LOGS)/spares.log; exit 1; }
+	@grep '^SPARES' $(COMPACT_LOGS)/spares.log
+
 $(COMPACT_RESULTS)/cts.odb: $(COMPACT_DIR)/cts.stamp
 	$(COMPACT_ENV) $(LAYOUT) -exit $(COMPACT_CTS_TCL) > $(COMPACT_LOGS)/cts.log 2>&1 \
 	    || { tail -20 $(COMPACT_LOGS)/cts.log; exit 1; }

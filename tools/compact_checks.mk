@@ -34,6 +34,7 @@ $(COMPACT_EQUIV_DIR)/rtl/passed: $(COMPACT_FINAL)/final.odb scripts/strip_ports.
 	    "budget_wall_s: 1800" > $(@D)/job.yaml
 	cd $(@D) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 || { tail -30 equivalence.log; exit 1; }
 	@tail -1 $(@D)/equivalence.log
+	@echo "$$(grep -cE $(COMPACT_SPARE_PATTERN) $(@D)/inputs/netlist.v) spare and tie cells in the proved netlist"
 	touch $@
 
 define compact_synth_job
@@ -59,6 +60,7 @@ $(COMPACT_EQUIV_DIR)/synth/passed: $(RESULTS)/synth.v $(COMPACT_FINAL)/final.odb
 	$(call compact_synth_job,$(@D),$(COMPACT_FINAL)/final.v)
 	cd $(@D) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 || { tail -30 equivalence.log; exit 1; }
 	@tail -1 $(@D)/equivalence.log
+	@echo "$$(grep -cE $(COMPACT_SPARE_PATTERN) $(@D)/inputs/netlist.v) spare and tie cells in the proved netlist"
 	touch $@
 
 # The failing case swaps the drivers of two result bits, and only exit 1, a difference found, passes it.
@@ -69,6 +71,9 @@ compact-equivalence-fails: $(RESULTS)/synth.v $(COMPACT_FINAL)/final.odb scripts
 	@cd $(COMPACT_EQUIV_DIR)/swapped && status=0 && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "the proof ended with $$status on swapped result bits, not 1"; exit 1; fi
 	@grep 'Verdict' $(COMPACT_EQUIV_DIR)/swapped/equivalence.log | cut -c1-160
+
+# Instance lines of the spare and tie cells in a netlist
+COMPACT_SPARE_PATTERN = '^ *[A-Za-z0-9_]+ spare_[0-9]+_(tie|[0-9]+) \('
 
 # COMPACT NETLIST IN SIMULATION
 # The final netlist runs from X with the kit's cell models and no timing, flushed through the chains that its
@@ -86,6 +91,8 @@ compact-check-scan-shift: $(COMPACT_SIM_DIR)/scan_shift.f
 	$(COMPACT_SIM) -f $< --top scan_shift_tb +chains=$(COMPACT_FINAL)/scan_chains.txt > $(COMPACT_SIM_DIR)/shift.log 2>&1 \
 	    || { grep '^SCAN' $(COMPACT_SIM_DIR)/shift.log | tail -20; exit 1; }
 	@grep 'SCAN PASS' $(COMPACT_SIM_DIR)/shift.log
+	@echo "$$(grep -cE $(COMPACT_SPARE_PATTERN) $(COMPACT_FINAL)/final.v) spare and tie cells in the netlist," \
+	    "$$(grep -c 'spare_' $(COMPACT_FINAL)/scan_chains.txt) chain lines naming one"
 
 compact-check-scan-shift-fails: $(COMPACT_SIM_DIR)/scan_shift.f
 	sed -f tests/cases/scan_chain_wrong_length.sed $(COMPACT_FINAL)/scan_chains.txt > $(COMPACT_SIM_DIR)/wrong_length.txt
@@ -98,6 +105,7 @@ compact-four-state: $(COMPACT_SIM_DIR)/four_state.f
 	$(COMPACT_SIM) -f $< --top four_state_tb > $(COMPACT_SIM_DIR)/four_state.log 2>&1 \
 	    || { grep FOUR_STATE $(COMPACT_SIM_DIR)/four_state.log; exit 1; }
 	@grep 'FOUR_STATE' $(COMPACT_SIM_DIR)/four_state.log | tail -2
+	@echo "$$(grep -cE $(COMPACT_SPARE_PATTERN) $(COMPACT_FINAL)/final.v) spare and tie cells in the simulated netlist"
 
 compact-four-state-fails: $(COMPACT_SIM_DIR)/four_state.f
 	sed -f tests/cases/four_state_cut_ack.sed $(COMPACT_FINAL)/final.v > $(COMPACT_SIM_DIR)/cut_ack.v
