@@ -14,7 +14,8 @@ ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(ECO_THREADS)
 include tools/eco.mk
 
 .PHONY: eco eco-gds eco-measure eco-measure-result eco-checks eco-checks-fails eco-check-changes eco-check-clock-slew \
-        eco-check-changes-fails eco-check-routes eco-check-routes-fails eco-parasitics eco-check-hold-share eco-check-hold-share-fails eco-check-vt eco-check-handoff eco-signoff
+        eco-check-changes-fails eco-check-routes eco-check-routes-fails eco-check-ndr eco-check-ndr-fails eco-parasitics \
+        eco-check-hold-share eco-check-hold-share-fails eco-check-vt eco-check-handoff eco-signoff
 
 # CONSTRAINTS
 # A copy is rewritten only when its content changes, so that a patch applied again starts nothing.
@@ -102,6 +103,24 @@ eco-check-routes-fails: $(ECO_FINAL)/final.odb
 	    echo "the route check passed a layout with a moved untouched net"; exit 1; fi
 	@grep '^ROUTES FAIL untouched moved 1,' $(ECO_CHECK_DIR)/untouched_moved.log
 
+# No wire that the ECO or the pin repair routed may run beside a held net's wire that follows a rule of its own
+# (the clock tree's double-spaced root nets) closer than the rule's spacing on that layer.
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+eco-check-ndr: $(ECO_FINAL)/final.odb
+	@mkdir -p $(ECO_CHECK_DIR)
+	python3 eco/check_ndr_spacing.py --def $(ECO_FINAL)/final.def --tech-lef $(TECH_LEF) \
+	    $(addprefix --routed ,$(ECO_ROUTED_LISTS)) --report $(ECO_CHECK_DIR)/ndr_spacing.rpt
+
+# The same check must reject a layout with a routed wire on the track next to a clock root net.
+eco-check-ndr-fails: $(ECO_FINAL)/final.odb
+	@mkdir -p $(ECO_CHECK_DIR)
+	sed -f tests/cases/eco_ndr_neighbour.sed $(ECO_FINAL)/final.def > $(ECO_CHECK_DIR)/ndr_neighbour.def
+	@if python3 eco/check_ndr_spacing.py --def $(ECO_CHECK_DIR)/ndr_neighbour.def --tech-lef $(TECH_LEF) \
+	    $(addprefix --routed ,$(ECO_ROUTED_LISTS)) > $(ECO_CHECK_DIR)/ndr_neighbour.log 2>&1; then \
+	    echo "the spacing check passed a routed wire beside a clock root net"; exit 1; fi
+	@grep '^NDR SPACING place clknet_0__008594_ (CTS_NDR_0) beside load_slew27059 on M4: 3.120 um at 0.024 um' \
+	    $(ECO_CHECK_DIR)/ndr_neighbour.log
+
 # Total capacitance of the nets that the ECO did not route, against the base's extraction, with the routed
 # nets whose wires lie near each net that changed. A report with no limit, which fails only on input that it
 # cannot read.
@@ -143,12 +162,12 @@ eco-check-handoff:
 
 eco-checks:
 	@status=0; \
-	for check in eco-check-changes eco-check-routes eco-parasitics eco-check-hold-share eco-check-clock-slew eco-check-vt eco-equivalence \
+	for check in eco-check-changes eco-check-routes eco-check-ndr eco-parasitics eco-check-hold-share eco-check-clock-slew eco-check-vt eco-equivalence \
 	    eco-check-scan-shift eco-four-state eco-check-handoff eco-test-mode-timing; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
 	exit $$status
 
-eco-checks-fails: eco-check-changes-fails eco-check-routes-fails eco-check-hold-share-fails
+eco-checks-fails: eco-check-changes-fails eco-check-routes-fails eco-check-ndr-fails eco-check-hold-share-fails
 
 # SIGN-OFF
 # The ECO's own checks and the sign-off command run even when one fails, and the target fails at the end.

@@ -17,7 +17,8 @@ KIT_MODELS_SLVT := $(FLOW_DIR)/checks/cells_slvt.v
 
 include tools/grade.mk
 
-.PHONY: grade grade-gds grade-checks grade-checks-fails grade-changes grade-check-routes grade-check-hold-share grade-check-clock-slew \
+.PHONY: grade grade-gds grade-checks grade-checks-fails grade-changes grade-check-routes grade-check-ndr grade-check-ndr-fails \
+        grade-check-hold-share grade-check-clock-slew \
         grade-check-vt grade-check-vt-fails grade-check-handoff grade-signoff
 
 # CONSTRAINTS
@@ -69,6 +70,22 @@ grade-check-routes: $(GRADE_FINAL)/final.odb
 	python3 eco/route_changes.py --base $(ECO_FINAL)/final.def --revision $(GRADE_FINAL)/final.def \
 	    --routed $(GRADE_DIR)/repair/reports/repair_routed_nets.rpt --report $(GRADE_CHECK_DIR)/routes.rpt
 
+# The grade's layout holds the ECO's routed wires, so its spacing check reads the ECO's lists with its own.
+GRADE_ROUTED_LISTS = $(ECO_ROUTED_LISTS) $(GRADE_DIR)/repair/reports/repair_routed_nets.rpt
+grade-check-ndr: $(GRADE_FINAL)/final.odb
+	@mkdir -p $(GRADE_CHECK_DIR)
+	python3 eco/check_ndr_spacing.py --def $(GRADE_FINAL)/final.def --tech-lef $(TECH_LEF) \
+	    $(addprefix --routed ,$(GRADE_ROUTED_LISTS)) --report $(GRADE_CHECK_DIR)/ndr_spacing.rpt
+
+grade-check-ndr-fails: $(GRADE_FINAL)/final.odb
+	@mkdir -p $(GRADE_CHECK_DIR)
+	sed -f tests/cases/eco_ndr_neighbour.sed $(GRADE_FINAL)/final.def > $(GRADE_CHECK_DIR)/ndr_neighbour.def
+	@if python3 eco/check_ndr_spacing.py --def $(GRADE_CHECK_DIR)/ndr_neighbour.def --tech-lef $(TECH_LEF) \
+	    $(addprefix --routed ,$(GRADE_ROUTED_LISTS)) > $(GRADE_CHECK_DIR)/ndr_neighbour.log 2>&1; then \
+	    echo "the spacing check passed a routed wire beside a clock root net"; exit 1; fi
+	@grep '^NDR SPACING place clknet_0__008594_ (CTS_NDR_0) beside load_slew27059 on M4: 3.120 um at 0.024 um' \
+	    $(GRADE_CHECK_DIR)/ndr_neighbour.log
+
 grade-check-hold-share: $(GRADE_FINAL)/final.odb
 	python3 scripts/cell_breakdown.py hold-share --def $(GRADE_FINAL)/final.def \
 	    $(addprefix --lef ,$(GRADE_CELL_LEFS)) --limit $(HOLD_SHARE_LIMIT)
@@ -96,12 +113,12 @@ grade-check-handoff:
 
 grade-checks:
 	@status=0; \
-	for check in grade-changes grade-check-routes grade-check-hold-share grade-check-clock-slew grade-check-vt grade-equivalence \
+	for check in grade-changes grade-check-routes grade-check-ndr grade-check-hold-share grade-check-clock-slew grade-check-vt grade-equivalence \
 	    grade-check-scan-shift grade-four-state grade-check-handoff grade-test-mode-timing; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
 	exit $$status
 
-grade-checks-fails: grade-check-vt-fails
+grade-checks-fails: grade-check-vt-fails grade-check-ndr-fails
 
 # SIGN-OFF
 grade-signoff: grade-gds $(GRADE_TEST_SDC)
