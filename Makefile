@@ -310,3 +310,5 @@ ci-flow: place check-floorplan check-floorplan-fails check-outline-fails early e
 include compact/checks.mk
 include compact/power_report.mk
 include test_modes.mk
+include metal/metal.mk
+include metal/cases.mk
