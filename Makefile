@@ -302,7 +302,7 @@ congestion-picture: $(RESULTS)/groute.def
 # CONTINUOUS INTEGRATION
 ci: ci-function ci-flow
 
-ci-function: model-check generated-check check-views signoff-function
+ci-function: model-check generated-check check-views metal-test-find-patch signoff-function
 
 ci-flow: place check-floorplan check-floorplan-fails check-outline-fails early equivalence compact-place \
     compact-check-floorplan compact-check-floorplan-fails compact-early
