@@ -695,19 +695,43 @@ so that the base's wiring, parasitics and coupling stay as signed off wherever n
   released too. The first round stops after three iterations.
 - A violation left after the last round stops the stage with an error.
 
+Eleven nets near the roots of the clock tree carry the tree's rule of double spacing (48 nm on
+M4 and M5, 64 nm on M6 and M7). The router keeps such a rule on the nets that it routes, but
+not between a new wire and a held net's fixed wiring. The route step therefore ends with a
+spacing pass:
+
+- After the rounds, every wire and via of a routed net is compared with the ruled wires of the
+  held nets. A place is a routed shape on the same layer that runs beside a ruled wire closer
+  than the rule's spacing. Taper wires at the pins follow the default rule and are left out.
+- The routed nets at such places lose their wires and are routed again with every other net
+  held. During that route each ruled wire of a held net has a strip of obstruction on both
+  sides, from the layer's minimum spacing out to the rule's, which takes exactly the next track
+  and is legal against the wire.
+- The strips are removed before the check of each round and before anything is written, and
+  only that check decides, since the router flags line ends near a strip that mean nothing once
+  it is gone. A net with a rule of its own is released only when a violation names it.
+- Up to two passes run, and a place left after them stops the stage like a violation.
+
+The pass routes nothing when it finds no place, so the base's pin repair and the speed grade
+come out as before.
+
 The stage lists every routed net with its class (touched, new, or released with the round and
 the reason) in its reports (eco_routed_nets.rpt), and make checks the final layout against it:
 every net whose wiring differs from the base's must be listed by the ECO or by the pin repair.
+The sign-off's routing check holds nets with a rule to the LEF's spacing only, so ``make
+eco-check-ndr`` (eco/check_ndr_spacing.py) reads the rules from the final DEF and counts every
+place where a wire or via of a listed net runs beside a held net's ruled wire closer than the
+rule. It prints each place with its nets, layer, length and gap and fails on any. Its failing
+case adds an M4 wire on the track next to a root net (24 nm where the rule asks for 48 nm).
 
 A held net keeps its wires, but a new wire on the next track adds coupling to its load. On the
 closing ECO that took held nets that drive SRAM inputs through delay cells from 110.4 to
 114.7 ps. After extraction, every held net that is over the 110 ps aim and slower than in the
 base is therefore a victim, and each routed net with a wire on the same layer beside a victim's,
 closer than the layer's pitch, gets a rule of double spacing and is routed again while the
-victims and every other net stay held. Up to two such passes run. The router does not keep a
-held net's own rule against new wires, so held clock nets can also gain a neighbour on the next
-track. They are not victims, because respacing every new wire beside them released thousands
-of neighbours (runs/eco_held_p4.rst). The layout is then filled and
+victims and every other net stay held. Up to two such passes run. Held clock nets are not
+victims, because respacing every new wire beside them released thousands of neighbours
+(runs/eco_held_p4.rst). The layout is then filled and
 extracted. A further round, up to three in all, repairs on that extraction while a net is within
 4% of the slew limit (115 ps), where the sign-off could read it over, or a hold end is under 0 ps.
 
@@ -838,7 +862,8 @@ utilisation at the start     46.0%             52.8%
 The margin holds only the pins and their first vias. The grid has no ring and its straps stop
 at the core edge, so four rows serve. The requirements' starting utilisation of 46% fixed the
 base's outline and cannot hold here, since 11,910 um2 of cells and macros at 46% need a core of
-25,891 um2, more than the whole 85% die. The derivative starts at 52.8%, and its floorplan stops
+25,891 um2, more than the whole 85% die. The derivative starts at 52.8%, or 53.6% with the
+spare cells that a later stage places (Spare cells), and its floorplan stops
 above 55%, beyond which the cells grown by placement, the trees and repair (1.3 to 1.4 times the
 netlist) and the macros would pass two thirds of the core.
 
@@ -952,6 +977,108 @@ links between leaves, ports and the configuration bundle in the shift mode. The 
 tree is 166 ps shallower than the decoder's, and holding it back was tried and dropped, since
 it moved about as many buffers as it saved and left a scan input with 12 ps of setup.
 
+The spare flops are no sinks of either tree. Their clock pins are on their cluster's tie net,
+which no clock reaches, and the chain stitching skips them by name, so they stay off the scan
+chains and the clock trees. They are set dont_touch right after the tree is built.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative goes to tapeout, so it carries spare cells. A logic fix found after tapeout can
+then be made in the metal and via masks alone, by wiring spares into the logic (Metal-only
+ECO). The released revisions carry none and keep their layouts.
+
+The spares come in clusters of 24 with a tie cell each. A cluster holds what a fix of the
+control, CRC, sorter-select and register-port logic asks for, plus two flops for a new state
+bit:
+
+======================== ======= ====== ===================================================
+type                     cluster total  used for
+======================== ======= ====== ===================================================
+``INVx1``                2       112    inversions, a mux select
+``INVx3``                1       56     an inversion on a longer net
+``BUFx2``, ``BUFx4``     1 each  56     a repeater on a rewired net, hold padding
+``NAND2x1``, ``NOR2x1``  2 each  112    any small function, a decoder term
+``NAND3x1``, ``NOR3x1``  1 each  56     a three-input decoder condition
+``AOI21x1``, ``OAI21x1`` 1 each  56     an enable or qualify term
+``AOI22x1``, ``OAI22x1`` 1 each  56     a two-way select, inverted
+``AO21x1``, ``OA21x2``   1 each  56     the forms that synthesis uses most here
+``AO22x1``               1       56     a two-way mux, with an ``INVx1`` on the select
+``XOR2x2``, ``XNOR2x2``  1 each  56     a CRC or syndrome term, a compare bit
+``AND2x2``, ``OR2x2``    1 each  56     a gate without inversion
+``SDFHx1``               2       112    a new state bit, a scan flop as every register here
+``TIELOx1``              1       56     ties every input of the cluster
+======================== ======= ====== ===================================================
+
+The kit has no mux cell, so a mux is an ``AO22x1`` or an ``AOI22x1`` with an inverter on its
+select. Each spare has the smallest drive that synthesis and repair may use in this design.
+The cells below x1 are barred in both to ease routing, so the netlist holds none and a patch
+synthesized with the same script never asks for one. We take the plain two-level gates rather
+than the wide ``AO332`` forms that the netlist also uses, since a fix maps onto any of them and
+the small ones cost less area. The spares are LVT, and the power recovery leaves them so
+(Power recovery), because a fix made in metal cannot change their implant and may land on a
+path that needs the speed.
+
+The 56 clusters hold 1,344 spares and 56 tie cells, 174.7 um2. That is 1.93% of the
+standard-cell area (9,057 um2 with taps and fill left out) and 2.05% of the 68,406 standard
+cells, about the usual 2% allowance, and it takes 0.77% of the core. A fix of the kind that we
+expect touches a register field and a decoder condition and adds a state bit, a few tens of
+gates, so two or three clusters near the logic take it. Over about 12,300 um2 of open rows one
+cluster serves about 220 um2.
+
+A stage between placement and the clock tree (compact/spares.tcl) places the clusters on the
+placed database, and finds everything by query:
+
+- Macros come from the database, with the floorplan's 2 um halo. Two macros that face each
+  other across up to 17 um bound a channel that the floorplan keeps for its wires: the eight
+  pin channels between a path's banks, the two clock gaps, the port channels of the side
+  columns and the unit gaps. No spare may stand in a halo or a channel.
+- Rows are sampled on a 2 um grid, and a sample in a halo or a channel is not free.
+- Units are found by the instance names of their registers (``u_regs``, ``u_cfg_cdc``,
+  ``u_retry_ctrl``, ``u_sc_engine.u_schedule``, ``u_list_unit`` with the sorter and the CRC,
+  ``u_result_out``, ``u_llr_in``, ``u_frozen_set``). Synthesis flattens the logic, so only the
+  registers keep their unit's name, and 2,008 of them mark the control and register-port logic.
+
+Placement fills the pin channels with the paths' logic and hold buffers (16,920 cells). Each
+channel with more than 20 cells therefore gets a cluster at its mouth, which takes 12
+clusters. The other 44 share out a demand that is six tenths the free row area, so that all
+the logic has spares in reach, and four tenths the control registers. The rows are cut into
+parts of equal demand, and each cluster stands at the open sample nearest its part's centre,
+at least 3 um clear of every halo and channel. The spares are created there with every other
+cell locked, so that the legaliser moves only them (8.4 um at most), and are then fixed. The
+stage stops if a spare reaches into a halo or a channel. 31 clusters stand in the middle band,
+11 in the west band and 14 in the east band.
+
+Every input of a cluster's spares is on its tie net ``spare_NNN_low``, and every output is
+open. A spare flop has its clock, data, scan enable and scan input on that net and its only
+output, ``QN``, open. The spare gates, tie cells and tie nets are dont_touch from the spare
+stage on, so that repair neither buffers a tie net nor sizes or removes a spare. The spare
+flops are held only once the tree is built, since the tree builder stops on a dont_touch flop.
+
+================== ====================================================
+name               what
+================== ====================================================
+``spare_NNN_KK``   spare KK (00 to 23) of cluster NNN (000 to 055)
+``spare_NNN_tie``  the cluster's ``TIELOx1``
+``spare_NNN_low``  the cluster's tie net
+================== ====================================================
+
+The reach of a type is the largest Manhattan distance from a logic cell's centre to the nearest
+spare of that type. It is 39.7 to 41.5 um for every type over all cells, and 21.7 to 27.4 um
+over the cells outside the channels (``make compact-check-spares`` prints it by type). The worst
+cells stand at the far end of a 28 um pin channel, whose spares wait at its mouth.
+
+``make compact-check-spares`` reads the shipped DEF, netlist and chain record. It counts the
+spares by type with their shares, and fails unless every cluster has its tie cell and the same
+mix, every spare input is on its own cluster's tie net, no other cell is on a tie net, every
+output is open, no spare overlaps a halo or a channel and no spare flop is on a chain or a
+clock net. Its failing case moves a spare buffer's input on the tie net to its output. The
+other checks of the derivative count the spares too: the equivalence proofs, the scan shift
+and the four-state run print how many spare and tie cells the netlist holds, the hand-off
+netlist and GDS carry them, the test-mode timing leaves the 112 spare flops' scan enables on
+tie nets out of its scan-enable check, the threshold-voltage check counts them apart, and the
+power breakdown gives them a group of their own (0.015 mW at SS, all leakage).
+
 Routing and views
 ~~~~~~~~~~~~~~~~~
 
@@ -975,7 +1102,8 @@ latch has no partner there. The proofs read the RVT libraries and the netlist ru
 RVT models beside the LVT ones. Its sign-off configuration includes the locked limits of the derivative, with a frozen
 table against the base's final DEF that keeps the ports and their order. The floorplan check,
 the scan shift, the four-state run, the clock slew, the SLVT share, the hold-buffer share, the
-utilisation at the start (52.8%) and routed (at most 65%) and the hand-off check run on it as on
+utilisation at the start (52.8%, or 53.6% with the spares counted) and routed (at most 65%),
+the spare check and the hand-off check run on it as on
 the other revisions.
 
 Power recovery
@@ -1004,8 +1132,10 @@ that is kept. The recovered layout saved 0.59 mW of leakage and 0.46 mW of inter
 The recovery stage (compact/power.tcl) reads the final stage's layout and SPEF and times both
 modes at both corners:
 
-- Every standard cell with an RVT twin is swapped to it, except the 400 buffers and gates of
-  the clock trees and the 325 cells that dont_touch holds, which are the scan-enable tree's.
+- Every standard cell with an RVT twin is swapped to it, except the buffers and gates of the
+  clock trees (396 with the spares in place) and the cells that dont_touch holds, which are
+  the scan-enable tree's (321) and the 1,400 spare and tie cells (Spare cells). The spares
+  leak 0.015 mW at SS as LVT, about seven times what they would as RVT.
 - Along each setup path under the guard band, the swapped cells with the longest stage delay
   go back to LVT first, then the capturing register, until the end meets the guard band. The
   rounds repeat until no end is under it.
@@ -1045,6 +1175,146 @@ The kit's deck has one rule between threshold-voltage layers, that LVT, SLVT and
 overlap (VT.AUX.2), and no width or spacing rule on them, so an RVT cell between LVT neighbours
 brings no rule of its own. The whole-die diagnostic on the recovered layout found every rule's
 count equal to that of the layout before the swap, all in the classes that stock blocks break.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+Once the derivative has taped out, a logic fix must keep every cell where it is and change only
+metal and vias. The spares make that possible: each stands placed and powered with its inputs
+on its cluster's tie net, so a fix takes a spare into the logic by moving its pins onto signal
+nets. ``make metal-eco CASE=name`` makes such a fix from an RTL patch,
+``tests/cases/name.patch``, and the derivative's shipped database, netlist, DEF, SPEF and
+constraints, in ``build/metal/name/``. The shipped results stay as they are.
+
+The steps are:
+
+1. The patch is applied to copies of the RTL, and the copies are synthesized with the base's
+   script, parameter and functional constraints. The unchanged RTL synthesized this way gives
+   the base's netlist byte for byte.
+2. The patch search (metal/find_patch.py) finds the logic that differs from the shipped
+   netlist, maps it onto the types of the free spares and assigns each cell to a spare.
+3. The rewire step (metal/rewire.tcl) applies the patch to the shipped database, pads hold on
+   spare buffers and routes only the changed nets with every other net's wiring held.
+4. Up to three rounds, each a layout session of its own, split slow nets onto spare buffers,
+   route again and extract (metal/final_timing.tcl, metal/slew_repair.tcl). The session after the
+   last writes the timing rows.
+5. The GDS is merged as the derivative's, and the four constraint files are the derivative's.
+
+The stage stops with an error when the spares in reach cannot take the patch, when a spare that
+the patch names is not free, when a cell is added, removed, moved, resized or turned, when the
+router leaves a violation or a place beside a held net's rule, and when a data pin is over
+120 ps or a setup or hold end is under 0 ps at SS or FF in the functional or shift mode. Its
+summary (``reports/metal_summary.rpt``) gives the spares used by type, the nets routed by class,
+the spare buffers used for hold and slew, setup and hold at both corners in both modes before
+and after, the layers whose wiring changed and the run time of each step.
+
+Patch search
+^^^^^^^^^^^^
+
+We compare the new and the shipped netlist by simulation, with each cell's function taken from
+its Liberty view. The stored value of every register, every input port, every SRAM output and
+the output of every latch and clock gate is a free variable, drawn from its name alone, so that
+both netlists see the same values. ``scan_en`` and ``scan_mode`` are held at 0, which turns each
+scan flop of the layout into the plain flop of the synthesized netlist. Each net gets a
+signature of 65,536 patterns, computed bit-parallel. Random patterns seldom meet a decode of a
+wide field, so a quarter of the patterns hold every bus under 16, another quarter its
+complement, and two blocks are mostly 0 and mostly 1. With even bits alone, a change that only a
+read of address 0x07 shows was missed.
+
+Registers are matched by name without the suffix that synthesis appends
+(``u_regs.retry[0]$_DFFE_PP_`` is ``u_regs.retry[0]``), since the scan swap keeps the names, and
+the search stops if fewer than 98% of the shipped registers are found. An endpoint is a
+register's next state, an output port other than ``scan_out``, an SRAM input or a register's
+asynchronous pin. Endpoints whose signatures differ, and registers that only the new netlist
+has, are the change.
+
+A changed enable shows at every bit of the bank that it loads, while the shipped netlist
+carries it on one net. The search therefore first looks for shipped nets within eight gates of
+the changed endpoints that, driven by a net of the new netlist, put the endpoints right, and
+takes the one that mends the most first. Where synthesis rebuilt the logic around a change, it
+also tries to keep the old driver's function on a net of its own and join it to a new net with
+one AND, OR or XOR, or to put a mux on a new register, and keeps the form with the fewest
+gates. A net that reaches a flop only through hold buffers is replaced ahead of them, so that
+the shipped hold padding stays in the path.
+
+From each such point the search walks back through the new netlist and stops at every net whose
+signature, in either polarity, equals that of a shipped net outside the logic that the patch
+replaces. That shipped net is a cut point. A register that only the new netlist has becomes a
+spare flop, and its data cone is walked too. The logic between the cut points and the endpoints
+is written as a module of its own, and synthesis maps it onto the free spares' types alone
+(tools/metal_map.tcl). An input that reads an old function is constrained to arrive late, so
+that it passes the fewest gates. A constant comes from a tie net, or from a spare inverter on one
+for a 1.
+
+Each patch cell takes a free spare of the same function and size, LVT or RVT, nearest the
+centroid of the pins that it connects to and within 45 um of it (``METAL_REACH_UM``). The largest
+distance from a logic cell to the nearest spare of a type is 42 um (Spare cells), and 45 um of
+wire adds about 6 ps and 8 fF. New flops are placed first, then the gates from the endpoints
+back. A spare flop is clocked from the clock-tree leaf net, among those that clock shipped
+registers of the same source, whose driver is nearest to it. Where the spares in reach cannot
+take the patch, the search stops with a message that starts ``spare shortage:`` and names, for
+each type short, how many the patch needs, how many are free in reach, and where. Before it
+writes ``patch.json``, the search applies the patch to the shipped netlist in memory and
+simulates it again with a second set of patterns: every endpoint must equal the new netlist's.
+
+Rewire and route
+^^^^^^^^^^^^^^^^
+
+The rewire step checks that every spare that the patch names is free (a spare name, no tie
+master, every input on its tie net and the output open) and that every net it names exists or
+is new, before it changes anything. Spare pins then leave the tie net for their signal nets,
+rewired pins of shipped cells move to their new nets, and the pins that the patch disconnects
+are left open. Logic that no endpoint uses any more stays in place, disconnected at its output.
+Dont-touch is lifted for the edit and set again.
+
+An end that now misses hold takes free spare buffers from the nearest clusters in front of its
+pin until the estimate keeps 20 ps, while its setup stays at or above 0 ps. The wires are not
+routed yet, and on the first case the extracted hold came out 12 ps under the estimate, which
+the margin covers.
+
+The nets whose pins changed (each used cluster's tie net and the clock leaf of a spare flop
+among them) and the new nets lose their wires and are routed from M2 to M7, as the derivative
+was, by the ECO revision's held-route step (ECO revision, Repair), which also keeps the held
+clock root nets' rule of double spacing. Every instance, fill and taps included, is compared
+with the start after the edit and again after each route.
+
+A patch joins signals from distant parts of the block, so a shipped net can gain a load tens of
+microns away and a small spare can drive a long new net. After each route and extraction, a
+net is split when a data pin on it is over 120 ps, or over the aim of 110.4 ps on a net that
+the stage routed, the aim of the shipped design's own repair. Shipped nets that the stage did
+not touch keep their wiring. The loads that the stage connected more than 10 um from the driver
+move to a free BUFx4 or BUFx2 within reach of the driver or of those loads, the driver's own
+loads stay, and an inverter pair of one cluster serves only where no buffer is in reach. A net
+whose driver has a slow input waits one round. Each round is a fresh layout session, because
+the shift and slew scenes of a session keep the parasitics that it read first.
+
+Proof and tests
+^^^^^^^^^^^^^^^
+
+Each case has its own sign-off configuration (``tests/cases/name.toml``, run by ``make
+metal-signoff CASE=name``). It includes the derivative's limits, takes the resynthesized netlist
+for equivalence and the patched RTL with a patched copy of the bench and model for the RTL and
+function checks, and its frozen table keeps the base layers, the placement, ports, pins, pin
+order and outline against the shipped DEF. Its port, macro, scan, power and crossing entries are
+copies of the derivative's and must change with them. Spare flops keep their cluster names, so
+a new flop of the configuration bundle is matched by a crossing entry of the case's own.
+
+``make metal-tests`` runs the stage's tests on the passing case, ``retry_short``:
+
+- the patch search's unit test on a small netlist pair (tests/cases/find_patch), which finds a
+  patch and stops with a shortage at a short reach;
+- the stage refusing a patch that names one spare twice and a tie cell (``metal-rewire-fails``),
+  stopping on ``register_timer``, which needs 32 flops by the register unit
+  (``metal-shortage-fails``), and stopping on ``retry_short`` with no slew rounds
+  (``metal-slew-fails``);
+- the stage on ``retry_short``, its route and rule checks (``metal-checks``), the case bench on
+  the patched RTL, the case bench failing on the unchanged compact (``metal-case-bench-fails``)
+  and the case's sign-off.
+
+A fix on a path with less setup slack than a spare gate's delay cannot be made in metal. The
+case ``retry_always``, which makes the retrial test ignore the metric, puts a gate on the path
+from the attempt metric to the retrial decision, which has 20 ps of setup at SS, and the stage
+stops on its setup miss. It stays in tests/cases as a case that the stage does not close.
 
 Pin repair
 ----------

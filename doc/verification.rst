@@ -318,6 +318,29 @@ Mutant 104, the n = 5 start row of the frozen-set scan lost
   llr_port group checks that bound. A tighter one would test this implementation rather than
   the specification.
 
+Metal-only ECO cases
+--------------------
+
+The metal-only ECO stage of the compact derivative is tested with RTL patches in tests/cases
+(doc/plan.rst, Metal-only ECO). A case whose function checks need it carries patches of the
+bench and the model too (``CASE_bench.patch``, ``CASE_model.patch``), which are applied to
+copies in the case's build folder. The patched model writes the case's own vectors there, and
+the shipped bench, model and vectors stay as they are.
+
+For ``retry_short`` (RETRY bit 3, SHORT) the patched model takes SHORT as an argument of
+``candidate_result`` and sets R to 0 for N = 32, and the vector generator stores SHORT in bit 31
+of a record's control word. With SHORT off it writes every shipped set byte for byte, and the
+retry set gains four records at R = 7: two of N = 32 that lose their retrials and return after
+297 cycles in place of 2,047, and two of N = 64 that keep them. The case bench reads RETRY back
+with bit 3, sets and clears SHORT in the register run, carries each record's SHORT with its R
+into the configuration writes, and times an N = 32 result at R = 0 while SHORT is in force.
+
+``make metal-case-bench CASE=retry_short`` runs the twelve runs on the patched RTL, and ``make
+metal-case-bench-fails`` shows the case bench failing where the change is missing: the register
+run on the shipped compact's final netlist (read-back of bit 3) and the retry run on the
+unchanged RTL (N = 32 results late and with retrials), since the retry run takes over an hour at
+gate level. Ten hand changes of the new lines were each caught by at least one run.
+
 Review findings
 ---------------
 
