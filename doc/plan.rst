@@ -1039,7 +1039,7 @@ placed database, and finds everything by query:
   ``u_result_out``, ``u_llr_in``, ``u_frozen_set``). Synthesis flattens the logic, so only the
   registers keep their unit's name, and 2,008 of them mark the control and register-port logic.
 
-Placement fills the pin channels with the paths' logic and hold buffers (16,920 cells). Each
+Placement fills the pin channels with the paths' logic (17,118 cells by the spare stage's count). Each
 channel with more than 20 cells therefore gets a cluster at its mouth, which takes 12
 clusters. The other 44 share out a demand that is six tenths the free row area, so that all
 the logic has spares in reach, and four tenths the control registers. The rows are cut into

@@ -87,6 +87,15 @@ held 1 GHz           swap           +25.0      0        +9.7        not run    0
 held 1 GHz           sign-off       +31.6      0        +9.4        not run    0     9,087
 release 1.6 ECO      sign-off       +103.4     0        +9.4        not kept   0     9,087
 release 1.6 1 GHz    sign-off       +31.6      0        +9.4        not run    0     9,087
+ECO rule spacing     sign-off       +103.5     0        +9.7        not kept   0     9,087
+1 GHz rule spacing   sign-off       +31.7      0        +9.7        not run    0     9,087
+compact spares       sign-off       +22.2      0        +17.0       not kept   0     9,057
+retry_short          metal ECO      +19.0      0        +17.0       not run    0     9,057
+retry_always         metal ECO      -31.0      failed   +3.2        not run    0     9,057
+release 1.7 base     sign-off       +101.9     0        +14.8       not run    0     9,042
+release 1.7 ECO      sign-off       +103.5     0        +9.7        not kept   0     9,087
+release 1.7 1 GHz    sign-off       +31.7      0        +9.7        not run    0     9,087
+release 1.7 compact  sign-off       +22.2      0        +17.0       not run    0     9,057
 ==================== ============== ========== ======== =========== ========== ===== ==============
 
 The area of the sign-off rows is the sign-off's cell area, without taps. The ECO rows give the
@@ -143,6 +152,12 @@ Records:
   slew pin's cause and the respacing of the new wires beside it, the nets rerouted by class,
   the unrouted nets' parasitics against the base's, and the ECO revision's and the speed
   grade's sign-off against release 1.5's
+- eco_ndr_p4.rst: the held-route step's spacing pass for held nets with a rule of their own,
+  what was tried, the check's counts on every layout, and the ECO revision's and the speed
+  grade's sign-off against release 1.6's
+- spares_compact.rst: the compact derivative with its spare cells against release 1.6, and the
+  metal-only ECO stage on three RTL patches: the passing case, the shortage and the first
+  candidate that cannot close in metal
 
 final_p4.png is the layout picture of the closing layout (run 5), and congestion_p4.png its
 congestion map (closing_p4.rst, Pictures). place_p8.png shows the first placement.
@@ -175,3 +190,15 @@ run 2 respaced only the new wires beside held nets over the slew aim and is the 
 (eco_held_p4.rst). The speed grade was rebuilt from run 2. The "release 1.6" rows are
 the ECO revision's and the speed grade's sign-off in ``make signoff SIGNOFF_FLAGS=--release`` on a
 fresh clone of 2cb3c17, which rebuilt both to the layouts of the "held" rows byte for byte.
+
+The "rule spacing" rows are the ECO revision and the speed grade rebuilt with the held-route
+step's spacing pass, by the sign-off on the working build (eco_ndr_p4.rst). "compact spares" is
+the compact derivative with its spare cells, by its sign-off on the working build, and the
+"retry" rows are the metal-only ECO stage's own final timing of two cases on that layout (hold
+at FF in the shift mode): ``retry_short`` passes, ``retry_always`` stops on its setup miss and 15
+slow data pins (spares_compact.rst). The area of the metal ECO rows is the compact's, since the
+stage changes no cell.
+
+The "release 1.7" rows are the four designs' sign-off in ``make signoff SIGNOFF_FLAGS=--release``
+on a fresh clone of 1da09f0, which rebuilt the base to release 1.6's layout and the other three to
+the layouts of the "rule spacing" and "compact spares" rows byte for byte.

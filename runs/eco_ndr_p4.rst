@@ -63,12 +63,16 @@ grade swaps, given back             217, 140               216, 141
 =================================== ====================== ======================
 
 Sign-off of the ECO revision (``signoff run signoff/asity_pdec_eco.toml``, SIGNOFF PASS, 30
-passed), in ps:
+passed), in ps. The setup rows of the new layout are the sign-off's figures by mode and corner
+from the release run of the clean checkout, which rebuilt both layouts byte for byte; of
+release 1.6 only the SS figure of these two rows is given, since its record took the TT and FF
+figures in another way:
 
 ================================ ======================= =======================
 figure                           release 1.6             now
 ================================ ======================= =======================
-setup func / atspeed SS TT FF    +103.4 +290.3 +370.9    +103.5 +290.8 +371.1
+setup func SS TT FF              +103.4 (SS)             +103.5 +253.4 +316.5
+setup atspeed SS TT FF           +103.4 (SS)             +103.5 +290.8 +366.1
 setup capture SS TT FF           +494.0 +682.4 +785.9    +494.0 +682.4 +785.9
 setup shift SS TT FF             +4,622.7 +4,646.9       +4,622.7 +4,646.9
                                  +4,660.4                +4,660.4
@@ -87,7 +91,8 @@ revision counted 216 cells resized and 0 nets rerouted. Sign-off at 1 GHz
 ================================ ======================= =======================
 figure                           release 1.6             now
 ================================ ======================= =======================
-setup func / atspeed SS TT FF    +31.6 +190.2 +266.4     +31.7 +190.7 +266.6
+setup func SS TT FF              +31.6 (SS)              +31.7 +147.1 +208.6
+setup atspeed SS TT FF           +31.6 (SS)              +31.7 +190.7 +255.1
 setup capture SS TT FF           +383.0 +571.4 +674.9    +383.0 +571.4 +674.9
 setup shift SS TT FF             +4,622.7 +4,646.9       +4,622.7 +4,646.9
                                  +4,660.4                +4,660.4

@@ -68,3 +68,21 @@ asity_pdec_eco,setup_slack_ns,0.103385
 asity_pdec_eco,synth_cells,51325
 asity_pdec_eco,timed_endpoints,73066
 asity_pdec_eco,wire_length_um,684500
+retry_short,attempt_cycles_over_budget,-188
+retry_short,bench_attempt_cycles,3212
+retry_short,bench_cycles,30261
+retry_short,bench_parallelism,4
+retry_short,cell_area_um2,9056.59
+retry_short,core_area_um2,22555.5
+retry_short,die_area_um2,23227.6
+retry_short,excepted_endpoints,516
+retry_short,exceptions,24
+retry_short,hold_slack_ns,0.016895
+retry_short,logic_power_mw,10.1786
+retry_short,max_delays_ns,11.111
+retry_short,period_ns,1.111
+retry_short,power_mw,33.9893
+retry_short,setup_slack_ns,0.020661
+retry_short,synth_cells,51047
+retry_short,timed_endpoints,73078
+retry_short,wire_length_um,635720
