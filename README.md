@@ -17,11 +17,13 @@ The compact derivative `asity_pdec_compact` is a new layout of the same synthesi
 the next chip, in 85% of the released outline (192.9 x 120.4 um) with the same ports on the same
 edges in the same order, built to the ECO revision's rules. Its own clock plan leads the SRAMs
 ahead of the registers that write them and stitches the scan chains by clock leaf, which takes
-its hold buffers from the base's 9,525 to 533 (runs/hold_p4.rst, runs/compact_p4.rst). It has
-not taped out, so it is where the block's power is recovered: a stage after its final route
-swaps 85.8% of its standard cells to their RVT twins in place, for 10.22 mW of logic power and
-0.235 mW of leakage at SS on the workload against its goals of 10.5 and 0.42 mW
-(runs/power_compact.rst).
+its hold buffers from the base's 9,525 to a few hundred (653 in release 1.7; runs/hold_p4.rst,
+runs/compact_p4.rst). It has not taped out, so it is where the block's power is recovered: a
+stage after its final route swaps 85.9% of its standard cells to their RVT twins in place, for
+10.17 mW of logic power and 0.241 mW of leakage at SS on the workload against its goals of 10.5
+and 0.42 mW (runs/power_compact.rst). It carries 1,344 spare cells in 56 clusters, and a metal-only ECO
+stage (`make metal-eco CASE=name`) turns an RTL patch into a fix wired from those spares, with
+every cell left in place and only the changed nets rerouted (runs/spares_compact.rst).
 
 ![routed layout of the base, cells coloured by unit](runs/final_p4.png)
 
@@ -30,33 +32,43 @@ of the plan is doc/design_review.rst, the test plan is doc/verification.rst and 
 chip integration are doc/integration.rst. The RTL is frozen at commit 6b408d6 (doc/plan.rst,
 RTL freeze).
 
-**Release 1.6.** This is release 1.6 of all four designs, and each gives SIGNOFF PASS in four
-modes. Its figures come from commit 2cb3c17: `make signoff SIGNOFF_FLAGS=--release` on a fresh
+**Release 1.7.** This is release 1.7 of all four designs, and each gives SIGNOFF PASS in four
+modes. Its figures come from commit 1da09f0: `make signoff SIGNOFF_FLAGS=--release` on a fresh
 clone of it, with an empty build folder and an empty HOME, rebuilt the base to GDS and repaired
 it, the ECO revision from the repaired base, the speed grade from the repaired ECO revision and
-the compact derivative from the base's synthesized netlist through its power recovery, passed
-every own check of all four, and judged each against the release bars: `SIGNOFF PASS asity_pdec:
-30 passed`, `SIGNOFF PASS asity_pdec_eco: 30 passed`, `SIGNOFF PASS asity_pdec_1g: 30 passed`
-and `SIGNOFF PASS asity_pdec_compact: 30 passed`, in 91 minutes on 8 threads. The base's and the
-compact derivative's layouts equal release 1.5's byte for byte. `.ci/run` on a fresh clone of
-the same commit with an empty HOME passed in 12 minutes. Release 1.6 is commit 2cb3c17, and
-later commits change documents and the sign-off record only.
+the compact derivative from the base's synthesized netlist through its spare cells and power
+recovery, passed every own check of all four, and judged each against the release bars:
+`SIGNOFF PASS asity_pdec: 30 passed`, `SIGNOFF PASS asity_pdec_eco: 30 passed`,
+`SIGNOFF PASS asity_pdec_1g: 30 passed` and `SIGNOFF PASS asity_pdec_compact: 30 passed`, in
+91 minutes on 8 threads. The base's layout equals release 1.6's byte for byte. In the
+same clone, `make metal-tests` (27 minutes) then ran the metal-only ECO stage's tests, which
+passed, and the passing case's own sign-off, which failed only its record check, since
+runs/signoff.csv had no row for the new case. `make metal-signoff CASE=retry_short
+SIGNOFF_FLAGS=--record` in the same clone wrote the rows, which are committed, and `make
+metal-signoff CASE=retry_short` then gave `SIGNOFF PASS retry_short: 30 passed`. `.ci/run` on a fresh clone of ed202d2 with an
+empty HOME passed in 15 minutes. Release 1.7 is commit ed202d2, which differs from 1da09f0 only
+in CI's target list (the vector comparison leaves out the new cases, and the patch search's
+unit test joins it), and later commits change documents and the sign-off record only.
 
-Release 1.6 changes the ECO revision's route. Release 1.5's ECO rewired 18,220 nets against the
-base, by the sign-off's frozen check, for 627 new cells: its route cleared the nets that the ECO
-changed but let the router tidy pin stubs and push neighbours across the whole die, so 16,957
-nets that the ECO never touched were rewired. An ECO for a stepping should leave the base's
-wiring, parasitics and coupling as signed off wherever nothing changed. The ECO stage now routes
-only the 636 touched and 627 new nets and holds every other net's wiring fixed while the router
-works, releasing a held net only where a violation of the new wires names it or lies near it (38
-nets came out rewired). The frozen check counts 1,301 rerouted nets, and a new own check fails
-on any rewired net that the stage does not list, so no untouched net moved. Holding the wiring
-let new wires take the next track beside held nets, and the worst of them, an SRAM input net
-driven by a delay cell, went from 110.4 to 114.7 ps of slew. The stage now gives the new wires
-beside such nets a rule of double spacing and routes them again with the held nets fixed, which
-brought that pin back to 110.0 ps (runs/eco_held_p4.rst). The speed grade is rebuilt from the
-new ECO revision by its unchanged script. No pin moved, and the base, the compact derivative and
-the RTL are unchanged.
+Release 1.7 gives the compact derivative spare cells and the project a stage that makes a logic
+fix in metal only. The compact has not taped out, so it now carries 1,344 spare cells and 56 tie
+cells in 56 clusters (1.93% of its standard-cell area), placed by a stage between placement and
+the clock tree with inputs tied, outputs open, none in the channels that the floorplan keeps
+free and every logic cell outside them within 27.4 um of each type. `make metal-eco CASE=name`
+takes an RTL patch and the compact's shipped database, resynthesises, finds the logic that
+differs from the shipped netlist, maps it onto the spares' types, assigns each cell to the
+nearest free spare and routes only the changed nets with every other net's wiring held; it
+repairs hold and slew on spare buffers and stops on any miss, and on a patch that the spares in
+reach cannot take. Its passing case `retry_short` (RETRY bit 3, SHORT, with a new state bit in
+the configuration bundle) used 32 spares and rerouted 74 nets, with every cell in its place.
+The held-route step that the ECO revision shares now keeps the held clock root nets' rule of
+double spacing, so the ECO revision's one new wire beside such a net (release 1.6,
+`clknet_0__008594_`) has gone, and the ECO revision and the speed grade were rebuilt
+(runs/eco_ndr_p4.rst). No pin moved, and the base and the RTL are unchanged.
+
+Release 1.6 (commit 2cb3c17) routed only the nets that the ECO revision changes and held every
+other net's wiring (runs/eco_held_p4.rst), with figures from the clean checkout of the same
+commit.
 
 Release 1.5 (commit 21c66c1) added the scan test's stuck-at capture and at-speed capture modes
 to every design, their constraints, protocol and hand-off views (runs/test_modes.rst), with
@@ -84,12 +96,14 @@ Base revision).
 ## Targets and results
 
 Figures are the sign-off's and the own checks' from `make signoff SIGNOFF_FLAGS=--release` on
-the clean checkout of commit 2cb3c17, which rebuilt the base and the compact derivative to
-release 1.5's layouts and the ECO revision and the speed grade to release 1.6's. The
-compact derivative's are those of its recovered layout, with release 1.3's in the record of the
-recovery (runs/power_compact.rst). The test modes' figures by mode and corner are in
-runs/test_modes.rst.
-The ECO's route is recorded in runs/eco_held_p4.rst, and the earlier records are in
+the clean checkout of commit 1da09f0, which rebuilt the base to release 1.6's layout and the ECO
+revision, the speed grade and the compact derivative to the layouts of runs/eco_ndr_p4.rst and
+runs/spares_compact.rst byte for byte. The compact derivative's are those of its recovered
+layout with its spare cells, with release 1.3's in the record of the recovery
+(runs/power_compact.rst). The test modes' figures by mode and corner are in runs/test_modes.rst.
+The spares and the metal-only ECO stage are recorded in runs/spares_compact.rst, the held nets'
+rule spacing in runs/eco_ndr_p4.rst, the ECO's route in runs/eco_held_p4.rst, and the earlier
+records are in
 runs/closing_p4.rst, runs/eco_p4.rst, runs/grade_p4.rst, runs/compact_p4.rst and
 runs/pin_repair_p4.rst. Figures that rest on the SRAMs' typical-only
 views are estimates.
@@ -97,30 +111,32 @@ views are estimates.
 | target | limit, base | limit, ECO | limit, 1g | asity_pdec | asity_pdec_eco | asity_pdec_1g | limit, compact | asity_pdec_compact |
 |---|---|---|---|---|---|---|---|---|
 | clk_dec period | 1.111 ns | 1.111 ns | 1.000 ns | 1.111 ns | 1.111 ns | 1.000 ns | 1.111 ns | 1.111 ns |
-| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty, func | 0 ps | 0 ps | 0 ps | +101.9 ps | +103.4 ps | +31.6 ps | 0 ps | +23.2 ps |
-| hold at SS / FF, func and shift | 0 ps with 5 ps uncertainty | 0 ps with 10 ps | 0 ps with 10 ps | +27.2 / +14.8 ps | +21.7 / +9.4 ps | +21.7 / +9.4 ps | 0 ps with 10 ps | +45.2 / +16.4 ps |
-| setup at SS, capture (10 ns, crossings bound to one decoder period) | 0 ps | 0 ps | 0 ps | +494.0 ps | +494.0 ps | +383.0 ps | 0 ps | +39.1 ps |
-| setup at SS, atspeed (functional period) | 0 ps | 0 ps | 0 ps | +101.9 ps | +103.4 ps | +31.6 ps | 0 ps | +23.2 ps |
-| hold at SS / FF, capture and atspeed | 0 ps with 5 ps uncertainty | 0 ps with 10 ps | 0 ps with 10 ps | +27.2 / +14.8 ps | +21.7 / +9.4 ps | +21.7 / +9.4 ps | 0 ps with 10 ps | +45.2 / +16.4 ps |
-| scan-enable hold at the flops / the clock gate's test enable, capture, FF (own report) | 0 ps | 0 ps | 0 ps | +95.6 / +304.0 ps | +90.2 / +298.9 ps | +90.2 / +298.9 ps | 0 ps | +78.4 / +276.5 ps |
-| crossings' hold with both domains pulsing, capture, SS / FF (own report, the skew a chip would need) | not a limit | not a limit | not a limit | 146.7 / 63.1 ps | 141.5 / 58.1 ps | 141.5 / 58.1 ps | not a limit | 191.7 / 86.8 ps |
-| data transition, every pin, SS / TT / FF | 180 ps | 120 ps | 120 ps | 160.2 / 104.2 / 75.3 ps | 110.6 / 76.3 / 65.6 ps | 110.6 / 76.3 / 65.6 ps | 120 ps | 112.9 / 73.1 / 65.7 ps |
-| clock transition, every clock-tree pin, every mode, SS / TT / FF (own check) | 90 ps | 90 ps | 90 ps | 85.83 / 60.34 / 58.34 ps | 85.83 / 60.34 / 58.34 ps | 85.83 / 60.34 / 58.34 ps | 90 ps | 84.53 / 66.44 / 63.06 ps |
-| hold buffers, share of cell area (own check) | none | 10% | 10% | 7.21% | 7.17% | 7.17% | 10% | 0.42% (533 cells, base 9,525) |
-| cells changed against the start (own check) | none | under 4% added, removed or moved | reported | | 627 added, 1 moved, 6 resized (5 in place), 0.89% | 217 swapped to SLVT in place, none added, removed, moved or resized, 0.00% | none | new layout |
+| setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty, func | 0 ps | 0 ps | 0 ps | +101.9 ps | +103.5 ps | +31.7 ps | 0 ps | +22.2 ps |
+| hold at SS / FF, func and shift | 0 ps with 5 ps uncertainty | 0 ps with 10 ps | 0 ps with 10 ps | +27.2 / +14.8 ps | +22.2 / +9.7 ps | +22.2 / +9.7 ps | 0 ps with 10 ps | +49.1 / +17.0 ps |
+| setup at SS, capture (10 ns, crossings bound to one decoder period) | 0 ps | 0 ps | 0 ps | +494.0 ps | +494.0 ps | +383.0 ps | 0 ps | +210.1 ps |
+| setup at SS, atspeed (functional period) | 0 ps | 0 ps | 0 ps | +101.9 ps | +103.5 ps | +31.7 ps | 0 ps | +22.2 ps |
+| hold at SS / FF, capture and atspeed | 0 ps with 5 ps uncertainty | 0 ps with 10 ps | 0 ps with 10 ps | +27.2 / +14.8 ps | +22.2 / +9.7 ps | +22.2 / +9.7 ps | 0 ps with 10 ps | +49.1 / +17.0 ps |
+| scan-enable hold at the flops / the clock gate's test enable, capture, FF (own report) | 0 ps | 0 ps | 0 ps | +95.6 / +304.0 ps | +90.2 / +298.9 ps | +90.2 / +298.9 ps | 0 ps | +80.6 / +281.4 ps |
+| crossings' hold with both domains pulsing, capture, SS / FF (own report, the skew a chip would need) | not a limit | not a limit | not a limit | 146.7 / 63.1 ps | 141.5 / 58.1 ps | 141.5 / 58.1 ps | not a limit | 198.1 / 102.1 ps |
+| data transition, every pin, SS / TT / FF | 180 ps | 120 ps | 120 ps | 160.2 / 104.2 / 75.3 ps | 110.6 / 76.3 / 65.6 ps | 110.6 / 76.3 / 65.6 ps | 120 ps | 110.5 / 101.6 / 100.8 ps |
+| clock transition, every clock-tree pin, every mode, SS / TT / FF (own check) | 90 ps | 90 ps | 90 ps | 85.83 / 60.34 / 58.34 ps | 85.83 / 60.34 / 58.34 ps | 85.83 / 60.34 / 58.34 ps | 90 ps | 84.47 / 61.92 / 59.62 ps |
+| hold buffers, share of cell area (own check) | none | 10% | 10% | 7.21% | 7.17% | 7.17% | 10% | 0.51% (653 cells, base 9,525) |
+| cells changed against the start (own check) | none | under 4% added, removed or moved | reported | | 627 added, 1 moved, 6 resized (5 in place), 0.89% | 216 swapped to SLVT in place, none added, removed, moved or resized, 0.00% | none | new layout |
 | nets rerouted against the start (sign-off's frozen check) | not limited | not limited | not limited | 65, by the pin repair | 1,301 (18,220 in release 1.5) | 0 | not limited | new layout |
 | nets rewired that the ECO did not route (own check) | none | 0 | 0 | | 0 (636 touched, 627 new, 38 released neighbours rewired) | 0 | none | new layout |
+| routed wires beside a held net's rule of double spacing (own check) | none | 0 | 0 | 0 over every net, by hand (runs/eco_ndr_p4.rst) | 0 (1 in release 1.6) | 0 (1 in release 1.6) | none | 0 over every net, by hand |
+| spare cells (own check) | none | none | none | none | none | none | none | 1,344 and 56 tie cells in 56 clusters, 1.93% of the cell area, reach 27.4 um outside the kept-free channels |
 | DRC markers beyond the stock classes, whole die (diagnostic, runs/pin_repair_p4.rst, runs/power_compact.rst) | 0 | 0 | 0 | 0 (3 in release 1.2) | 0 (3 in release 1.2) | 0 (3 in release 1.2) | 0 | 0, after the power recovery |
-| static IR drop per rail at SS, estimate | 3% | 3% | 3% | 1.24% VSS, 1.13% VDD | 1.24% VSS, 1.13% VDD | 1.37% VSS, 1.25% VDD | 3% | 1.47% VSS, 1.32% VDD |
+| static IR drop per rail at SS, estimate | 3% | 3% | 3% | 1.24% VSS, 1.13% VDD | 1.24% VSS, 1.13% VDD | 1.37% VSS, 1.25% VDD | 3% | 1.38% VSS, 1.31% VDD |
 | power on the workload at SS, estimate | none | none | none | 35.0 mW | 35.0 mW | 38.9 mW | none | 34.0 mW |
-| logic power (all but the SRAM macros) at SS, estimate | none | none | none | 11.16 mW | 11.19 mW | 12.36 mW | at most 10.5 mW | 10.22 mW (11.32 in release 1.3) |
-| leakage of the cells at SS | none | none | none | 0.779 mW | 0.784 mW | 0.799 mW | at most 0.42 mW | 0.235 mW (0.829 in release 1.3) |
-| SLVT share (own check) | 28% of cells | 28% | 28% | 0% | 0% | 0.30% (217 of 71,207) | 28% | 0% |
-| cells by threshold voltage (own check) | LVT unrestricted | same | same | 100% LVT | 100% LVT | 99.7% LVT, 0.3% SLVT | same | 85.8% RVT (58,026), 14.2% LVT |
-| starting utilisation | 46% | 46% | 46% | 46.0% at the floorplan, 54.3% routed | same outline | same outline | 46% (requirements) | 52.8% at the floorplan, 61.8% routed (open, see below) |
+| logic power (all but the SRAM macros) at SS, estimate | none | none | none | 11.16 mW | 11.19 mW | 12.36 mW | at most 10.5 mW | 10.17 mW (11.32 in release 1.3) |
+| leakage of the cells at SS | none | none | none | 0.779 mW | 0.784 mW | 0.799 mW | at most 0.42 mW | 0.241 mW (0.829 in release 1.3) |
+| SLVT share (own check) | 28% of cells | 28% | 28% | 0% | 0% | 0.30% (216 of 71,207) | 28% | 0% |
+| cells by threshold voltage (own check) | LVT unrestricted | same | same | 100% LVT | 100% LVT | 99.7% LVT, 0.3% SLVT | same | 85.9% RVT (58,770), 14.1% LVT, spares LVT |
+| starting utilisation | 46% | 46% | 46% | 46.0% at the floorplan, 54.3% routed | same outline | same outline | 46% (requirements) | 52.8% at the floorplan (53.6% with the spares), 62.5% routed (open, see below) |
 | die | 27,250 to 27,400 um2 | same | same | 207.8 x 131.5 um, 27,330 um2 | same | same | at most 23,250 um2 (85% of 27,330 is 23,230.5) | 192.9 x 120.4 um, 23,228 um2 |
 | attempt length at N 512, K 164 | 3,400 cycles at P = 4 | same | same | 3,212 cycles (bench test=workload) | same RTL | same RTL | same | same RTL |
-| cells | about 48,000 | | | 51,325 after synthesis, 70,580 routed | 71,207 routed | 71,207 routed | | 67,613 routed |
+| cells | about 48,000 | | | 51,325 after synthesis, 70,580 routed | 71,207 routed | 71,207 routed | | 68,406 routed, 1,400 of them spare and tie cells |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | same | same | 28 / 17 | 28 / 17 | 28 / 17 | same | 28 / 17 |
 
 The speed grade's SRAM power is the specification's scaled by 1000/900 (1.34 and 1.12 mW), as
@@ -128,7 +144,7 @@ its limits state. Its port budgets keep their picoseconds.
 
 ## Closed and open
 
-Closed, in the clean-checkout run of 2cb3c17 (Release 1.6, above):
+Closed, in the clean-checkout run of 1da09f0 (Release 1.7, above):
 - specification, reference model (checked against an independent NR encoder chain), full RTL
   and the self-checking testbench: 12 runs pass, coverage passes, mutants 28 of 30 and 17 of
   20 caught,
@@ -152,8 +168,21 @@ Closed, in the clean-checkout run of 2cb3c17 (Release 1.6, above):
 - the compact derivative: its floorplan plan reviewed (doc/design_review.rst, C1 to C8), a new
   layout in 23,228 um2 to the ECO revision's rules, the same sign-off checks, the frozen check
   of ports and pin order against the base's final DEF, the locked area goal, both locked power
-  goals after the power recovery (10.22 of 10.5 mW of logic, 0.235 of 0.42 mW of leakage), and
-  equivalence of its recovered netlist to the synthesized netlist and to the RTL,
+  goals after the power recovery (10.17 of 10.5 mW of logic, 0.241 of 0.42 mW of
+  leakage), and equivalence of its recovered netlist to the synthesized netlist and to the RTL,
+- the compact derivative's spare cells: 1,344 spares and 56 tie cells in 56 clusters (1.93% of
+  the standard-cell area, 2.05% of the cells), tied, open, off the chains and the trees and out
+  of the kept-free channels by our spare check (which fails on a tied spare output), and counted
+  by the equivalence, scan, four-state, threshold-voltage, test-mode and power reports,
+- the metal-only ECO stage on the compact: the passing case's own sign-off (`SIGNOFF PASS retry_short: 30 passed`) with its
+  frozen check of the base layers, placement, ports, pins, pin order and outline against the
+  shipped compact, equivalence against its resynthesized netlist, the RTL check against the
+  changed RTL, timing in four modes, DRC and LVS; our route and rule-spacing checks on it; the
+  case bench failing on the unchanged compact; and the stage stopping on a patch that the
+  spares in reach cannot take, on a patch that names a busy spare and without its slew rounds,
+- the held nets' rule spacing: no routed wire beside a held clock root net closer than its rule
+  in the ECO revision and the speed grade, by our check (make eco-check-ndr, grade-check-ndr),
+  which fails on a wire added on the next track,
 - the test modes of all four: stuck-at capture and at-speed capture constrained and timed by
   the sign-off at SS, TT and FF beside the functional and shift modes, the scan-enable and
   gating figures and the crossings' hold with both domains pulsing by our own report, and the
@@ -167,10 +196,10 @@ Closed, in the clean-checkout run of 2cb3c17 (Release 1.6, above):
   notes' tables.
 
 Open, in signoff/pending:
-- the compact derivative starts at 52.8% utilisation against the requirements' 46%, which 85%
-  of the released outline cannot hold (46% would need a core of 25,891 um2, more than its whole
-  die). Its locked limits carry no utilisation, so the sign-off passes; the requirement is not
-  met.
+- the compact derivative starts at 52.8% utilisation, or 53.6% with its spare cells counted
+  (they take 0.77% of the core), against the requirements' 46%, which 85% of the released
+  outline cannot hold (46% would need a core of 25,891 um2, more than its whole die). Its locked
+  limits carry no utilisation, so the sign-off passes; the requirement is not met.
 
 
 Known weaknesses, listed in the documents: mutants 20, 23, 95 and 100 change no output and
@@ -192,10 +221,22 @@ ECO revision's route holds the wiring of every net that it does not change, but 
 parasitics still move: 5,879 of its 71,819 unrouted nets changed their total capacitance by more
 than 1% (at most 1.3 fF) against the base's extraction, almost all because a new or rerouted
 wire now runs beside them or an old one has gone, and 52 of them are clock nets with a new wire
-on the next track (the largest 13.2 um on M6 beside a macro clock relay, +21.3%). The router
-keeps a net's rule of double spacing against new wires only in part, for the tree's root nets
-as for the 20 respaced new nets, and the sign-off holds nets with a rule to the LEF's spacing
-(runs/eco_held_p4.rst). The
+on the next track (the largest 13.2 um on M6 beside a macro clock relay, +21.3%). Our rule
+spacing check compares a ruled net's wires but not its via pads, and does not judge a ruled net
+that the route step released; the sign-off holds nets with a rule to the LEF's spacing
+(runs/eco_ndr_p4.rst). In one layout session, a second read of parasitics leaves the shift and
+slew scenes on the first extraction, so the ECO stage's later rounds and the pin repair's after
+figures read shift and slew on the first one; the sign-off, and the metal-only ECO stage, which
+times each round in a session of its own, are not affected. The metal-only ECO stage's patch
+search rests on random patterns, with the case's equivalence proof as the check of it, and does
+no timing, so a fix on a path with less slack than a spare gate cannot be made in metal: the
+first candidate, `retry_always`, puts a gate on the retrial decision path (20 ps of setup at SS)
+and the stage stops on it (-31.0 ps and 15 slow pins), and it stays as such a case. The stage's
+slew buffers are chosen by distance, its inverter-pair fallback was not reached, the case
+bench's gate-level retry run on the unchanged compact takes over an hour and runs on the
+unchanged RTL instead, the case configuration copies the compact's port, macro, scan, power and
+crossing entries, which must change with them, and its crossing entry for the new bundle flop
+names the spares by pattern (`spare_*`) (runs/spares_compact.rst). The
 whole-die DRC run is our diagnostic, not the sign-off's, and it runs the deck flat on windows
 with a 2 um margin, so a rule that reaches further than that across a window's edge (other than
 the latch-up rule, whose taps are added) is judged only within it, and the latch-up rule flags
@@ -227,7 +268,11 @@ its own checks and whole sign-off, then the ECO revision from the base's repaire
 speed grade from the ECO revision's and the compact derivative from the base's synthesized
 netlist, each with its own checks and whole sign-off. `make signoff SIGNOFF_FLAGS=--release`
 judges each against the release bars. `make final` stops at the base's layout before the repair.
-`make check-fails` shows each own check failing on its bad input. `make drc-diagnostic` runs
+`make check-fails` shows each own check failing on its bad input. `make metal-eco CASE=name`
+makes a metal-only fix of the shipped compact from tests/cases/name.patch in build/metal/name/,
+`make metal-signoff CASE=name` runs that case's own sign-off, and `make metal-tests` runs the
+stage's tests and the passing case (`retry_short`) through its sign-off; none is part of `make
+signoff`. `make drc-diagnostic` runs
 every rule of the kit's DRC deck over the whole die of the shipped layouts that DRC_LAYOUTS
 names (all four by default) and is not part of `make signoff`; it reads finished GDS files and
 took 28 minutes for the compact derivative with DRC_JOBS=6. `make drc-diagnostic-latchup-case`
