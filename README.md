@@ -126,7 +126,7 @@ views are estimates.
 | nets rewired that the ECO did not route (own check) | none | 0 | 0 | | 0 (636 touched, 627 new, 38 released neighbours rewired) | 0 | none | new layout |
 | routed wires beside a held net's rule of double spacing (own check) | none | 0 | 0 | 0 over every net, by hand (runs/eco_ndr_p4.rst) | 0 (1 in release 1.6) | 0 (1 in release 1.6) | none | 0 over every net, by hand |
 | spare cells (own check) | none | none | none | none | none | none | none | 1,344 and 56 tie cells in 56 clusters, 1.93% of the cell area, reach 27.4 um outside the kept-free channels |
-| DRC markers beyond the stock classes, whole die (diagnostic, runs/pin_repair_p4.rst, runs/power_compact.rst) | 0 | 0 | 0 | 0 (3 in release 1.2) | 0 (3 in release 1.2) | 0 (3 in release 1.2) | 0 | 0, after the power recovery |
+| DRC markers beyond the stock classes, whole die (diagnostic, runs/pin_repair_p4.rst, runs/power_compact.rst) | 0 | 0 | 0 | 0 (3 in release 1.2) | 0 on the release 1.6 layout, not run on release 1.7's | 0 on the release 1.6 layout, not run on release 1.7's | 0 | 0 on the release 1.6 layout, not run on release 1.7's (spares) |
 | static IR drop per rail at SS, estimate | 3% | 3% | 3% | 1.24% VSS, 1.13% VDD | 1.24% VSS, 1.13% VDD | 1.37% VSS, 1.25% VDD | 3% | 1.38% VSS, 1.31% VDD |
 | power on the workload at SS, estimate | none | none | none | 35.0 mW | 35.0 mW | 38.9 mW | none | 34.0 mW |
 | logic power (all but the SRAM macros) at SS, estimate | none | none | none | 11.16 mW | 11.19 mW | 12.36 mW | at most 10.5 mW | 10.17 mW (11.32 in release 1.3) |
@@ -159,12 +159,14 @@ Closed, in the clean-checkout run of 1da09f0 (Release 1.7, above):
   untouched nets moved), and equivalence of its netlist to the base's netlist and to the RTL,
 - the speed grade: the same checks at 1 GHz, the frozen check against the repaired ECO
   revision's DEF, and equivalence of its netlist to the ECO revision's netlist and to the RTL,
-- every rule of the kit's DRC deck over the whole die of the four shipped layouts, the
-  compact derivative's after its power recovery, each run on a build whose layout equals this
-  run's: no marker beyond the classes that stock blocks break, and the sign-off's DRC passing on
-  two further draws of each layout besides its own (runs/pin_repair_p4.rst,
-  runs/power_compact.rst), with the diagnostic's latch-up rule shown firing on a copy without
-  the taps of one corner (runs/latchup_case.rst),
+- every rule of the kit's DRC deck over the whole die of the base's layout, which equals this
+  run's, and of the release 1.6 layouts of the other three: no marker beyond the classes that
+  stock blocks break, and the sign-off's DRC passing on two further draws of each layout besides
+  its own (runs/pin_repair_p4.rst, runs/power_compact.rst), with the diagnostic's latch-up rule
+  shown firing on a copy without the taps of one corner (runs/latchup_case.rst). The ECO
+  revision, the speed grade and the compact derivative changed in release 1.7 (20 rerouted nets,
+  the same swaps, the spare cells), and the whole-die diagnostic was not run again on them; their
+  sign-off DRC passed in this run,
 - the compact derivative: its floorplan plan reviewed (doc/design_review.rst, C1 to C8), a new
   layout in 23,228 um2 to the ECO revision's rules, the same sign-off checks, the frozen check
   of ports and pin order against the base's final DEF, the locked area goal, both locked power
