@@ -173,6 +173,9 @@ does not list.
 Not checked
 -----------
 
+- The whole-die DRC diagnostic (make drc-diagnostic) was not run on the layout with spares or on
+  the case's layout; the sign-off's sampled DRC passed on both.
+
 - The sign-off's worst data transition of the compact at TT and FF rose from 73.1 and 65.7 ps
   to 101.6 and 100.8 ps, at a scan-enable branch's input (``scan_en_branch_11/A``); at SS the
   worst is 110.5 ps on a data net, as before. Both are under the 120 ps limit, and we did not
