@@ -1064,9 +1064,34 @@ name               what
 ================== ====================================================
 
 The reach of a type is the largest Manhattan distance from a logic cell's centre to the nearest
-spare of that type. It is 39.7 to 41.5 um for every type over all cells, and 21.7 to 27.4 um
-over the cells outside the channels (``make compact-check-spares`` prints it by type). The worst
-cells stand at the far end of a 28 um pin channel, whose spares wait at its mouth.
+spare of that type (``make compact-check-spares`` prints it):
+
+==================== ===== ============= ======================
+type                 count every cell    cells outside channels
+==================== ===== ============= ======================
+``INVx1``            112   39.9 um       23.7 um
+``INVx3``            56    40.3 um       25.2 um
+``BUFx2``            56    41.5 um       23.7 um
+``BUFx4``            56    39.7 um       24.6 um
+``NAND2x1``          112   40.0 um       22.6 um
+``NOR2x1``           112   39.8 um       21.7 um
+``NAND3x1``          56    40.2 um       24.7 um
+``NOR3x1``           56    39.7 um       23.5 um
+``AOI21x1``          56    40.5 um       25.5 um
+``OAI21x1``          56    40.8 um       23.7 um
+``AOI22x1``          56    41.1 um       25.2 um
+``OAI22x1``          56    41.4 um       24.5 um
+``AO21x1``           56    40.9 um       26.2 um
+``OA21x2``           56    40.8 um       24.4 um
+``AO22x1``           56    41.5 um       25.4 um
+``XOR2x2``           56    40.9 um       24.2 um
+``XNOR2x2``          56    40.4 um       24.9 um
+``AND2x2``           56    41.4 um       26.3 um
+``OR2x2``            56    41.1 um       24.6 um
+``SDFHx1``           112   40.6 um       26.7 um
+==================== ===== ============= ======================
+
+The worst cells stand at the far end of a 28 um pin channel, whose spares wait at its mouth.
 
 ``make compact-check-spares`` reads the shipped DEF, netlist and chain record. It counts the
 spares by type with their shares, and fails unless every cluster has its tie cell and the same

@@ -38,7 +38,7 @@ release 1.6. Our own clock slew check read 84.47 ps at SS (``clkbuf_0_clk_reg/A`
 the SLVT share is 0%, the hold buffers take 0.51% of the cell area (limit 10%), and the spares
 leak 0.015 mW at SS by the sign-off's power table. ``make compact-check-spares`` gives 1,344 spares
 and 56 tie cells, 1.93% of the standard-cell area and 2.05% of the cells, and a reach of 39.7 to
-41.5 um per type over all cells (21.7 to 27.4 um outside the channels).
+41.5 um per type over all cells (21.7 to 26.7 um outside the channels).
 
 Two own checks needed changes. The test-mode timing asked for a timed path from ``scan_en`` to
 every scan-enable pin, and the 112 spare flops have theirs on a tie net, so it now counts those

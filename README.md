@@ -54,7 +54,7 @@ Release 1.7 gives the compact derivative spare cells and the project a stage tha
 fix in metal only. The compact has not taped out, so it now carries 1,344 spare cells and 56 tie
 cells in 56 clusters (1.93% of its standard-cell area), placed by a stage between placement and
 the clock tree with inputs tied, outputs open, none in the channels that the floorplan keeps
-free and every logic cell outside them within 27.4 um of each type. `make metal-eco CASE=name`
+free and every logic cell outside them within 26.7 um of each type. `make metal-eco CASE=name`
 takes an RTL patch and the compact's shipped database, resynthesises, finds the logic that
 differs from the shipped netlist, maps it onto the spares' types, assigns each cell to the
 nearest free spare and routes only the changed nets with every other net's wiring held; it
@@ -125,7 +125,7 @@ views are estimates.
 | nets rerouted against the start (sign-off's frozen check) | not limited | not limited | not limited | 65, by the pin repair | 1,301 (18,220 in release 1.5) | 0 | not limited | new layout |
 | nets rewired that the ECO did not route (own check) | none | 0 | 0 | | 0 (636 touched, 627 new, 38 released neighbours rewired) | 0 | none | new layout |
 | routed wires beside a held net's rule of double spacing (own check) | none | 0 | 0 | 0 over every net, by hand (runs/eco_ndr_p4.rst) | 0 (1 in release 1.6) | 0 (1 in release 1.6) | none | 0 over every net, by hand |
-| spare cells (own check) | none | none | none | none | none | none | none | 1,344 and 56 tie cells in 56 clusters, 1.93% of the cell area, reach 27.4 um outside the kept-free channels |
+| spare cells (own check) | none | none | none | none | none | none | none | 1,344 and 56 tie cells in 56 clusters, 1.93% of the cell area, reach 26.7 um outside the kept-free channels |
 | DRC markers beyond the stock classes, whole die (diagnostic, runs/pin_repair_p4.rst, runs/power_compact.rst) | 0 | 0 | 0 | 0 (3 in release 1.2) | 0 on the release 1.6 layout, not run on release 1.7's | 0 on the release 1.6 layout, not run on release 1.7's | 0 | 0 on the release 1.6 layout, not run on release 1.7's (spares) |
 | static IR drop per rail at SS, estimate | 3% | 3% | 3% | 1.24% VSS, 1.13% VDD | 1.24% VSS, 1.13% VDD | 1.37% VSS, 1.25% VDD | 3% | 1.38% VSS, 1.31% VDD |
 | power on the workload at SS, estimate | none | none | none | 35.0 mW | 35.0 mW | 38.9 mW | none | 34.0 mW |
