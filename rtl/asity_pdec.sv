@@ -217,8 +217,11 @@ module asity_pdec #(
         .eng_rd_data    (in_rd_data)
     );
 
+    logic        launch;
+    logic [3:0]  waiting_n;
+    logic [10:0] waiting_e;
+    logic [7:0]  waiting_k;
     logic [3:0]  dec_n;
-    logic [10:0] dec_e;
     logic [7:0]  dec_k;
     logic [15:0] dec_rnti;
     logic [9:0]  dec_rank;
@@ -237,9 +240,10 @@ module asity_pdec #(
         .front_shorten  (front_shorten),
         .fs_done        (fs_done),
         .fs_rank        (fs_rank),
-        .dec_n          (dec_n),
-        .dec_e          (dec_e),
-        .dec_k          (dec_k),
+        .launch         (launch),
+        .waiting_n      (waiting_n),
+        .waiting_e      (waiting_e),
+        .waiting_k      (waiting_k),
         .dec_rank       (dec_rank),
         .query_leaf     (fs_query_leaf),
         .query_info     (fs_query_info)
@@ -284,8 +288,11 @@ module asity_pdec #(
         .eng_free_ahead  (eng_free_ahead),
         .bank_release    (bank_release),
         .bank_release_id (bank_release_id),
+        .launch          (launch),
+        .waiting_n       (waiting_n),
+        .waiting_e       (waiting_e),
+        .waiting_k       (waiting_k),
         .dec_n           (dec_n),
-        .dec_e           (dec_e),
         .dec_k           (dec_k),
         .dec_rnti        (dec_rnti),
         .dec_rank        (dec_rank),

@@ -12,9 +12,10 @@ module pdec_frozen_set
     input  logic        front_shorten,
     output logic        fs_done,
     output logic [9:0]  fs_rank,
-    input  logic [3:0]  dec_n,
-    input  logic [10:0] dec_e,
-    input  logic [7:0]  dec_k,
+    input  logic        launch,
+    input  logic [3:0]  waiting_n,
+    input  logic [10:0] waiting_e,
+    input  logic [7:0]  waiting_k,
     input  logic [9:0]  dec_rank,
     input  logic [8:0]  query_leaf,
     output logic        query_info
@@ -186,26 +187,50 @@ module pdec_frozen_set
 
     // DECODING CANDIDATE
 
-    // The decoding candidate's parameters hold from its first attempt to its traceback, so the
-    // mode and then the rule bounds are registered without an enable. Queries are answered
-    // correctly from the third cycle of the first attempt.
+    // The query's rules are worked out from the waiting candidate, a stage a cycle, and taken at
+    // the launch with dec_rank, so the first query of an attempt (leaf 0, asked while parked)
+    // already has them. The waiting parameters are loaded at least 14 cycles before the launch.
+    logic        waiting_below;
+    logic        waiting_low_rate;
+    logic [2:0]  next_size;
+    logic [18:0] next_limits;
+    logic        next_puncture;
+    logic        next_shorten;
+    logic [17:0] next_bounds;
     logic [2:0]  query_size;
-    logic [18:0] query_limits;
     logic        query_puncture;
     logic        query_shorten;
     logic [17:0] query_bounds;
-    logic        query_below;
-    logic        query_low_rate;
 
-    assign query_below = dec_e < (11'd1 << dec_n);
-    assign query_low_rate = {3'd0, dec_k, 4'd0} <= {1'b0, dec_e, 3'd0} - {4'd0, dec_e};
+    assign waiting_below = waiting_e < (11'd1 << waiting_n);
+    assign waiting_low_rate = {3'd0, waiting_k, 4'd0} <= {1'b0, waiting_e, 3'd0} - {4'd0, waiting_e};
 
     always_ff @(posedge clk) begin
-        query_size <= 3'(dec_n - 4'd5);
-        query_limits <= rule_limits(3'(dec_n - 4'd5), dec_e[9:0], query_below && query_low_rate);
-        query_puncture <= query_below && query_low_rate;
-        query_shorten <= query_below && !query_low_rate;
-        query_bounds <= rule_bounds(query_size, query_limits);
+        next_size <= 3'(waiting_n - 4'd5);
+        next_limits <= rule_limits(3'(waiting_n - 4'd5), waiting_e[9:0], waiting_below && waiting_low_rate);
+        next_puncture <= waiting_below && waiting_low_rate;
+        next_shorten <= waiting_below && !waiting_low_rate;
+        next_bounds <= rule_bounds(next_size, next_limits);
+    end
+
+    always_ff @(posedge clk) begin
+        if (launch) begin
+            query_size <= next_size;
+            query_puncture <= next_puncture;
+            query_shorten <= next_shorten;
+            query_bounds <= next_bounds;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            query_settled: assert (!launch
+                || ((next_size == 3'(waiting_n - 4'd5))
+                    && (next_limits == rule_limits(3'(waiting_n - 4'd5), waiting_e[9:0], waiting_below && waiting_low_rate))
+                    && (next_puncture == (waiting_below && waiting_low_rate))
+                    && (next_shorten == (waiting_below && !waiting_low_rate))
+                    && (next_bounds == rule_bounds(next_size, next_limits))));
+        end
     end
 
     // LOOKUP

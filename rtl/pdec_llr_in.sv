@@ -51,6 +51,8 @@ module pdec_llr_in (
     localparam logic [2:0] DRAIN  = 3'd4;   // expected last beat came without llr_last
 
     logic [2:0]  state;
+    logic        err_valid_q;
+    logic        err_desc_q;
     logic        ready_q;
     logic        accept;
     logic        ready_next;
@@ -155,12 +157,15 @@ module pdec_llr_in (
 
     // Computed a cycle ahead from registered state only. Every accepted beat is followed by a
     // cycle without ready, so no port input reaches the flop through more than a few gates.
-    // Rate recovery still holds the first beat in the head cycle, so a second beat waits.
+    // Rate recovery still holds the first beat in the head cycle, so a second beat waits. A
+    // protocol error reaches the result port's reservation a cycle after its record, so in that
+    // cycle the record itself holds a first beat.
     always_comb begin
         ready_next = 1'b0;
         if (cfg_valid && !accept) begin
             case (state)
-                IDLE: ready_next = llr_valid && !(&bank_full) && !res_reserved_ahead && rr_ready_ahead;
+                IDLE: ready_next = llr_valid && !(&bank_full) && !res_reserved_ahead && rr_ready_ahead
+                                   && !(err_valid_q && !err_desc_q);
                 HEAD: ready_next = !ok_q && !res_reserved_ahead;
                 DATA: ready_next = rr_ready_ahead && (!final_beat || (eng_free_ahead && fs_done));
                 REJECT: ready_next = !res_reserved_ahead;
@@ -174,8 +179,6 @@ module pdec_llr_in (
 
     logic drop_q;
     logic cand_valid_q;
-    logic err_valid_q;
-    logic err_desc_q;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

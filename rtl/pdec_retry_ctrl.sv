@@ -18,8 +18,11 @@ module pdec_retry_ctrl #(
     output logic        eng_free_ahead,
     output logic        bank_release,
     output logic        bank_release_id,
+    output logic        launch,
+    output logic [3:0]  waiting_n,
+    output logic [10:0] waiting_e,
+    output logic [7:0]  waiting_k,
     output logic [3:0]  dec_n,
-    output logic [10:0] dec_e,
     output logic [7:0]  dec_k,
     output logic [15:0] dec_rnti,
     output logic [9:0]  dec_rank,
@@ -105,9 +108,6 @@ module pdec_retry_ctrl #(
     logic        count_zero;
 
     // candidate waiting for the engine
-    logic [3:0]  waiting_n;
-    logic [10:0] waiting_e;
-    logic [7:0]  waiting_k;
     logic [9:0]  waiting_rank;
     logic [11:0] base_len;
     logic [11:0] attempt_len;
@@ -124,7 +124,6 @@ module pdec_retry_ctrl #(
     logic [2:0]  final_slot;
     logic        eng_clk_en_q;
 
-    logic        launch;
     logic        slot_end;
     logic        retrial_next;
     logic        last_slot;
@@ -253,7 +252,8 @@ module pdec_retry_ctrl #(
     // CANDIDATE RECORD
 
     // The bank, RNTI and budgets are taken at once because the previous candidate no longer needs them once
-    // its record can arrive. The frozen-set inputs must hold through the traceback, so they wait for the launch.
+    // its record can arrive. The decoding candidate's parameters must hold through the traceback, so they wait for
+    // the launch, and the frozen set works out its query rules from the waiting ones ahead of it.
     always_ff @(posedge clk) begin
         if (cand_valid) begin
             waiting_n <= cand_n;
@@ -268,7 +268,6 @@ module pdec_retry_ctrl #(
         end
         if (launch) begin
             dec_n <= waiting_n;
-            dec_e <= waiting_e;
             dec_k <= waiting_k;
             dec_rank <= waiting_rank;
             win_delay <= {1'b0, waiting_k} + 9'd6;
