@@ -347,7 +347,60 @@ WEAK_BACKTOBACK = [
 ]
 
 
-SETS = {"workload": workload, "mixed": mixed, "retry": retry, "errors": errors, "backtoback": backtoback}
+# A punctured candidate has leaf 0 pre-frozen, and a rate-1 candidate (E = K) decoded after it
+# has T = 0, so its leaf 0 carries information.
+RATE_ONE = [
+    # punctured E, K, then the rate-1 K
+    (300, 100, 100),
+    (100, 30, 25),
+    (60, 25, 33),
+    (200, 60, 60),
+    (400, 164, 128),
+    (120, 40, 130),
+    (250, 100, 164),
+]
+
+
+def add_clean(case_set, rng, e, k, rnti, tag, note):
+    """A candidate sent without noise, every LLR at +8 or -8."""
+    n = model.code_exponent(e, k)
+    payload = [int(bit) for bit in rng.integers(0, 2, k - 24)]
+    bits = nr_encoder.encode(n, e, payload, rnti)
+    beats = nr_encoder.pack_beats([8 - 16 * bit for bit in bits], rng)
+    desc = model.pack_descriptor(n, e, k, rnti, tag)
+    text = f"N {1 << n} E {e} K {k} {model.rate_mode(1 << n, e, k)}, {note}"
+    result = case_set.add(desc, beats, len(beats) - 1, 0, THRESHOLD_OPEN, text)
+    decoded = result.decoded
+    if not decoded.passed or decoded.metric != 0 or decoded.payload != payload:
+        raise RuntimeError(f"clean candidate E {e} K {k} does not decode")
+    return n
+
+
+def rate_one(seed):
+    case_set = CaseSet("rate_one", seed)
+    rng = case_set.rng()
+    for index, (e, k, rate_k) in enumerate(RATE_ONE):
+        n = add_clean(case_set, rng, e, k, random_rnti(rng), index % 4, "leaf 0 pre-frozen")
+        info, _ = model.information_set(n, e, k)
+        if model.rate_mode(1 << n, e, k) != "puncturing" or info[0]:
+            raise RuntimeError(f"E {e} K {k} is not punctured with leaf 0 pre-frozen")
+
+        # A rejected descriptor is not decoded, so the pair stays adjacent in decoding order.
+        if index == 3:
+            desc = model.pack_descriptor(5, 8, 25, random_rnti(rng), 1)
+            beats = nr_encoder.pack_beats([int(v) for v in rng.integers(-32, 32, 8)], rng)
+            case_set.add(desc, beats, 0, 0, THRESHOLD_OPEN, "descriptor error, K above E, one beat")
+
+        rnti, tag = (0x40FE, 2) if index == 0 else (random_rnti(rng), (index + 2) % 4)
+        n = add_clean(case_set, rng, rate_k, rate_k, rnti, tag, "rate 1 after a punctured candidate")
+        info, threshold = model.information_set(n, rate_k, rate_k)
+        if threshold != 0 or not info[0]:
+            raise RuntimeError(f"K {rate_k} at E = K leaves leaf 0 frozen")
+    return case_set
+
+
+SETS = {"workload": workload, "mixed": mixed, "retry": retry, "errors": errors, "backtoback": backtoback,
+        "rate_one": rate_one}
 
 
 def main():

@@ -89,7 +89,8 @@ module asity_pdec_tb;
   localparam int GROUP_COUNTERS = 7;
   localparam int GROUP_THROUGHPUT = 8;
   localparam int GROUP_COVERAGE = 9;
-  localparam int GROUPS = 10;
+  localparam int GROUP_ORDER = 10;
+  localparam int GROUPS = 11;
 
   // reset phases
   localparam int PHASE_BEAT_OFFERED = 0;           // llr_valid and llr_ready high
@@ -103,7 +104,7 @@ module asity_pdec_tb;
   localparam int PHASES = 8;
 
   string group_name [GROUPS] = '{"bench", "results", "latency", "llr_port", "reg_port",
-                                 "registers", "resets", "counters", "throughput", "coverage"};
+                                 "registers", "resets", "counters", "throughput", "coverage", "order"};
   string view_name [3] = '{"running", "in reset", "in either state"};
   string phase_name [PHASES] = '{"beat offered", "beat stalled", "beat just taken", "beat gap",
                                  "access first cycle", "access waiting", "access acknowledged",
@@ -188,6 +189,11 @@ module asity_pdec_tb;
   int          slot_retry [longint];
   longint      proto_origin [$];
   longint      proto_slot [$];
+  int          owed_record [$];                  // statuses not yet seen, in the order of their last beats
+  logic [31:0] owed_word [$];
+  longint      owed_first [$];
+  longint      owed_last [$];
+  bit          owed_proto [$];
   longint      engine_bound;
   longint      first_result_cycle;
   longint      last_result_cycle;
@@ -479,8 +485,36 @@ module asity_pdec_tb;
       last_progress = dec_cycle;
       if (first_result_cycle < 0) first_result_cycle = dec_cycle;
       last_result_cycle = dec_cycle;
-      if (s_res_first) count_status(s_res_data);
+      if (s_res_first) begin
+        count_status(s_res_data);
+        check_order(s_res_data);
+      end
     end
+  endfunction
+
+  // No status leaves ahead of a protocol error status that was owed before its candidate's
+  // first beat. Equal words are taken as the earliest candidate's, so a match never fails
+  // where another reading would pass.
+  function automatic void check_order(input logic [31:0] status);
+    int match;
+    match = -1;
+    for (int i = 0; i < owed_word.size() && match < 0; i++)
+      if (owed_word[i] == status) match = i;
+    if (match < 0) return;
+    for (int i = 0; i < owed_word.size(); i++) begin
+      if (i != match && owed_proto[i]) begin
+        if (owed_last[i] < owed_first[match])
+          fail(GROUP_ORDER, $sformatf("record %0d: status %08h (first beat in cycle %0d) sent in cycle %0d, ahead of the protocol error status of record %0d (last beat in cycle %0d)",
+                                      owed_record[match], status, owed_first[match], dec_cycle, owed_record[i], owed_last[i]));
+        else
+          pass(GROUP_ORDER);
+      end
+    end
+    owed_record.delete(match);
+    owed_word.delete(match);
+    owed_first.delete(match);
+    owed_last.delete(match);
+    owed_proto.delete(match);
   endfunction
 
   // REGISTER DOMAIN MONITOR
@@ -561,6 +595,11 @@ module asity_pdec_tb;
     slot_data.delete();
     proto_origin.delete();
     proto_slot.delete();
+    owed_record.delete();
+    owed_word.delete();
+    owed_first.delete();
+    owed_last.delete();
+    owed_proto.delete();
     engine_bound = 0;
     model_candidates = 0;
     model_passed = 0;
@@ -751,12 +790,20 @@ module asity_pdec_tb;
     return 0;
   endfunction
 
+  // Protocol error owed in this cycle, from the cycle after its last beat until its status.
+  function automatic int proto_owed(input longint cycle);
+    for (int i = 0; i < proto_slot.size(); i++)
+      if (proto_origin[i] < cycle && cycle < proto_slot[i]) return i;
+    return -1;
+  endfunction
+
   // Bookkeeping of one accepted beat, in the cycle it was accepted.
   function automatic void beat_accepted(input int record, input int beat, input longint cycle, input longint offered,
                                         input int retry);
     longint at;
     longint held;
     longint free;
+    int owed;
     string what;
     beats_sent++;
     if (beat == 0) begin
@@ -781,6 +828,14 @@ module asity_pdec_tb;
       else if (proto_waiting(cycle))
         fail(GROUP_LLR_PORT, $sformatf("record %0d: %s accepted in cycle %0d while a protocol error status waits",
                                        record, what, cycle));
+      else
+        pass(GROUP_LLR_PORT);
+    end
+    if (beat == 0) begin
+      owed = proto_owed(cycle);
+      if (owed >= 0)
+        fail(GROUP_LLR_PORT, $sformatf("record %0d: first beat accepted in cycle %0d, after the last beat of a protocol error in cycle %0d and before its status in cycle %0d",
+                                       record, cycle, proto_origin[owed], proto_slot[owed]));
       else
         pass(GROUP_LLR_PORT);
     end
@@ -812,6 +867,11 @@ module asity_pdec_tb;
     end
     if (beat == rec_last_at[record]) begin
       candidates_sent++;
+      owed_record.push_back(record);
+      owed_word.push_back(expected_word(record, 0));
+      owed_first.push_back(first_beat_cycle);
+      owed_last.push_back(cycle);
+      owed_proto.push_back(rec_kind[record] == KIND_EARLY || rec_kind[record] == KIND_LATE);
       if (rec_kind[record] != KIND_DECODED && slot_data.exists(offered + 4)) collision_tries[rec_kind[record]]++;
       case (rec_kind[record])
         KIND_DECODED: begin
@@ -1349,10 +1409,48 @@ module asity_pdec_tb;
     reset_in_retrial();
   endtask
 
+  // Rate-1 candidates (E = K) decoded right after punctured ones, at R = 0. The punctured
+  // candidate has leaf 0 pre-frozen and the rate-1 one has it as an information bit. The
+  // third pair has a decoder reset between the two.
+  task automatic rate_one_pairs();
+    int pairs;
+    int e_length;
+    int code_length;
+    bit punctured;
+    longint start;
+    wait_results();
+    load_vectors("rate_one");
+    set_config(0, 12'hFFF);
+    start = dec_cycle;
+    pairs = 0;
+    punctured = 0;
+    for (int r = 0; r < record_count; r++) begin
+      e_length = int'(rec_desc[r][13:3]);
+      code_length = 1 << rec_n[r];
+      if (rec_kind[r] == KIND_DECODED && e_length == rec_k[r] && punctured) begin
+        if (pairs == 2) begin
+          wait_results();
+          pulse_resets(1'b1, 1'b0, now_ps(), RESET_PS);
+          after_reset(1'b1, 1'b0, r, 1'b0, 1'b1);
+        end
+        pairs++;
+      end
+      run_record(r, 0);
+      if (rec_kind[r] == KIND_DECODED) punctured = e_length < code_length && 16 * rec_k[r] <= 7 * e_length;
+    end
+    wait_results();
+    if (pairs == 0)
+      fail(GROUP_COVERAGE, "no rate-1 candidate was decoded right after a punctured one");
+    else
+      pass(GROUP_COVERAGE);
+    $display("rate-1 candidates decoded right after a punctured one: %0d in %0d cycles", pairs, dec_cycle - start);
+  endtask
+
   task automatic test_backtoback();
     group_needed[GROUP_THROUGHPUT] = 1;
     sustained = 1;
     for (int r = 0; r < record_count; r++) run_record(r, 0);
+    rate_one_pairs();
   endtask
 
   // ERRORS
@@ -1433,6 +1531,55 @@ module asity_pdec_tb;
     end
   endtask
 
+  // A protocol error whose llr_last comes after its expected last beat, aimed at the result
+  // of a decoded candidate so that its status waits, then a first beat offered in the next
+  // cycle: a one-beat rejected descriptor or a candidate that decodes.
+  task automatic drain_followers();
+    int rejected;
+    int decoded;
+    int window;
+    int follower;
+    int waited [2];
+    longint res_first_cycle;
+    longint start;
+    bit complete;
+    rejected = -1;
+    for (int r = 0; r < record_count; r++)
+      if (rejected < 0 && rec_kind[r] == KIND_DESCRIPTOR && rec_beats[r] == 1) rejected = r;
+    decoded = shortest_record(1);
+    if (rejected < 0 || decoded < 0) begin
+      fail(GROUP_BENCH, "no one-beat rejected descriptor or no short decoded candidate");
+      return;
+    end
+    group_needed[GROUP_ORDER] = 1;
+    start = dec_cycle;
+    waited = '{0, 0};
+    for (int late = 0; late < record_count; late++) begin
+      if (rec_kind[late] != KIND_LATE || rec_beats[late] > 40) continue;
+      window = window_for(late);
+      for (int pick = 0; pick < 2; pick++) begin
+        follower = pick == 0 ? rejected : decoded;
+        for (int offset = -1; offset <= rec_results[window]; offset++) begin
+          run_record(window, 0);
+          res_first_cycle = last_accept_cycle + result_latency(rec_n[window], rec_k[window], last_candidate_retry);
+          send_candidate(late, res_first_cycle + offset - 4, 0, complete);
+          if (proto_slot[$] > proto_origin[$] + 4) waited[pick]++;
+          send_candidate(follower, 0, 0, complete);
+          wait_results();
+        end
+      end
+    end
+    for (int pick = 0; pick < 2; pick++) begin
+      if (waited[pick] == 0)
+        fail(GROUP_COVERAGE, $sformatf("no %s offered behind a late llr_last whose status waited",
+                                       pick == 0 ? "rejected descriptor" : "decoded candidate"));
+      else
+        pass(GROUP_COVERAGE);
+    end
+    $display("first beats behind a late llr_last whose status waited: %0d rejected, %0d decoded, in %0d cycles",
+             waited[0], waited[1], dec_cycle - start);
+  endtask
+
   task automatic test_errors();
     bit complete;
     int early;
@@ -1468,6 +1615,7 @@ module asity_pdec_tb;
     end
     queued_window_sweep();
     port_sequences(4);
+    drain_followers();
   endtask
 
   // REGISTERS
