@@ -71,9 +71,9 @@ The expected number of beats is ceil(E/8). ``llr_last`` must be high on the last
 - for a first beat in the first cycle in which it is offered, because the descriptor is
   checked in that cycle,
 - for a first beat, and for any beat of a rejected candidate, in a cycle c in which the result
-  port is reserved in cycle c + 4 or an error status is waiting for a free result cycle (a
-  one-beat candidate can be rejected),
-- in other cycles as rate recovery needs, at most 8 cycles a beat.
+  port is reserved in cycle c + 4, or from the cycle after a protocol error's last beat until
+  its status has been sent,
+- in at most 8 further cycles for each beat, as rate recovery needs.
 
 Results
 -------
@@ -112,7 +112,9 @@ where R is the retry budget captured with the candidate's first beat and A(N, K)
 attempt length of the specification (model/pdec_model.py prints it). L does not depend on
 the data or on how many retrials ran. Results never overlap. Decoded results leave in the
 order of the candidates' last beats, and an error status can overtake a decoded result that
-is still in the engine. The parser matches them by the tag.
+is still in the engine. The parser matches them by the tag. At most four candidates are
+outstanding at once, from the first beat to the status, so four tags suffice if none is reused
+before its status has been sent or a decoder reset has dropped it.
 
 Errors
 ~~~~~~
@@ -130,13 +132,14 @@ port is free, c being the cycle in which the beat with ``llr_last`` was accepted
 is not fixed. At most one error status waits at a time, because no candidate starts while one
 waits.
 
-An error status has bits 0, 5:3 and 17:6 at 0. Its input bank, if it had one, is free again
-once the status is sent.
+An error status has bits 0, 5:3 and 17:6 at 0. A rejected descriptor takes an input bank for
+its first beat only. A protocol-error candidate's bank is free again once its status is sent.
 
 Registers
 ---------
 
-Word addresses. Unlisted addresses read 0 and ignore writes.
+Word addresses. Unlisted addresses read 0 and ignore writes. Bits outside a register's fields
+read 0 and ignore writes.
 
 ======= ============== ====== ======== ==================================================
 addr    name           access reset    fields
@@ -151,12 +154,14 @@ addr    name           access reset    fields
 0x07    ERRORS         RO     0        statuses with descriptor or protocol error
 ======= ============== ====== ======== ==================================================
 
-The counters are 32 bits, wrap, and are cleared by ``rst_dec_n``. STATUS bit 0 is 0 after
-a register reset, and after bit 1 falls, until the decoder has taken the bundle, and then 1 while the decoder holds every
-completed write. Bit 1 follows ``rst_dec_n`` through a two-stage synchroniser, so it lags the
-pin by two or three ``clk_reg`` cycles. "The decoder is in reset" below means this bit is 0,
-so an access that starts within three ``clk_reg`` cycles after the ``rst_dec_n`` pin changes
-may be served under either rule.
+The counters are 32 bits, wrap, and are cleared by ``rst_dec_n``. A status is counted, with
+the retrials that it reports, when it is sent.
+
+STATUS bit 0 is 0 after a register reset, and after bit 1 falls, until the decoder has taken
+the bundle, and then 1 while the decoder holds every completed write. Bit 1 follows
+``rst_dec_n`` through a two-stage synchroniser, so it lags the pin by two or three ``clk_reg``
+cycles. "The decoder is in reset" below means this bit is 0, so an access that starts within
+three ``clk_reg`` cycles after the ``rst_dec_n`` pin changes may be served under either rule.
 
 Access protocol
 ~~~~~~~~~~~~~~~
@@ -179,6 +184,12 @@ earliest in the second cycle of a request.
   or while the decoder is in reset. After both resets an access served in the window below
   may leave the bundle owed, so the next access can wait for it.
 
+At the rated clocks every access that no register reset drops is acknowledged within 20
+``clk_reg`` cycles of its first cycle, and a RETRY or THRESHOLD write or a counter read that
+starts 20 cycles or more after the last reset edge within 10. The decoder takes the bundle that
+follows a reset within 20 ``clk_reg`` cycles of the release (specification, Clocking and
+resets).
+
 A candidate captures R and the threshold in the cycle in which its first beat is accepted.
 A candidate whose first beat is accepted after the write's acknowledge uses the new value.
 For a first beat accepted between the request and the acknowledge, either value may be used.
@@ -187,8 +198,8 @@ A candidate already begun keeps its values.
 Resets
 ------
 
-Each reset must be held low for at least 4 ``clk_reg`` cycles (40 ns). A reset of one domain
-alone clears that domain and leaves the other running.
+Each reset must be held low for at least the length that the specification gives (Clocking and
+resets). A reset of one domain alone clears that domain and leaves the other running.
 
 ``rst_dec_n`` alone:
 

@@ -338,14 +338,64 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 own domain. Every other register has no reset or a synchronous one, because the kit's scan
 flops have no asynchronous reset. ``llr_ready``, ``res_valid`` and ``reg_ack`` are ANDed
 with their domain's synchronised reset after their flops, so they fall when the reset pin
-falls. Each reset must be held low for at least 4 ``clk_reg`` cycles (40 ns). That is enough
-for both synchronisers and for the register side to see the decoder reset through its own
-two-stage synchroniser.
+falls.
+
+Each reset must be held low for at least four cycles of each clock, 40 ns at the rated
+periods. The synchronised reset falls with the pin, so every register of the domain takes at
+least four edges of its clock in reset. The four ``clk_reg`` cycles also cover the crossing:
+
+- After ``rst_dec_n`` falls, the register side sees the decoder reset through its own
+  two-stage synchroniser by the third ``clk_reg`` edge at worst and drops its request at the
+  fourth, before the decoder can leave reset.
+- ``rst_reg_n`` drops the request at its first ``clk_reg`` edge. At the rated clocks the
+  decoder's acknowledge falls within 4.4 ns and has cleared the acknowledge synchroniser before
+  the register side leaves reset. Behind a slower ``clk_dec`` the next bundle waits for it.
 
 The configuration crosses into ``clk_dec`` as a bundle (retry budget and threshold) held
 stable by the register side and qualified by a four-phase request and acknowledge, each
 through a two-stage synchroniser. Counters return the same way as a snapshot. The crossing
 rules seen at the ports are in the interface description.
+
+An access that needs the decoder, and the bundle that follows a reset, pass the stages below.
+A synchroniser takes two edges of its destination clock, and we count one more at worst.
+
+========================================= ======= ====== =====
+stage                                     clock   cycles worst
+========================================= ======= ====== =====
+register reset synchroniser               clk_reg 2      3
+decoder reset synchroniser                clk_dec 2      3
+decoder seen running                      clk_reg 2      3
+access registered                         clk_reg 1      1
+bundle loaded                             clk_reg 1      1
+request raised                            clk_reg 1      1
+request synchronised, bundle taken        clk_dec 3      4
+acknowledge synchronised                  clk_reg 2      3
+request dropped, ``reg_ack`` registered   clk_reg 1      1
+acknowledge cleared for the next bundle   clk_reg 2      3
+========================================= ======= ====== =====
+
+The decoder's stages take at most 4.4 ns and end within the ``clk_reg`` cycle in which the
+request rises, so at the rated clocks they add no ``clk_reg`` edge. With the first cycle of a
+RETRY or THRESHOLD write or a counter read counted as cycle 1, ``reg_ack`` comes in these
+cycles:
+
+=================================================================== ===== =====
+access                                                              cycle worst
+=================================================================== ===== =====
+with no exchange in flight                                          7     8
+presented in the cycle after another such access's ``reg_ack``      7     9
+waiting from the first ``clk_reg`` edge after ``rst_reg_n`` rises   15    19
+first seeing the decoder running after ``rst_dec_n``                13    16
+=================================================================== ===== =====
+
+After a register reset the access waits for the reset synchroniser and the whole exchange of
+the reset-value bundle, and after a decoder reset for the exchange of the resent bundle. Every
+other access is acknowledged in cycle 2 or waits only for such a bundle, so it is done sooner.
+The decoder takes the bundle that follows a reset at most 55 ns after a register reset ends
+and 58 ns after a decoder reset ends. These worst cases meet the bounds of the interface
+description (Access protocol). In simulation every synchroniser takes its two edges, and the
+reset runs of the testbench print 62 or 63 ``clk_dec`` cycles for a configuration write and 7
+``clk_reg`` cycles for a counter read.
 
 Floorplan
 ---------

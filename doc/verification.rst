@@ -100,10 +100,13 @@ results     every result beat, its ``res_first`` and its word
 latency     every status in the cycle of the table above
 llr_port    no first beat accepted in the first cycle in which it is offered, no first beat and
             no beat of a rejected descriptor accepted while the result port is reserved four
-            cycles later or a protocol error status waits, no expected last beat accepted
+            cycles later, no first beat accepted from the cycle after a protocol error's last
+            beat until the cycle predicted for its status, no expected last beat accepted
             before c0 + (1 + R) A + K + 4 of the previous decoded candidate, and none held more
             than 8 cycles after the latest of three cycles: its offer, that bound, and 128
             cycles after its first beat (the frozen-set scan)
+order       no status sent while the status of a protocol error is owed whose last beat came
+            before the first beat of the status's own candidate
 reg_port    ``reg_ack`` only during a request, never in its first cycle, one cycle per access,
             in the second cycle where the rules above say so
 registers   ID = 0x50DC_0000 + P with P of 4 or 8, reset values, read-back of RETRY (2:0) and
@@ -113,12 +116,15 @@ resets      ``llr_ready`` and ``res_valid`` low at every edge with ``rst_dec_n``
             four edges after it rises, ``reg_ack`` low with ``rst_reg_n`` low and for three
             edges after it rises
 counters    each counter within the counts of statuses seen at the request and at the
-            acknowledge (RETRIALS also counts the retrials of results not yet sent), exactly
-            when idle, cleared by ``rst_dec_n`` only, 0 from a read that a decoder reset cuts
+            acknowledge, exactly when idle, cleared by ``rst_dec_n`` only, 0 from a read that a
+            decoder reset cuts. The upper bound of RETRIALS also admits the retrials of results
+            not yet sent, which is looser than the interface
 throughput  workload and back-to-back runs: the expected last beat accepted within 8 cycles of
             the engine becoming free, and the attempt length
 coverage    reset runs: every reset phase below hit, errors run: each kind of error status aimed
-            at a reserved result cycle
+            at a reserved result cycle, and a rejected descriptor and a decoded candidate each
+            offered behind a late ``llr_last`` whose status waited, back-to-back run: a rate-1
+            candidate decoded right after a punctured one
 bench       vector files well formed, error statuses with bits 0, 5:3 and 17:6 at 0, A(N, K)
             against the specification's table, every reset edge at least 60 ps from both clocks
 =========== =================================================================================
@@ -188,14 +194,16 @@ run                    set        what it does
                                   beats + 1 around a decoded result, a rejected descriptor right
                                   behind a protocol error status that waits, a one-beat rejected
                                   descriptor aimed at a long result while a shorter one waits for
-                                  the engine, and four rounds of the short records in random order,
-                                  back to back and with gaps
+                                  the engine, four rounds of the short records in random order,
+                                  back to back and with gaps, then each late protocol error aimed at
+                                  offsets -1 to 2 around a decoded result and followed at once by a
+                                  one-beat rejected descriptor or by a candidate that decodes
 +test=regs             mixed      register map, writes to read-only and unlisted addresses, back-to-back
                                   accesses, configuration written while a candidate decodes, a first
                                   beat right after ``reg_ack`` of a RETRY write, accesses during a long
                                   decoder reset
 +test=backtoback       backtoback N = 512, K = 164, R = 0 followed at once by N = 32, K = 25, then 16 weak
-                                  candidates back to back at R = 1 to 7
+                                  candidates back to back at R = 1 to 7, then the rate_one set at R = 0
 +test=rst_dec +seed=1  mixed      ``rst_dec_n`` alone, see below
 +test=rst_dec +seed=2  mixed
 +test=rst_reg +seed=1  mixed      ``rst_reg_n`` alone
@@ -212,6 +220,20 @@ the first beat, on a middle beat, on the beat before the expected last one, on t
 beat while it is held for the engine, one and 22 beats late, on the first and on a later beat of
 a rejected descriptor, and with the next candidate's first beat in the following cycle or after
 a gap. Between beats ``llr_last`` carries random values.
+
+The rate_one set holds seven pairs sent without noise, every LLR at +8 or -8. Each is a
+punctured candidate (N = 64 to 512), whose leaf 0 is pre-frozen, followed by a rate-1 candidate
+(E = K, K = 25, 33, 60, 100, 128, 130 and 164, N = 32 to 256), whose T is 0, so its leaf 0
+carries information. The generator checks both properties and that the model decodes every
+candidate with CRC pass and metric 0. In one pair a one-beat rejected descriptor comes between
+the two, and the bench pulses ``rst_dec_n`` alone between those of another. Neither is a decoded
+candidate, so the rate-1 candidate still follows the punctured one in decoding order.
+
+The order group keeps the owed protocol error statuses in the order of their last beats. A
+status seen is matched to the earliest owed candidate with the same word, so equal words cannot
+make it fail, and a decoder reset empties the list. The candidate whose ``llr_last`` comes 22
+beats late cannot be aimed into a result, because its expected last beat waits for the engine,
+so its followers meet only a status sent at c + 4.
 
 Reset runs
 ~~~~~~~~~~
@@ -386,13 +408,17 @@ Where the interface description leaves a choice, the bench takes these readings:
 - "Within three ``clk_reg`` cycles after the pin changes" covers the first three ``clk_reg``
   edges after the pin. An access whose first edge comes later is held to the rule of the pin.
 - A local access while the decoder is in reset and the reset-value bundle is still owed is not
-  timed. The access protocol answers it at once, but only after the bundle has crossed, and the
-  bundle cannot cross while the decoder is in reset.
+  timed, although the access protocol answers it in its second cycle.
 - A counter read that ``rst_dec_n`` cuts may still return its snapshot when it is acknowledged in
   the first four ``clk_reg`` edges after the pin falls. STATUS bit 1 falls at the second or
   third edge, and the exchange may end at that edge. From the fifth edge on it must return 0.
-- An error status waits from cycle c + 4 until it is sent. The cycle that the bench predicts for
-  a protocol error status counts as reserved from the cycle in which its last beat is accepted.
+- The hold of first beats after a protocol error ends with the cycle before its status, so a
+  first beat accepted in the status cycle passes. The cycle that the bench predicts for that
+  status counts as reserved from the cycle in which the last beat is accepted.
+- The bounds of the access protocol take the first cycle of a request as cycle 1 and end with
+  the cycle of ``reg_ack``. A request held across a register reset ends its cycle 1 at the
+  first ``clk_reg`` edge after ``rst_reg_n`` rises, and after both resets the bundle's bound
+  counts from the later release. The bench does not time them.
 
 Not covered
 -----------
