@@ -24,7 +24,7 @@ module pdec_result_out (
     output logic [31:0]  count_errors
 );
 
-    // The front takes no first beat while a protocol error waits, so two can wait at most.
+    // The front takes no first beat while a protocol error waits, so one waits at most.
     localparam int QUEUE_DEPTH = 4;
 
     // decoded window
