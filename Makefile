@@ -55,7 +55,7 @@ endef
 $(FLOW_DIR)/synth.stamp: FORCE
 	$(call content_stamp,tools/synth.tcl $(FUNC_SDC) views/fakeregfile_64x64.lib $(RTL_FILES),P=$(P))
 $(FLOW_DIR)/floorplan.stamp: $(RESULTS)/synth.v FORCE
-	$(call content_stamp,$(RESULTS)/synth.v flow/setup.tcl flow/floorplan.tcl $(FUNC_SDC) views/fakeregfile_64x64.lib,)
+	$(call content_stamp,$(RESULTS)/synth.v flow/setup.tcl flow/floorplan.tcl flow/pins.txt $(FUNC_SDC) views/fakeregfile_64x64.lib,)
 $(FLOW_DIR)/pdn.stamp: $(RESULTS)/floorplan.odb FORCE
 	$(call content_stamp,$(RESULTS)/floorplan.def flow/setup.tcl flow/pdn.tcl views/fakeregfile_64x64.lib,)
 $(FLOW_DIR)/place.stamp: $(RESULTS)/pdn.odb FORCE

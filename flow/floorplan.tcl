@@ -141,21 +141,29 @@ create_blockage -region [list $row_left $middle_bottom [expr {$row_left + $row_w
 # PINS
 # LLR pins sit at mid-height on the west edge and result pins on the east edge, each in front of its column's
 # channel. Register, scan and reset pins use the north edge over the west band, and the clocks enter over the
-# clock gap.
-proc port_names {patterns} {
-    lmap port [get_ports $patterns] { get_full_name $port }
+# clock gap. The pin placer chose their places in these stretches for the first tapeout, and every later layout
+# keeps those exact shapes, so that each release drops into the same place on the chip. flow/pins.txt holds them.
+set tech [ord::get_db_tech]
+set pin_file [open flow/pins.txt]
+foreach line [split [read $pin_file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign $line name layer_name x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "flow/pins.txt names $name, which the netlist lacks"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
 }
-set pin_span [expr {$port_channel / 2 - 1}]
-set_io_pin_constraint -pin_names [port_names {llr_*}] \
-    -region left:[expr {$middle_y - $pin_span}]-[expr {$middle_y + $pin_span}]
-set_io_pin_constraint -pin_names [port_names {res_*}] \
-    -region right:[expr {$middle_y - $pin_span}]-[expr {$middle_y + $pin_span}]
-set_io_pin_constraint -pin_names [port_names {reg_* scan_* rst_*}] \
-    -region top:[expr {$core_left + 2}]-[expr {$row_left - 2}]
-set gap_left [expr {$row_left + 2 * $unit_width + $unit_gap}]
-set_io_pin_constraint -pin_names [port_names {clk_*}] \
-    -region top:[expr {$gap_left + 1}]-[expr {$gap_left + $clock_gap - 1}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+close $pin_file
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+        error "pin [$bterm getName] has no place in flow/pins.txt"
+    }
+}
 
 # REPORTS
 report_design_area
