@@ -674,7 +674,8 @@ set restored_count 0
 set held_count 0
 array set class_count {}
 set base_slews [net_slews [expr {0.85 * $slew_limit}]]
-for {set round 1} {$round <= 3} {incr round} {
+set last_round 5
+for {set round 1} {$round <= $last_round} {incr round} {
     for {set pass 0} {$pass < 4 && [llength [slow_nets $slew_aim]]} {incr pass} {
         repair_slew $slew_aim
     }
@@ -726,7 +727,7 @@ foreach name [array names base_cell] {
 }
 lassign [hold_share] hold total
 set summary [open $::env(REPORTS_DIR)/eco_summary.rpt w]
-puts $summary "ECO rounds: [expr {min($round, 3)}]"
+puts $summary "ECO rounds: [expr {min($round, $last_round)}]"
 puts $summary "slew nets repaired by class: [array get class_count]"
 foreach routed_round [lsort -integer [array names route_counts]] {
     puts $summary "round $routed_round routed: [dict get $route_counts($routed_round) touched] touched,\
