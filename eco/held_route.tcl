@@ -350,8 +350,14 @@ proc route_rounds {changed drc_report bottom_layer keepouts label} {
         puts "Route round $round$label: [dict size $changed] changed and [dict size $released] released nets routed,\
             [llength $held] held, [llength $strips] keepouts"
         global_route -allow_congestion
-        set stopped [catch {detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer M7 \
-            -verbose 1 -droute_end_iter [lindex $iterations [expr {$round - 1}]]} message]
+        # The error that stops the router carries only its code, so the router's own lines are kept to read.
+        set stopped [catch {tee -variable router_log [list detailed_route -output_drc $drc_report \
+            -bottom_routing_layer $bottom_layer -top_routing_layer M7 -verbose 1 \
+            -droute_end_iter [lindex $iterations [expr {$round - 1}]]]} message]
+        if {$stopped && [info exists router_log]} {
+            set message [join [concat [list $message] [lsearch -all -inline [split $router_log \n] {*ERROR*}]] \n]
+        }
+        unset -nocomplain router_log
         release_wiring $held
         remove_keepouts $strips
         if {$keepouts} {
@@ -361,12 +367,34 @@ proc route_rounds {changed drc_report bottom_layer keepouts label} {
         }
 
         # A pin without access stops the router. The nets that its message names lose their wires and join the
-        # routed set.
+        # routed set. Where it names a cell pin that held wiring shuts in, so do the pin's net and every net with
+        # wiring within 0.5 um of the cell.
         if {$stopped} {
-            set named 0
+            set stop_nets {}
             foreach {whole name} [regexp -all -inline {net ([^ ,;:]+)} $message] {
-                set net [$block findNet $name]
-                if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend stop_nets [$block findNet $name]
+            }
+            foreach {whole inst_name pin_name} [regexp -all -inline {No access point for ([^ /]+)/(\S+) } $message] {
+                set inst [$block findInst $inst_name]
+                if {$inst eq "NULL"} {
+                    continue
+                }
+                set iterm [$inst findITerm $pin_name]
+                if {$iterm ne "NULL"} {
+                    lappend stop_nets [$iterm getNet]
+                }
+                set bounds [$inst getBBox]
+                set cell_box [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]
+                foreach net [nets_near [other_nets $free] [list $cell_box] [expr {round(0.5 * $dbu)}]] {
+                    if {[$net getNonDefaultRule] eq "NULL"} {
+                        lappend stop_nets $net
+                    }
+                }
+            }
+            set named 0
+            foreach net $stop_nets {
+                if {$net ne "NULL" && $net ne "" && ![$net isSpecial]} {
+                    set name [$net getName]
                     if {![dict exists $free $name]} {
                         dict set released $name "stop round $round$label"
                     }
