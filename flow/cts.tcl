@@ -129,6 +129,26 @@ dict for {name pins} $macro_pins {
     }
     incr index
 }
+
+# CLOCK ROOTS
+# Each clock's root buffer stands below its pin on the north edge, so that the port's weak driver sees only a
+# short wire and the root drives the trunk. Left to the tree builder, the decoder clock's root once stood in
+# the middle of the die, and the port's wire then gave 139 ps of slew at SS.
+set core [$block getCoreArea]
+foreach port {clk_dec clk_reg} {
+    set bterm [$block findBTerm $port]
+    set port_iterms [[$bterm getNet] getITerms]
+    if {[llength $port_iterms] != 1} {
+        error "clock port $port drives [llength $port_iterms] pins, not one root buffer"
+    }
+    set root [[lindex $port_iterms 0] getInst]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    $root setLocation [expr {$pin_x - [[$root getMaster] getWidth] / 2}] \
+        [expr {[$core yMax] - [[$root getMaster] getHeight]}]
+    $root setPlacementStatus PLACED
+}
+
 global_connect
 detailed_placement
 puts "CTS gave $index macros a clock buffer of their own"
