@@ -29,6 +29,9 @@ COMPACT_SPARE_SETTINGS = clusters=$(COMPACT_SPARE_CLUSTERS) control=$(COMPACT_SP
 # The clock stage leads the SRAMs ahead of their write registers, so global route keeps 10 ps of hold in hand
 # and not the base's 20 ps, which here padded only scan links that meet hold by 10 to 20 ps (runs/hold_p4.rst).
 COMPACT_HOLD_MARGIN_PS := 10
+# Global route repairs slew once more after the last hold repair, with 20% of the 120 ps limit in hand for what
+# extraction adds (runs/rtl_repair.rst).
+COMPACT_SLEW_MARGIN_PERCENT := 20
 # The router keeps its wires on M2 to M7 and reaches the cells' M1 pins by vias alone. Its M1 jogs across a
 # pin left a V0 without the deck's enclosure (V0.M1.AUX.3) in the sign-off's DRC (runs/compact_p4.rst).
 COMPACT_ROUTE_BOTTOM_LAYER := M2
@@ -73,7 +76,7 @@ $(COMPACT_DIR)/cts.stamp: $(COMPACT_RESULTS)/spares.odb $(COMPACT_SHIFT_SDC) FOR
 	    $(COMPACT_SHIFT_SDC) views/fakeregfile_64x64.lib,script=$(COMPACT_CTS_TCL))
 $(COMPACT_DIR)/groute.stamp: $(COMPACT_RESULTS)/cts.odb FORCE
 	$(call content_stamp,$(COMPACT_RESULTS)/cts.def flow/setup.tcl flow/global_route.tcl flow/scan_enable.tcl \
-	    $(COMPACT_FUNC_SDC) $(COMPACT_SHIFT_SDC) views/fakeregfile_64x64.lib,hold_margin=$(COMPACT_HOLD_MARGIN_PS))
+	    $(COMPACT_FUNC_SDC) $(COMPACT_SHIFT_SDC) views/fakeregfile_64x64.lib,hold_margin=$(COMPACT_HOLD_MARGIN_PS) slew_margin=$(COMPACT_SLEW_MARGIN_PERCENT))
 $(COMPACT_DIR)/route.stamp: $(COMPACT_RESULTS)/groute.odb FORCE
 	$(call content_stamp,$(COMPACT_RESULTS)/groute.def flow/setup.tcl flow/route.tcl,bottom=$(COMPACT_ROUTE_BOTTOM_LAYER))
 $(COMPACT_DIR)/final.stamp: $(COMPACT_RESULTS)/route.odb FORCE

@@ -123,6 +123,19 @@ foreach corner {ss ff} {
 }
 set_case_analysis 1 [get_ports scan_en]
 
+# SLEW AFTER HOLD
+# A derivative built to the 120 ps data limit repairs slew once more after the last hold repair, with a margin
+# for what extraction adds. There a delay cell of hold repair on a 34 um input wire read 96 ps on the global
+# routes and 134 ps extracted, which found 43% more wire capacitance. The scan enable tree is held by then.
+if {[info exists ::env(SLEW_MARGIN_PERCENT)]} {
+    estimate_parasitics -global_routing
+    repair_design -case_ports -slew_margin $::env(SLEW_MARGIN_PERCENT)
+    detailed_placement
+    check_placement
+    global_route -start_incremental
+    global_route -end_incremental -allow_congestion
+}
+
 # REPORTS
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators >> $::env(REPORTS_DIR)/groute_drv.rpt
