@@ -35,7 +35,7 @@ $(COMPACT_RESULTS)/cts.odb: $(COMPACT_DIR)/cts.stamp
 	@cat $(COMPACT_REPORTS)/cts_slack.rpt
 
 $(COMPACT_RESULTS)/groute.odb: $(COMPACT_DIR)/groute.stamp
-	$(COMPACT_ENV) HOLD_MARGIN_PS=$(COMPACT_HOLD_MARGIN_PS) $(LAYOUT) -exit flow/global_route.tcl > $(COMPACT_LOGS)/global_route.log 2>&1 \
+	$(COMPACT_ENV) HOLD_MARGIN_PS=$(COMPACT_HOLD_MARGIN_PS) SLEW_MARGIN_PERCENT=$(COMPACT_SLEW_MARGIN_PERCENT) $(LAYOUT) -exit flow/global_route.tcl > $(COMPACT_LOGS)/global_route.log 2>&1 \
 	    || { tail -20 $(COMPACT_LOGS)/global_route.log; exit 1; }
 	@grep 'GRT-9038' $(COMPACT_LOGS)/global_route.log | tail -1
 	@cat $(COMPACT_REPORTS)/groute_slack.rpt
