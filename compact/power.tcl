@@ -120,6 +120,11 @@ puts "POWER swapped [array size swapped] cells to RVT, kept $kept_clock clock tr
 record swapped
 
 # GIVE-BACK
+# Cells are kept by their database names, which keep the escapes of bus indices that the timer's names drop.
+proc db_name {cell} {
+    return [[sta::sta_to_db_inst $cell] getName]
+}
+
 proc give_back {name reason} {
     global swapped given
     if {![info exists swapped($name)]} {
@@ -135,7 +140,8 @@ set given [dict create setup 0 hold 0 slew 0]
 
 # SETUP
 # Along each path under the aim the swapped cells with the longest stage delay go back to LVT first, then the
-# capturing register, until the end meets the aim.
+# capturing register, until the end meets the aim. Registers go back only in rounds after those in which no
+# other cell could, because their clock pins draw power in every cycle.
 proc setup_misses {} {
     global setup_aim timing_scenes
     return [find_timing_paths -path_delay max -slack_max $setup_aim -group_path_count 100000 -endpoint_path_count 1 \
@@ -149,14 +155,15 @@ proc stage_cells {path} {
         set pin [get_property $point pin]
         set arrival [get_property $point arrival]
         if {$previous ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
-            lappend cells [list [expr {$arrival - $previous}] [get_full_name [get_property $pin instance]]]
+            set cell [get_property $pin instance]
+            lappend cells [list [expr {$arrival - $previous}] [db_name $cell] [get_property $cell is_sequential]]
         }
         set previous $arrival
     }
     set cells [lsort -real -decreasing -index 0 $cells]
     set end [get_property $path endpoint]
     if {![get_property $end is_port]} {
-        lappend cells [list 0.0 [get_full_name [get_property $end instance]]]
+        lappend cells [list 0.0 [db_name [get_property $end instance]] 1]
     }
     return $cells
 }
@@ -165,13 +172,17 @@ proc end_slack {path} {
     return [get_property [get_property $path endpoint] slack_max]
 }
 
+set setup_registers 0
 proc mend_setup {} {
-    global setup_aim
+    global setup_aim setup_registers
     set count 0
     foreach path [setup_misses] {
         foreach item [stage_cells $path] {
             if {[end_slack $path] >= $setup_aim} {
                 break
+            }
+            if {[lindex $item 2] && !$setup_registers} {
+                continue
             }
             incr count [give_back [lindex $item 1] setup]
         }
@@ -191,7 +202,7 @@ proc mend_hold {} {
                 -scenes $scene] {
             set end [get_property $path endpoint]
             if {![get_property $end is_port]} {
-                incr count [give_back [get_full_name [get_property $end instance]] hold]
+                incr count [give_back [db_name [get_property $end instance]] hold]
             }
         }
     }
@@ -209,7 +220,7 @@ proc mend_slew {} {
             continue
         }
         foreach driver [get_pins -quiet -of_objects $net -filter direction==output] {
-            incr count [give_back [get_full_name [get_property $driver instance]] slew]
+            incr count [give_back [db_name [get_property $driver instance]] slew]
         }
     }
     return $count
@@ -222,7 +233,11 @@ for {set round 1} {$round <= 30} {incr round} {
     puts "POWER round $round: $setup_count given back for setup, $hold_count for hold, $slew_count for slew,\
         [array size swapped] RVT"
     if {!$setup_count && !$hold_count && !$slew_count} {
-        break
+        if {$setup_registers || ![llength [setup_misses]]} {
+            break
+        }
+        set setup_registers 1
+        puts "POWER round $round: registers may go back for setup from the next round"
     }
 }
 record final
