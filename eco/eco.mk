@@ -118,7 +118,7 @@ eco-check-ndr-fails: $(ECO_FINAL)/final.odb
 	@if python3 eco/check_ndr_spacing.py --def $(ECO_CHECK_DIR)/ndr_neighbour.def --tech-lef $(TECH_LEF) \
 	    $(addprefix --routed ,$(ECO_ROUTED_LISTS)) > $(ECO_CHECK_DIR)/ndr_neighbour.log 2>&1; then \
 	    echo "the spacing check passed a routed wire beside a clock root net"; exit 1; fi
-	@grep '^NDR SPACING place clknet_0__008606_ (CTS_NDR_0) beside load_slew26064 on M4: 3.144 um at 0.024 um' \
+	@grep '^NDR SPACING place clknet_0__008606_ (CTS_NDR_0) beside load_slew26235 on M4: 3.144 um at 0.024 um' \
 	    $(ECO_CHECK_DIR)/ndr_neighbour.log
 
 # Total capacitance of the nets that the ECO did not route, against the base's extraction, with the routed

@@ -83,7 +83,7 @@ grade-check-ndr-fails: $(GRADE_FINAL)/final.odb
 	@if python3 eco/check_ndr_spacing.py --def $(GRADE_CHECK_DIR)/ndr_neighbour.def --tech-lef $(TECH_LEF) \
 	    $(addprefix --routed ,$(GRADE_ROUTED_LISTS)) > $(GRADE_CHECK_DIR)/ndr_neighbour.log 2>&1; then \
 	    echo "the spacing check passed a routed wire beside a clock root net"; exit 1; fi
-	@grep '^NDR SPACING place clknet_0__008606_ (CTS_NDR_0) beside load_slew26064 on M4: 3.144 um at 0.024 um' \
+	@grep '^NDR SPACING place clknet_0__008606_ (CTS_NDR_0) beside load_slew26235 on M4: 3.144 um at 0.024 um' \
 	    $(GRADE_CHECK_DIR)/ndr_neighbour.log
 
 grade-check-hold-share: $(GRADE_FINAL)/final.odb
