@@ -340,5 +340,5 @@ the run that covers it. The capture figures are in runs/test_modes.rst.
        corner. The at-speed constraints hold it at 0, since it falls in slow cycles before the
        launch.
      - sign-off of ``capture`` at every corner; ``make test-mode-timing`` reports the worst
-       scan-enable setup and hold over all 7,373 scan flops and the gating check at the clock
+       scan-enable setup and hold over all 7,385 scan flops and the gating check at the clock
        gate's test enable, worst hold 78.4 ps (compact at FF) and 276.5 ps

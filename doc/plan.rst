@@ -403,8 +403,10 @@ Floorplan
 The outline is a rectangle of about 1.6 to 1 with the data flow from west to east. Its area was
 derived once, from the synthesis at the RTL freeze, at 46% utilisation of cells and macros, and
 the die and core are fixed numbers since. The floorplan stops if a netlist moves the starting
-utilisation more than half a point off 46%, and pins keep their edges and order. The macros take about
-4,900 um2 (eighteen 8.36 x 28 um and two 8.36 x 42 um).
+utilisation more than half a point off 46%. The pin placer chose the pins' places within the
+stretches below for the first tapeout, and every later layout keeps those exact shapes, which
+the floorplan reads from a generated list (flow/pins.txt), so a new layout drops into the same
+place on the chip. The macros take about 4,900 um2 (eighteen 8.36 x 28 um and two 8.36 x 42 um).
 
 - West band: LLR pins at mid-height, ``pdec_llr_in``, rate recovery, frozen set, and the two
   input banks in a column with pins facing east.
@@ -631,8 +633,9 @@ without a read.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6b408d6, the last change to the logic in rtl/, with P = 4.
-Later commits to rtl/ change comments only. The first
+The RTL is frozen with P = 4. The last change to the logic in rtl/ is commit 8512e53, which
+repairs the frozen set's query rules at the launch and the first-beat hold after a protocol
+error (runs/rtl_repair.rst), and later commits to rtl/ change comments only. The first
 synthesis had set P to the value whose cell count comes nearest the planned 48,000 (52,023
 cells at P = 4, 61,701 at P = 8). From here on an RTL change needs a reason from a
 sign-off report, a review finding or a failing test, and it is recorded with that reason.
@@ -640,12 +643,13 @@ sign-off report, a review finding or a failing test, and it is recorded with tha
 Base revision
 -------------
 
-The base revision ``asity_pdec``, the first tapeout, is commit 269c06f. ``make signoff`` on a
-fresh clone of it rebuilt the layout and gave SIGNOFF PASS with every own check passing
-(runs/closing_p4.rst). The ECO revision starts from its routed database. From here on the
-base's RTL, constraints and flow scripts (rtl/, constraints/, flow/, tools/synth.tcl and
-tools/flow.mk) stay as they are, so that make rebuilds that database exactly. A later change
-to them needs a reason from a report, a review or a failing test, and is recorded with it.
+The base revision ``asity_pdec`` is laid out by make from the RTL, and the ECO revision starts
+from its routed database. Its first tapeout was commit 269c06f (runs/closing_p4.rst), and the
+RTL repair of release 1.8 laid it out again with the first tapeout's pins
+(runs/rtl_repair.rst). The base's RTL, constraints and flow scripts (rtl/, constraints/,
+flow/, tools/synth.tcl and tools/flow.mk) change only with a reason from a report, a review
+or a failing test, which is recorded with the change, so that make rebuilds the shipped
+database exactly.
 
 ECO revision
 ------------
@@ -1014,7 +1018,7 @@ and changes three things:
   repair comes on top. The write paths pay about twice the lead at SS out of about 130 ps, and
   the read paths gain it. The rclk and wclk pins of a bank share one net, so the read address
   and enable pay the lead as the write data do. They keep more than 100 ps of setup at SS.
-- After the tree the chains are stitched again by leaf, 16 chains of 460 or 461 flops with the
+- After the tree the chains are stitched again by leaf, 16 chains of 461 or 462 flops with the
   ``clk_reg`` flops and the lockup latch at the head of one chain and no chain ending on a
   synchroniser's first stage. Links between leaves fall from about 2,600 to 310.
 - A root buffer that the tree builder placed more than 10 um from its clock pin gets a buffer
