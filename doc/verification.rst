@@ -212,8 +212,9 @@ run                    set        what it does
 +test=rst_both +seed=2 mixed
 ====================== ========== ======================================================================
 
-The twelve runs take 14 s together on the RTL (the sign-off's ``rtl_simulation_s``), of which
-the retry run takes 5.2 s and the back-to-back run 2.0 s. The limit is 40 s for all runs.
+The twelve runs took 10.9 s together on the RTL in the sign-off of release 1.8's clean
+checkout (``rtl_simulation_s``), of which the retry run took 3.9 s and the back-to-back run
+1.7 s. The limit is 40 s for all runs.
 
 The short records of the errors set drive ``llr_last`` into every state of the LLR port: on
 the first beat, on a middle beat, on the beat before the expected last one, on the expected last

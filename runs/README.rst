@@ -96,6 +96,16 @@ release 1.7 base     sign-off       +101.9     0        +14.8       not run    0
 release 1.7 ECO      sign-off       +103.5     0        +9.7        not kept   0     9,087
 release 1.7 1 GHz    sign-off       +31.7      0        +9.7        not run    0     9,087
 release 1.7 compact  sign-off       +22.2      0        +17.0       not run    0     9,057
+rtl repair 1 base    sign-off       +84.1      0        +15.2       3          0     9,075
+rtl repair 2 compact power recovery +20.1      0        +14.8       not run    n/a   failed
+compact slew 30%     power recovery +18.7      0        +16.5       not run    n/a   failed
+compact slew 20%     power recovery +20.0      0        +14.8       not run    n/a   failed
+compact names        power recovery +20.0      0        +11.4       not run    n/a   9,146
+compact registers    power recovery +20.0      0        +17.4       not run    n/a   9,146
+release 1.8 base     sign-off       +80.6      0        +14.9       not run    0     9,153
+release 1.8 ECO      sign-off       +79.5      0        +9.8        not kept   0     9,218
+release 1.8 1 GHz    sign-off       +30.5      0        +9.8        not run    0     9,218
+release 1.8 compact  sign-off       +26.0      0        +16.8       not run    0     9,146
 ==================== ============== ========== ======== =========== ========== ===== ==============
 
 The area of the sign-off rows is the sign-off's cell area, without taps. The ECO rows give the
@@ -106,7 +116,10 @@ rows time the derivative under the ECO revision's rules, its overflow is that of
 congestion report, and the probe is a smaller outline that was taken to global route only.
 The test-mode rows are the sign-off's timing and crossing groups alone (``--only``) on the
 release 1.4 layouts in all four modes, with the worst slack over every mode and corner, and the
-area of release 1.4's sign-off.
+area of release 1.4's sign-off. The rows of release 1.8's repair are those of
+runs/rtl_repair.rst: the first is the sign-off of the first new layout, whose pins the pin
+placer had moved, and the power recovery rows give the compact's own timer at the end of that
+stage (setup at SS, hold at FF) on the trials of its slew repair and give-back.
 
 Records:
 
@@ -135,6 +148,8 @@ Records:
 - compact_p4.rst: the compact derivative's outlines and runs O1 to O5, its power grid and
   bumps, a smaller probe outline that shows what limits it, the V0 enclosure markers of the
   router's M1 jogs, and its sign-off
+- rtl_repair.rst: the RTL repair of release 1.8, its tests, the first new layout whose pins
+  moved, the four faults of the flow that the new netlist showed, and the release run
 - pin_repair_p4.rst: every rule of the DRC deck over the whole die of each shipped layout
   before and after the pin repair, the cause of the V0 enclosure markers, the repair, the nets
   it rerouted, the timing before and after, and the sign-off's further DRC draws
