@@ -43,7 +43,7 @@ asity_pdec_compact,die_area_um2,23227.6
 asity_pdec_compact,excepted_endpoints,510
 asity_pdec_compact,exceptions,24
 asity_pdec_compact,hold_slack_ns,0.016841
-asity_pdec_compact,logic_power_mw,10.224
+asity_pdec_compact,logic_power_mw,10.4343
 asity_pdec_compact,max_delays_ns,11.111
 asity_pdec_compact,period_ns,1.111
 asity_pdec_compact,power_mw,34.2594
