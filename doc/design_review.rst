@@ -341,4 +341,5 @@ the run that covers it. The capture figures are in runs/test_modes.rst.
        launch.
      - sign-off of ``capture`` at every corner; ``make test-mode-timing`` reports the worst
        scan-enable setup and hold over all 7,385 scan flops and the gating check at the clock
-       gate's test enable, worst hold 78.4 ps (compact at FF) and 276.5 ps
+       gate's test enable, worst hold 74.8 ps (compact at FF) and 268.0 ps (ECO revision at FF)
+       in release 1.8

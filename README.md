@@ -188,9 +188,9 @@ Closed, in the clean-checkout run of d2fd9fc (Release 1.8, above):
   against the layout and the flat block in each mode and corner, the change counts of the ECO
   revision and the speed grade, and for the base and the compact derivative the utilisation,
   the floorplan check and the integration notes' tables, which give the first tapeout's pins,
-- each own check failing on its bad input (`make check-fails` on the working build of the same
-  layouts), but the compact power table's case, which reads a table of the compact's sign-off
-  in its default folder and did not run there.
+- each own check failing on its bad input: `make check-fails` on the working build of the same
+  layouts, and the compact power table's case, which reads the table of the compact's sign-off,
+  in the release clone.
 
 Not run on release 1.8's layouts:
 - the whole-die DRC diagnostic (`make drc-diagnostic`). It last ran on release 1.6's layouts
@@ -281,10 +281,10 @@ judges each against the release bars. `make final` stops at the base's layout be
 makes a metal-only fix of the shipped compact from tests/cases/name.patch in build/metal/name/,
 `make metal-signoff CASE=name` runs that case's own sign-off, and `make metal-tests` runs the
 stage's tests and the passing case (`retry_short`) through its sign-off; none is part of `make
-signoff`. `make drc-diagnostic` runs
+signoff`, and the cases last ran on release 1.7's compact. `make drc-diagnostic` runs
 every rule of the kit's DRC deck over the whole die of the shipped layouts that DRC_LAYOUTS
 names (all four by default) and is not part of `make signoff`; it reads finished GDS files and
-took 28 minutes for the compact derivative with DRC_JOBS=6. `make drc-diagnostic-latchup-case`
+took 28 minutes for release 1.6's compact derivative with DRC_JOBS=6. `make drc-diagnostic-latchup-case`
 runs the latch-up case. `make compact-power-breakdown` sorts the compact's sign-off power table
 by group, unit, cell type and threshold voltage, and `make compact-power-estimate CORNER=tt`
 gives our own estimate of it at a corner. `make eco-check-routes` and `make eco-parasitics` compare the ECO revision's wiring and the
