@@ -227,9 +227,9 @@ data. Its faults follow, with the fix taken into the specification and the run t
      - The requirements' starting utilisation of 46% cannot hold at 85% of the area: 11,910 um2
        of cells and macros at 46% need a core of 25,891 um2, more than the whole die.
      - medium
-     - The derivative starts at 52.8% and its floorplan stops above 55%. The miss of the
+     - The derivative starts at 53.0% and its floorplan stops above 55%. The miss of the
        requirement's 46% stands in signoff/pending with this reason.
-     - utilisation check of the derivative (start 52.8%)
+     - utilisation check of the derivative (start 53.0%)
    * - C6
      - The SRAM lead was given without a corner. The macros' views have one typical corner, so
        the hold check binds at FF. The rclk and wclk pins of a bank share one net, so the read

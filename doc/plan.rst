@@ -910,13 +910,13 @@ die area (um2)               27,330            23,228
 core-to-die margin           2.16 um (8 rows)  1.08 um (4 rows)
 core                         203.526 x 127.170 190.728 x 118.260
 core area (um2)              25,882            22,555
-utilisation at the start     46.0%             52.8%
+utilisation at the start     46.2%             53.0%
 ============================ ================= =================
 
 The margin holds only the pins and their first vias. The grid has no ring and its straps stop
 at the core edge, so four rows serve. The requirements' starting utilisation of 46% fixed the
-base's outline and cannot hold here, since 11,910 um2 of cells and macros at 46% need a core of
-25,891 um2, more than the whole 85% die. The derivative starts at 52.8%, or 53.6% with the
+base's outline and cannot hold here, since 11,955 um2 of cells and macros at 46% need a core of
+25,989 um2, more than the whole 85% die. The derivative starts at 53.0%, or 53.8% with the
 spare cells that a later stage places (Spare cells), and its floorplan stops
 above 55%, beyond which the cells grown by placement, the trees and repair (1.3 to 1.4 times the
 netlist) and the macros would pass two thirds of the core.
@@ -996,8 +996,8 @@ estimate, under the aim of 2% and the limit of 3%.
 Clock plan and hold
 ~~~~~~~~~~~~~~~~~~~
 
-The base carries 9,525 hold buffers (651.5 um2, 7.21% of the cell area). Sorted by the ends that
-they pad (runs/hold_p4.rst), 59% pad the write data of the SRAMs and 30% pad scan links, and
+The base carried 9,525 hold buffers in release 1.7 (651.5 um2, 7.21% of the cell area; 9,628 and
+7.35% in release 1.8). Sorted by the ends that they padded then (runs/hold_p4.rst), 59% pad the write data of the SRAMs and 30% pad scan links, and
 both follow from the clock plan rather than from the logic:
 
 - The SRAM clock pins hang from the input net of the nearest ungated leaf, up to two relays
@@ -1073,8 +1073,8 @@ the small ones cost less area. The spares are LVT, and the power recovery leaves
 (Power recovery), because a fix made in metal cannot change their implant and may land on a
 path that needs the speed.
 
-The 56 clusters hold 1,344 spares and 56 tie cells, 174.7 um2. That is 1.93% of the
-standard-cell area (9,057 um2 with taps and fill left out) and 2.05% of the 68,406 standard
+The 56 clusters hold 1,344 spares and 56 tie cells, 174.7 um2. That is 1.91% of the
+standard-cell area (9,146 um2 with taps and fill left out) and 2.01% of the 69,648 standard
 cells, about the usual 2% allowance, and it takes 0.77% of the core. A fix of the kind that we
 expect touches a register field and a decoder condition and adds a state bit, a few tens of
 gates, so two or three clusters near the logic take it. Over about 12,300 um2 of open rows one
@@ -1091,17 +1091,18 @@ placed database, and finds everything by query:
 - Units are found by the instance names of their registers (``u_regs``, ``u_cfg_cdc``,
   ``u_retry_ctrl``, ``u_sc_engine.u_schedule``, ``u_list_unit`` with the sorter and the CRC,
   ``u_result_out``, ``u_llr_in``, ``u_frozen_set``). Synthesis flattens the logic, so only the
-  registers keep their unit's name, and 2,008 of them mark the control and register-port logic.
+  registers keep their unit's name, and 2,020 of them mark the control and register-port logic.
 
-Placement fills the pin channels with the paths' logic (17,118 cells by the spare stage's count). Each
-channel with more than 20 cells therefore gets a cluster at its mouth, which takes 12
-clusters. The other 44 share out a demand that is six tenths the free row area, so that all
+Placement fills the pin channels with the paths' logic (16,747 cells by the spare stage's count). Each
+channel with more than 20 cells therefore gets a cluster at its mouth, which took 12 clusters
+in release 1.7. The others share out a demand that is six tenths the free row area, so that all
 the logic has spares in reach, and four tenths the control registers. The rows are cut into
 parts of equal demand, and each cluster stands at the open sample nearest its part's centre,
 at least 3 um clear of every halo and channel. The spares are created there with every other
-cell locked, so that the legaliser moves only them (8.4 um at most), and are then fixed. The
-stage stops if a spare reaches into a halo or a channel. 31 clusters stand in the middle band,
-11 in the west band and 14 in the east band.
+cell locked, so that the legaliser moves only them (6.0 um at most), and are then fixed. The
+stage stops if a spare reaches into a halo or a channel. In release 1.7, 31 clusters stood in the
+middle band, 11 in the west band and 14 in the east band, and the stage does not report these
+counts for the placement of release 1.8.
 
 Every input of a cluster's spares is on its tie net ``spare_NNN_low``, and every output is
 open. A spare flop has its clock, data, scan enable and scan input on that net and its only
@@ -1123,26 +1124,26 @@ spare of that type (``make compact-check-spares`` prints it):
 ==================== ===== ============= ======================
 type                 count every cell    cells outside channels
 ==================== ===== ============= ======================
-``INVx1``            112   39.9 um       23.7 um
-``INVx3``            56    40.3 um       25.2 um
-``BUFx2``            56    41.5 um       23.7 um
-``BUFx4``            56    39.7 um       24.6 um
-``NAND2x1``          112   40.0 um       22.6 um
-``NOR2x1``           112   39.8 um       21.7 um
-``NAND3x1``          56    40.2 um       24.7 um
-``NOR3x1``           56    39.7 um       23.5 um
-``AOI21x1``          56    40.5 um       25.5 um
-``OAI21x1``          56    40.8 um       23.7 um
-``AOI22x1``          56    41.1 um       25.2 um
-``OAI22x1``          56    41.4 um       24.5 um
-``AO21x1``           56    40.9 um       26.2 um
-``OA21x2``           56    40.8 um       24.4 um
-``AO22x1``           56    41.5 um       25.4 um
-``XOR2x2``           56    40.9 um       24.2 um
-``XNOR2x2``          56    40.4 um       24.9 um
-``AND2x2``           56    41.4 um       26.3 um
-``OR2x2``            56    41.1 um       24.6 um
-``SDFHx1``           112   40.6 um       26.7 um
+``INVx1``            112   40.9 um       26.5 um
+``INVx3``            56    41.8 um       26.8 um
+``BUFx2``            56    42.0 um       26.7 um
+``BUFx4``            56    40.5 um       27.3 um
+``NAND2x1``          112   39.9 um       27.8 um
+``NOR2x1``           112   40.9 um       25.5 um
+``NAND3x1``          56    41.0 um       26.9 um
+``NOR3x1``           56    41.3 um       29.2 um
+``AOI21x1``          56    42.2 um       26.3 um
+``OAI21x1``          56    42.3 um       28.6 um
+``AOI22x1``          56    42.1 um       28.1 um
+``OAI22x1``          56    40.2 um       26.7 um
+``AO21x1``           56    41.7 um       25.5 um
+``OA21x2``           56    40.7 um       26.4 um
+``AO22x1``           56    41.3 um       28.9 um
+``XOR2x2``           56    41.6 um       28.7 um
+``XNOR2x2``          56    41.7 um       29.3 um
+``AND2x2``           56    41.4 um       28.1 um
+``OR2x2``            56    42.2 um       27.3 um
+``SDFHx1``           112   40.6 um       23.8 um
 ==================== ===== ============= ======================
 
 The worst cells stand at the far end of a 28 um pin channel, whose spares wait at its mouth.
@@ -1181,7 +1182,7 @@ latch has no partner there. The proofs read the RVT libraries and the netlist ru
 RVT models beside the LVT ones. Its sign-off configuration includes the locked limits of the derivative, with a frozen
 table against the base's final DEF that keeps the ports and their order. The floorplan check,
 the scan shift, the four-state run, the clock slew, the SLVT share, the hold-buffer share, the
-utilisation at the start (52.8%, or 53.6% with the spares counted) and routed (at most 65%),
+utilisation at the start (53.0%, or 53.8% with the spares counted) and routed (at most 65%),
 the spare check and the hand-off check run on it as on
 the other revisions.
 
@@ -1212,12 +1213,14 @@ The recovery stage (compact/power.tcl) reads the final stage's layout and SPEF a
 modes at both corners:
 
 - Every standard cell with an RVT twin is swapped to it, except the buffers and gates of the
-  clock trees (396 with the spares in place) and the cells that dont_touch holds, which are
-  the scan-enable tree's (321) and the 1,400 spare and tie cells (Spare cells). The spares
+  clock trees (421 in release 1.8) and the cells that dont_touch holds, which are the
+  scan-enable tree's (313) and the 1,400 spare and tie cells (Spare cells). The spares
   leak 0.015 mW at SS as LVT, about seven times what they would as RVT.
 - Along each setup path under the guard band, the swapped cells with the longest stage delay
   go back to LVT first, then the capturing register, until the end meets the guard band. The
-  rounds repeat until no end is under it.
+  rounds repeat until no end is under it. Registers go back for setup only in rounds after one
+  in which no other cell could, because their clock pins draw power in every cycle. Cells are
+  found by their database names, which keep the escapes of bus indices.
 - A hold path under 5 ps, or under its starting slack where that is less, gives back its
   capturing register, whose RVT hold time is longer. A swap only slows the launch, so no other
   cell needs to go back for hold.
