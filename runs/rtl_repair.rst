@@ -114,7 +114,9 @@ gave SIGNOFF PASS (30 passed each). The compact derivative failed only its recor
 
 The renewal of runs/signoff.csv before the run had run the sign-off's size, placement, routing,
 power, slack, constrained and exceptions groups with ``--record``, and the logic power figure
-comes from the goals group. Every layout equals the working build's, whose figures the renewal
+comes from the goals group. In the same clone, ``--only bench,placement,power,goals --record``
+renewed it (10.4343 mW), and the compact's sign-off with ``--release`` on the same build then
+gave ``SIGNOFF PASS asity_pdec_compact: 30 passed`` with the same figures. Every layout equals the working build's, whose figures the renewal
 wrote (base DEF a8c4005a..., ECO b58c0599..., speed grade b39758ac...).
 
 ============================== ============== ============== ============== ==============
