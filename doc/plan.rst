@@ -1255,8 +1255,10 @@ buffers draw 0.003 mW. The swap alone meets both goals.
 
 The kit's deck has one rule between threshold-voltage layers, that LVT, SLVT and SRAMVT do not
 overlap (VT.AUX.2), and no width or spacing rule on them, so an RVT cell between LVT neighbours
-brings no rule of its own. The whole-die diagnostic on the recovered layout found every rule's
-count equal to that of the layout before the swap, all in the classes that stock blocks break.
+brings no rule of its own. The whole-die diagnostic found no marker beyond the classes that
+stock blocks break on release 1.8's recovered layout (runs/rtl_repair.rst), and on the first
+recovered layout every rule's count equal to that of the layout before the swap
+(runs/power_compact.rst).
 
 Metal-only ECO
 ~~~~~~~~~~~~~~

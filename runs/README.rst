@@ -149,9 +149,10 @@ Records:
   bumps, a smaller probe outline that shows what limits it, the V0 enclosure markers of the
   router's M1 jogs, and its sign-off
 - rtl_repair.rst: the RTL repair of release 1.8, its tests, the first new layout whose pins
-  moved, the four faults of the flow that the new netlist showed, and the release run
-- pin_repair_p4.rst: every rule of the DRC deck over the whole die of each shipped layout
-  before and after the pin repair, the cause of the V0 enclosure markers, the repair, the nets
+  moved, the four faults of the flow that the new netlist showed, the release run, and every
+  rule of the DRC deck over the whole die of release 1.8's four layouts
+- pin_repair_p4.rst: every rule of the DRC deck over the whole die of release 1.2's and 1.3's
+  layouts before and after the pin repair, the cause of the V0 enclosure markers, the repair, the nets
   it rerouted, the timing before and after, and the sign-off's further DRC draws
 - power_compact.rst: the compact derivative's power by group, unit, cell type and threshold
   voltage before and after its power recovery, at SS by the sign-off and at SS and TT by our

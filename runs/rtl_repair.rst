@@ -148,5 +148,64 @@ Release 1.7's figures are in parentheses. The synthesized netlist has 51,783 cel
 spares). The compact's power recovery swapped 83.7% of its cells to RVT (85.9%), and its
 spares reach 29.3 um outside the kept-free channels at most (26.7 um).
 
-Not run on these layouts: the whole-die DRC diagnostic, and the metal-only ECO stage's cases,
-which ran on release 1.7's compact.
+Not run on these layouts: the metal-only ECO stage's cases, which ran on release 1.7's compact.
+
+Whole-die DRC
+-------------
+
+The sign-off's DRC passed on its own draw of the windows in each layout's sign-off of the
+release run. Every rule of the deck was then run over the whole die of the four GDS files that
+the release clone of d2fd9fc wrote (their DEFs are those named above), with the diagnostic of
+pin_repair_p4.rst from commit 33b3dbe, whose scripts and make rules equal d2fd9fc's. Two layouts
+ran side by side, seven windows each, 15 cores::
+
+    make drc-diagnostic DRC_LAYOUTS="compact base" DRC_JOBS=7 DIAGNOSTIC_DIR=<folder> \
+        DIAGNOSTIC_GDS_base=<release clone>/flow/p4/repair/results/asity_pdec.gds \
+        COMPACT_GDS=<release clone>/flow/compact/power/results/asity_pdec_compact.gds
+    make drc-diagnostic DRC_LAYOUTS="eco 1g" DRC_JOBS=7 DIAGNOSTIC_DIR=<folder> \
+        DIAGNOSTIC_GDS_eco=<release clone>/flow/p4/eco/repair/results/asity_pdec_eco.gds \
+        DIAGNOSTIC_GDS_1g=<release clone>/flow/p4/grade/repair/results/asity_pdec_1g.gds
+
+Both targets ended without error. Each run finished all 258 rules on every window (24 of 24 for
+the base, the ECO revision and the speed grade, 20 of 20 for the compact), in 31, 31, 30 and
+27 minutes::
+
+    DRC MARKERS base: 258 rules run, 155758 stock markers, 0 beyond stock
+    DRC MARKERS eco: 258 rules run, 157283 stock markers, 0 beyond stock
+    DRC MARKERS 1g: 258 rules run, 157283 stock markers, 0 beyond stock
+    DRC MARKERS compact: 258 rules run, 142602 stock markers, 0 beyond stock
+
+Markers by rule (rules without a marker left out; every one is in the sign-off's list of the
+classes that stock blocks break):
+
+============ ======== ======== ======== ========
+rule         base     ECO      1g       compact
+============ ======== ======== ======== ========
+GATE.S.1     143      154      154      143
+LIG.LISD.S.7 4,224    4,224    4,224    4,448
+LIG.S.4-5    7,385    7,385    7,385    7,497
+LIG.SDT.S.8  4        4        4        4
+M1.S.2       7,531    7,531    7,531    7,623
+M1.S.4-5     466      467      467      0
+M1.S.6       60       75       75       0
+M4.S.3       68       69       69       64
+M4.S.4       46       47       47       40
+M4.S.5       4,988    5,188    5,188    5,024
+M5.S.5       896      962      962      1,192
+V0.S.1       1,061    1,061    1,061    1,117
+V1.S.4       251      257      257      8
+V2.M3.AUX.2  13,196   13,196   13,196   10,739
+V4.M5.AUX.2  31,412   31,412   31,412   26,498
+V5.M6.AUX.2  26,907   28,131   28,131   31,081
+V6.M7.AUX.2  13,440   13,440   13,440   11,088
+V7.M8.AUX.2  43,680   43,680   43,680   36,036
+------------ -------- -------- -------- --------
+all          155,758  157,283  157,283  142,602
+============ ======== ======== ======== ========
+
+The speed grade's counts equal the ECO revision's rule by rule: its swap changes implant layers
+only. The diagnostic's limits are those of pin_repair_p4.rst (What was not run): the deck runs
+flat on windows with a 2 um margin, and the latch-up rule sees the taps within 30 um of a window.
+The compact layout of this release holds no pre-recovery GDS, so its counts were not compared
+with a layout before the power recovery's swap.
+

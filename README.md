@@ -66,7 +66,10 @@ same clone, the sign-off with `--only bench,placement,power,goals --record` rene
 e55b128), and `signoff run signoff/asity_pdec_compact.toml -D compact=build/flow/compact
 --release` on the same build then gave `SIGNOFF PASS asity_pdec_compact: 30 passed`, with the
 figures of the first run. `.ci/run` on a fresh clone of d2fd9fc with an empty HOME passed in 17
-minutes. Commits after d2fd9fc change documents, pictures and the sign-off record only.
+minutes. Commits after d2fd9fc change documents, pictures and the sign-off record only. The
+whole-die DRC diagnostic then ran on that clone's four GDS files with the scripts of commit
+33b3dbe, which equal d2fd9fc's, and found no marker beyond the stock classes
+(runs/rtl_repair.rst).
 
 The metal-only ECO stage's cases (tests/cases/retry_short.patch and the others) are changes to
 release 1.7's compact, which this release does not need. They stay in the tree, outside `make
@@ -134,7 +137,7 @@ estimates.
 | nets rewired that the ECO did not route (own check) | none | 0 | 0 |  | 0 (1,058 touched, 857 new, 11 released neighbours rewired) | 0 | none | new layout |
 | routed wires beside a held net's rule of double spacing (own check) | none | 0 | 0 | 0 over every net, by hand | 0 | 0 | none | 0 over every net, by hand |
 | spare cells (own check) | none | none | none | none | none | none | none | 1,344 and 56 tie cells in 56 clusters, 1.91% of the cell area, reach 29.3 um outside the kept-free channels |
-| DRC markers beyond the stock classes, whole die (diagnostic, runs/pin_repair_p4.rst, runs/power_compact.rst) | 0 | 0 | 0 | not run on release 1.8's layout (0 on release 1.6's) | not run on release 1.8's layout (0 on release 1.6's) | not run on release 1.8's layout (0 on release 1.6's) | 0 | not run on release 1.8's layout (0 on release 1.6's) |
+| DRC markers beyond the stock classes, whole die (diagnostic, runs/rtl_repair.rst) | 0 | 0 | 0 | 0 of 155,758 | 0 of 157,283 | 0 of 157,283 | 0 | 0 of 142,602 |
 | static IR drop per rail at SS, estimate | 3% | 3% | 3% | 1.12% VSS, 1.11% VDD | 1.12% VSS, 1.11% VDD | 1.25% VSS, 1.24% VDD | 3% | 1.41% VSS, 1.36% VDD |
 | power on the workload at SS, estimate | none | none | none | 35.2 mW | 35.2 mW | 39.2 mW | none | 34.3 mW |
 | logic power (all but the SRAM macros) at SS, estimate | none | none | none | 11.38 mW | 11.41 mW | 12.64 mW | at most 10.5 mW | 10.43 mW |
@@ -196,12 +199,14 @@ Closed, in the clean-checkout run of d2fd9fc (Release 1.8, above):
   layouts, and the compact power table's case, which reads the table of the compact's sign-off,
   in the release clone.
 
-Not run on release 1.8's layouts:
-- the whole-die DRC diagnostic (`make drc-diagnostic`). It last ran on release 1.6's layouts
-  (runs/pin_repair_p4.rst, runs/power_compact.rst). The sign-off's DRC passed on all four in
-  this run,
-- the metal-only ECO stage's cases, which ran on release 1.7's compact at commit 1da09f0
-  (above).
+Closed on the GDS files of the same clean-checkout run, with the scripts of commit 33b3dbe
+(equal to d2fd9fc's):
+- the whole-die DRC diagnostic (`make drc-diagnostic`, runs/rtl_repair.rst): every rule of the
+  deck over every window of all four layouts, no marker beyond the classes that stock blocks
+  break.
+
+Not run on release 1.8's layouts: the metal-only ECO stage's cases, which ran on release 1.7's
+compact at commit 1da09f0 (above).
 
 Open, in signoff/pending:
 - the compact derivative starts at 53.0% utilisation, or 53.8% with its spare cells counted
@@ -284,7 +289,7 @@ stage's tests and the passing case (`retry_short`) through its sign-off; none is
 signoff`, and the cases last ran on release 1.7's compact. `make drc-diagnostic` runs
 every rule of the kit's DRC deck over the whole die of the shipped layouts that DRC_LAYOUTS
 names (all four by default) and is not part of `make signoff`; it reads finished GDS files and
-took 28 minutes for release 1.6's compact derivative with DRC_JOBS=6. `make drc-diagnostic-latchup-case`
+took 27 to 31 minutes per layout on release 1.8's layouts with DRC_JOBS=7, two layouts at once on 15 cores. `make drc-diagnostic-latchup-case`
 runs the latch-up case. `make compact-power-breakdown` sorts the compact's sign-off power table
 by group, unit, cell type and threshold voltage, and `make compact-power-estimate CORNER=tt`
 gives our own estimate of it at a corner. `make eco-check-routes` and `make eco-parasitics` compare the ECO revision's wiring and the
